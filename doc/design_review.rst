@@ -1,0 +1,172 @@
+pwlc design review
+==================
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. A second review of the plan
+added cases C1 to C5, and writing the specification found S1 to S3. Each
+row gives the failing case, its severity, the fix, and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Edge columns break a two-copy rule: column 15 has three copies and
+       column 0 one; writing word c+1 from column 15 lands in row r+2, and
+       at row 31 the even macro's address wraps to row 0.
+     - high
+     - Copy set per column (1, 2, 3); no access leaves its row's 16 words;
+       at row 31 the updater puts both amplitude weights on the odd macro.
+     - ``table`` (load and read-back of every point and copy),
+       ``cal_edges`` (updates at columns 0 and 15 and row 31, copies read
+       back)
+   * - R2
+     - A masked half-word write meeting a port A read leaves the other
+       half undefined while the bypass replaced only the written bytes;
+       the kit's model returns old data, so simulation hides it.
+     - high
+     - Port B writes whole words (read, modify, write back); the bypass
+       replaces the whole port A word.
+     - ``collide`` (a held input on one cell, so both ports meet on one
+       word at every update; outputs against the model)
+   * - R3
+     - A separate port A address register made the latency 13, not 12.
+     - medium
+     - The index register drives the macro address directly.
+     - ``latency`` and ``workload`` print ``latency_cycles``; an RTL
+       assertion ties ``dec_valid`` to the FIFO read 12 edges earlier
+   * - R4
+     - A reset in mid-update could change a port B input inside the
+       macro's setup-hold window and write a wrong word; ``dec_valid``
+       could fall between edges.
+     - high
+     - Registers that drive macro inputs and ``dec_valid`` reset
+       synchronously; the datapath reset waits for the update in flight.
+     - ``reset_rst``, ``reset_dp`` (resets at each cycle of an update,
+       table read-back), an edge monitor on ``dec_valid`` and
+       ``dec_data`` in every run
+   * - R5
+     - After a datapath reset the ring repeated the host's last table
+       access, because only the core side of the toggle was cleared.
+     - medium
+     - The core side reloads its last-seen state from the synchronized
+       request and is not cleared by the datapath reset.
+     - ``reset_dp`` (odd number of accesses, reset, read-back shows none
+       repeated)
+   * - R6
+     - A late marker was accepted after other FIFOs had overflowed; a lane
+       with no marker blamed the healthy lanes.
+     - medium
+     - Reads start only when all four markers are in before any level
+       reaches 6; otherwise flush, re-arm and ``STATUS.align_retry``, with
+       ``fail_lanes`` naming the lanes that had their marker.
+     - ``align`` (skews 0 to 3, 4 and more, a lane with no marker)
+   * - R7
+     - In scan shift the datapath reset bit, itself on a chain, toggles
+       and clears the other domains' synchronizers.
+     - medium
+     - ``scan_mode`` blocks every internally generated reset.
+     - scan shift simulation through every chain (not built yet)
+   * - R8
+     - The channels were too full: about 4,900 cells a phase in
+       220 x 703 um.
+     - medium
+     - Only pin-bound registers, ties, hold buffers, bypass and slope
+       interpolation stay in the channel; the rest goes to the east strip.
+     - placement run: channel density per stripe in ``runs/``
+   * - R9
+     - One clock buffer driving 12 capture flops breaks the fanout limit
+       of 8.
+     - low
+     - Two leaf buffers of six under one parent.
+     - clock tree run: signoff electrical and the lane timing sheet (not
+       run yet)
+   * - R10
+     - The hold budget used the address figure for every SRAM input.
+     - low
+     - Budgets by pin group; about 600 delay cells in the area.
+     - post-route hold at both corners (not run yet)
+   * - R11
+     - The unit cell counts did not add up and left out tree and repair.
+     - low
+     - Corrected to 30,300 before growth; ``FRAC_W`` set from the first
+       synthesis.
+     - ``runs/synth_frac_w.rst``
+   * - R12
+     - The output budget was said to leave out clock insertion.
+     - not a fault
+     - None: port budgets count from the mean clock arrival at the
+       registers.
+     - signoff timing, sdc and clocks checks
+   * - C1
+     - The updater rounded small corrections to zero: with mu = 1/16 and a
+       corner weight of 1/4, a steady error of 20 LSB gives a step of 0.31,
+       which rounds to 0 for ever.
+     - high
+     - Each step adds a uniform random fraction of one LSB (xorshift32,
+       specified) before the floor, so the mean step equals the computed
+       step.
+     - model test of the dither mean; ``workload`` and ``cal_tone`` vectors
+       converge
+   * - C2
+     - An asynchronous ``rst_n`` assertion reached the D inputs of port B's
+       address registers at different times and could write a word to a
+       wrong address.
+     - high
+     - ``rst_n`` is synchronized on both edges into ``core_clk``; every
+       register on the port B path resets synchronously from it.
+     - ``reset_rst`` (read-back of untouched points after ``rst_n`` in
+       mid-update); structure of the reset (no asynchronous reset on
+       macro-facing registers) checked in the netlist (not built yet)
+   * - C3
+     - A table access pending when the datapath reset starts was lost or
+       never answered.
+     - medium
+     - The ring passes the datapath reset to the core only once no access
+       is in progress, and refuses accesses until the core has left the
+       reset.
+     - ``reset_dp``, ``resets_together``
+   * - C4
+     - The tables absorbed the tone model's phase error, which stopped the
+       phase loop at a wrong phase with a false slope-dependent correction.
+     - high
+     - Table updates wait ``SETTLE`` samples for the phase loop; the
+       quadrature component common to all phases is removed from the error
+       that drives the tables, while the phase loop still uses it.
+     - ``workload`` (tone with a phase offset at start; model and RTL
+       agree); a model test that the phase converges with tables learning
+       (not built yet)
+   * - C5
+     - With a short repeating sync pattern, lanes could take different
+       markers two cycles apart without any flag.
+     - medium
+     - The converter's marker repeats every 32 words, so a lane on another
+       marker always fills its FIFO first and alignment retries.
+     - ``align`` (lanes taking markers 32 words apart)
+   * - S1
+     - The ring's status bits could not be set in the command byte, which
+       leaves the node before the register address has arrived.
+     - medium
+     - Frames carry a sixth byte for status.
+     - ``ring``
+   * - S2
+     - The updater's sample numbering started at an arbitrary cycle after
+       ``cal_en`` crossed from the ring, so no reference could match a
+       calibration run.
+     - medium
+     - With ``cal_en`` set before alignment, sample 0 is phase 0 of output
+       cycle 0; state is cleared while ``cal_en`` is 0.
+     - ``workload``, ``cal_edges``, ``collide`` compare with the model
+   * - S3
+     - The core sees a FIFO's level two to three cycles late, so a start
+       level near half full let the leading lane overwrite its FIFO.
+     - medium
+     - Start at a level of 2 in every lane and retry at 6, which keeps the
+       true fill within 8 for skews up to 3 cycles.
+     - ``align``

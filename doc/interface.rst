@@ -1,0 +1,570 @@
+pwlc interface specification
+============================
+
+pwlc corrects the four interleaved phases of the 560 MS/s converter. Every
+``core_clk`` cycle it takes one 12-bit sample from each of the four lanes,
+looks up a piecewise-linear correction in a grid indexed by amplitude and
+slope, and delivers four 14-bit corrected samples to the decimation filter.
+A least-squares updater refines the grid in the background from a
+calibration tone, and the host loads and reads the tables over the register
+ring.
+
+This page gives everything that is seen at the ports and registers, to the
+bit and the cycle. The Python reference model (``model/pwlc_model.py``)
+follows it and is bit-exact with the RTL. Numbers that verification needs
+appear here once.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``lane0_data`` .. ``lane3_data``
+     - in
+     - 12
+     - ``fclk0`` .. ``fclk3``
+     - west
+     - converter samples, two's complement, SDR, centre-aligned
+   * - ``fclk0`` .. ``fclk3``
+     - in
+     - 1
+     -
+     - west
+     - forwarded lane clocks, 140 MHz, phase unknown and drifting
+   * - ``dec_data0`` .. ``dec_data3``
+     - out
+     - 14
+     - ``core_clk``
+     - east
+     - corrected samples of phases 0 to 3, two's complement
+   * - ``dec_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - the four ``dec_data`` words hold a corrected cycle
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - ``ring_clk``
+     - north
+     - register ring, from the previous node
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - ``ring_clk``
+     - north
+     - register ring, to the next node
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     - 25 MHz ring clock
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     - 140 MHz core clock, the sampling clock divided by four
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - north
+     - reset, active low, asserted asynchronously
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - south
+     - test mode: holds every reset synchronizer released, blocks the
+       datapath reset, enables the clock gates' test input
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 13, 13
+     - chain's own
+     - south
+     - scan chains 0 to 12; ``scan_out`` is tied low in the RTL
+
+``scan_en`` and ``scan_in`` are read only once the chains are stitched in
+the layout. In functional use ``scan_mode`` and ``scan_en`` are held low.
+
+Sample and output formats
+-------------------------
+
+A lane word ``x`` is a 12-bit two's complement sample, -2048 to 2047.
+An output word ``y`` is 14-bit two's complement in units of a quarter of an
+input LSB, so ``y = 4x`` for a table of zeros. Outputs saturate at -8192 and
+8191.
+
+A table point holds an offset ``o`` and a gain ``g``, both 8-bit two's
+complement. The offset is in output units (a quarter of an input LSB, range
+-32 to +31.75 LSB). The gain is in units of 2^-12, range -3.1% to +3.1%.
+For a point, ``y = 4x + o + g*x/1024``. A 16-bit half word of a table word
+holds ``{g, o}``: offset in bits 7:0 and gain in bits 15:8.
+
+Sync pattern and alignment
+--------------------------
+
+The converter starts each lane with a sync pattern of period 32 words:
+the marker ``0x5A5`` followed by 31 words of ``0x000``, repeated. All four
+lanes send their markers for the same sample instant, and the converter
+changes from the pattern to data on a pattern boundary, on all lanes at
+once. The marker period of 32 is a rule of the converter interface: a lane
+that takes a different marker from the others then always fills its FIFO
+before the others can start, which the alignment detects.
+
+Each lane captures one word per rising ``fclkN`` edge. While its detector is
+armed and idle, a lane drops words until it captures the marker. From the
+marker on it writes every word, the marker first, into its 8-entry FIFO.
+
+Alignment, in ``core_clk``, runs in three states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - what it does
+     - leaves
+   * - FLUSH
+     - detectors disarmed, every FIFO emptied each cycle
+     - after 8 cycles, to ARMED
+   * - ARMED
+     - detectors armed, FIFOs filling from their markers
+     - to RUN when every lane's level is 2 or more; to FLUSH when any
+       lane's level is 6 or more, first
+   * - RUN
+     - all four FIFOs read in every cycle
+     - only by a reset
+
+The level is the core's view of a FIFO: the synchronized write count minus
+the read count. It lags the true fill by up to three cycles, so the limits
+above keep the true fill within 8 entries. Lanes whose markers arrive up to
+3 core cycles apart are aligned. Further apart, the leading lane reaches
+level 6 first, alignment flushes and re-arms, sets ``STATUS.align_retry`` and
+records in ``STATUS.fail_lanes`` which lanes had their marker at that
+moment. A lane that never sends its marker shows as a zero there.
+
+In RUN, a read with a level of 0 sets ``STATUS.underflow``, and a level of 8
+or more sets ``STATUS.overflow``. Both are sticky until a reset. The data
+path goes on running; the host realigns by a datapath reset.
+
+The first word read is the marker. With all lanes read in one cycle, output
+cycle ``n`` carries the samples ``x[4n+p]`` of phases ``p = 0..3``, where
+sample index 0 is the marker of phase 0.
+
+Data path
+---------
+
+Index
+~~~~~
+
+For phase ``p`` the previous sample is phase ``p-1`` of the same cycle, and
+for phase 0 it is phase 3 of the previous cycle (0 in the first cycle after
+reset). With ``F = FRAC_W`` (5 to 8, 7 as built):
+
+.. code-block:: text
+
+   u     = x + 2048                      12 bits, 0..4095
+   row   = u >> 7                        0..31
+   fa    = ((u & 127) << F) >> 7         amplitude fraction, F bits
+   s     = x - x_previous                -4095..4095
+   v     = s + 4096                      13 bits, 1..8191
+   col   = v >> 9                        0..15
+   fs    = ((v & 511) << F) >> 9         slope fraction, F bits
+
+Grid point ``(r, c)`` is the point at row ``r`` and column ``c``. A sample
+interpolates between rows ``row`` and ``row+1`` and columns ``col`` and
+``col+1``. At row 31 and column 15 the cell clamps: the upper neighbour is
+the point itself.
+
+Table layout
+~~~~~~~~~~~~
+
+Each phase has two macros of 256 words of 32 bits: ``even`` for rows 0, 2 ..
+30 and ``odd`` for rows 1, 3 .. 31. Point ``(r, c)`` lies in macro
+``r % 2`` and the word at address ``16*(r >> 1) + c`` of that macro holds it
+in its low half and point ``(r, c+1)`` in its high half. Column 15 holds
+point ``(r, 15)`` in both halves, so the slope difference of a column-15
+cell reads as zero.
+
+.. list-table:: Copies of point (r, c)
+   :header-rows: 1
+
+   * - column
+     - copies
+     - words (address within the row, half)
+   * - 0
+     - 1
+     - word 0 low
+   * - 1 to 14
+     - 2
+     - word c low, word c-1 high
+   * - 15
+     - 3
+     - word 15 low, word 15 high, word 14 high
+
+No access ever leaves the 16 words of its row. The low half of word ``c`` is
+the primary copy; every write of a point, by the host or by the updater,
+writes all of its copies.
+
+Reads
+~~~~~
+
+For a cell with lower row ``r`` and column ``c``, the lower corners come
+from macro ``r % 2``, word ``c`` of row ``r`` and the upper corners from
+the other macro, word ``c`` of row ``r+1``. At row 31 both come from the odd
+macro, word ``c`` of row 31. ``P00`` and ``P01`` are the low and high halves
+of the lower word, ``P10`` and ``P11`` those of the upper word.
+
+Interpolation
+~~~~~~~~~~~~~
+
+All shifts of signed values are arithmetic (floor). For each quantity ``q``
+(offset and gain):
+
+.. code-block:: text
+
+   S0  = q00 * 2^F + (q01 - q00) * fs        slope interpolation, lower row
+   S1  = q10 * 2^F + (q11 - q10) * fs        upper row
+   V   = (S0 * 2^F + (S1 - S0) * fa) >> F    amplitude interpolation, F fraction bits
+   acc = x * 2^(F+12) + Vo * 2^10 + Vg * x
+   y   = saturate14((acc + 2^(F+9)) >> (F+10))
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock edge that loads the first sample register from the FIFOs is
+edge 1. The corrected words of that cycle appear at the outputs after edge
+12, with ``dec_valid`` high, and a new cycle follows at every edge. The
+latency is 12 core cycles, constant, and ``dec_valid`` stays high from then
+until a reset. ``LATENCY`` counts edges from edge 1 to the edge that raises
+``dec_valid``, both included, and reads 12.
+
+Table timing
+~~~~~~~~~~~~
+
+The macros latch the data path's read address at edge 3 of a sample. A port
+B write latched at the same edge or earlier is seen by that read: when both
+ports meet on one word at one edge, the bank replaces the whole read word by
+the written word. The output of edge ``m`` therefore uses the table as it is
+after every write latched at edges up to ``m - 9``.
+
+Port B serves requests one at a time. A request accepted at edge ``T``
+reads words ``c-1``, ``c`` and ``c+1`` of its row at edges ``T+1``, ``T+2``
+and ``T+3`` and writes them back at ``T+5``, ``T+6`` and ``T+7``, in that
+order, in both macros of the phase as needed. A word that the request does
+not touch leaves its slot idle. A new request is accepted at ``T+8`` at the
+earliest. The host has priority, but a request in progress is never
+interrupted.
+
+Updater
+-------
+
+The updater runs while ``CTRL.cal_en`` is set. It uses the calibration tone
+described by ``FREQ`` (phase step per converter sample, 2^32 a turn) and
+``AMPL`` (amplitude in output units).
+
+Output cycles are counted from the first cycle with ``dec_valid`` high
+(``n = 0``). In cycle ``n`` with ``n % 4 == 0`` the updater takes the sample
+of phase ``p = (n >> 2) % 4`` with its ``x``, ``y``, ``row``, ``col``,
+``fa`` and ``fs``. The updater's state (``phi``, ``chat``, the random
+generator and the count of samples taken) is cleared while ``cal_en`` is 0
+and by a datapath reset. Samples taken are numbered ``k = 0, 1, 2 ..`` from
+the first one after ``cal_en`` is set. When ``cal_en`` is set before the
+lanes align, sample 0 is phase 0 of output cycle 0, so a whole calibration
+run is repeatable to the cycle.
+
+Tone model
+~~~~~~~~~~
+
+.. code-block:: text
+
+   theta_base(n) = sum over cycles j < n of 4*FREQ       mod 2^32
+   theta         = theta_base(n) + p*FREQ + phi[k-2]     mod 2^32
+   Q[i]          = round(32767 * sin(2*pi*i/256)), i = 0..64
+   T[i]          = Q[i], Q[128-i], -Q[i-128], -Q[256-i] for i in
+                   0..64, 65..128, 129..192, 193..256
+   sine(t)       = T[t>>24] + (((T[(t>>24)+1] - T[t>>24]) * ((t>>16) & 255)) >> 8)
+   mi            = (AMPL * sine(theta)) >> 15
+   mq            = (AMPL * sine(theta + 2^30)) >> 15
+
+Loops
+~~~~~
+
+``phi[k]`` and ``chat[k]`` are the states after sample ``k``, zero before
+the first. Sample ``k`` uses ``phi[k-2]`` and ``chat[k-2]``, which gives the
+RTL two sample periods (8 cycles) for each loop.
+
+.. code-block:: text
+
+   e        = sat16(y - mi)
+   corr     = e * mq
+   phi[k]   = phi[k-1] + ((corr * 2^12) >> kp_shift)       mod 2^32
+   et       = sat16(e - ((chat[k-2] * mq) >> 15))
+   chat[k]  = sat16(chat[k-1] + ((et * mq) >> 12))
+
+``chat`` removes from the table error the quadrature component that all four
+phases share. That component is the tone model's own phase error, which the
+phase loop corrects and which the tables must not learn.
+
+Table updates
+~~~~~~~~~~~~~
+
+Table updates are made for sample ``k`` when ``CTRL.tbl_en`` is set and
+``k >= SETTLE``, so that the phase loop has settled before the tables learn.
+``STATUS.settled`` shows ``k >= SETTLE``. With ``W = 2^F``:
+
+.. code-block:: text
+
+   w00 = (W - fa) * (W - fs)      w01 = (W - fa) * fs
+   w10 = fa * (W - fs)            w11 = fa * fs
+   sh  = 2F + mu_shift
+   r   = xorshift32 state after this sample (see below)
+   dO[j] = (-(et * w[j]) + dither(rot(r, 8j), sh)) >> sh
+   dG[j] = (-(et * w[j] * x) + dither(rot(r, 8j+4), sh+10)) >> (sh+10)
+   dither(v, n) = (v * 2^n) >> 32
+
+``rot(v, m)`` rotates the 32-bit ``v`` right by ``m`` bits, and ``j``
+numbers the corners 00, 01, 10, 11 as 0 to 3. The dither adds a uniform
+random fraction of one LSB before the floor, so the mean step equals the
+computed step and small repeated errors still average into a correction.
+
+The random generator is xorshift32 (``v ^= v << 13; v ^= v >> 17;
+v ^= v << 5`` on 32 bits), seeded with ``0x2545F491`` when ``cal_en`` is
+set, and stepped once per sample taken.
+
+At row 31 the deltas of corners 10 and 11 are added to those of 00 and 01.
+At column 15 the deltas of corners 01 and 11 are added to those of 00 and
+10. Each resulting delta is clipped to -256..255, and the new value of each
+point is ``sat8(old + delta)`` on its primary copy, written to every copy.
+
+For sample ``k`` taken at output edge ``m``, the bank of phase ``p`` accepts
+the update request at edge ``m + 12`` (see Table timing), so its writes land
+at ``m + 17``, ``m + 18`` and ``m + 19``. A host table access in progress
+delays it; the model is bit-exact only when no host table access overlaps
+calibration.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+A frame is 6 bytes on consecutive ``ring_clk`` cycles with ``valid`` high,
+followed by at least one cycle with ``valid`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - node address
+   * - 1
+     - command: bit 0 write (1) or read (0), other bits zero
+   * - 2
+     - register address
+   * - 3, 4
+     - data, bits 15:8 then 7:0
+   * - 5
+     - status, sent as zero: bit 0 served, bit 1 refused, bit 2 bad address
+
+The node forwards every byte two ``ring_clk`` cycles later. A frame for
+another node passes unchanged. A frame addressed to this node (address
+``0x3C``) is executed and passed on with the served bit set. A read
+replaces bytes 3 and 4 with the register's value; a write passes them
+unchanged and takes effect once byte 4 has arrived. A table access that the
+node refuses sets the refused bit, and an unknown register sets the bad
+address bit. A frame cut short by ``valid`` falling is forwarded as far as
+it came and has no effect. Bytes after the sixth are forwarded unchanged,
+and a new frame starts only after ``valid`` has been low. While the ring
+domain is in reset, ``ring_out_valid`` is low and nothing is forwarded.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x7031
+     - block identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x0000
+     - bit 0 ``cal_en``, bit 1 ``tbl_en``, bit 2 ``dp_reset``, bits 7:4
+       ``mu_shift``, bits 11:8 ``kp_shift``
+   * - 0x02
+     - ``STATUS``
+     - R
+     - 0x0000
+     - bit 0 ``aligned``, bit 1 ``align_retry``, bit 2 ``overflow``, bit 3
+       ``underflow``, bits 7:4 ``fail_lanes``, bit 8 ``settled``, bit 9
+       ``tbl_busy``, bit 10 ``dp_active``, bit 11 ``refused``
+   * - 0x04
+     - ``LATENCY``
+     - R
+     - 0x0000
+     - edges from the first read to the first ``dec_valid`` (12)
+   * - 0x08, 0x09
+     - ``FREQ_LO``, ``FREQ_HI``
+     - RW
+     - 0
+     - tone phase step per converter sample
+   * - 0x0A
+     - ``AMPL``
+     - RW
+     - 0
+     - tone amplitude in output units
+   * - 0x0B
+     - ``SETTLE``
+     - RW
+     - 0x0400
+     - samples before table updates start
+   * - 0x10
+     - ``TBL_ADDR``
+     - RW
+     - 0
+     - bits 13:12 phase, bits 8:4 row, bits 3:0 column
+   * - 0x11
+     - ``TBL_WDATA``
+     - RW
+     - 0
+     - ``{g, o}`` for a point write or fill
+   * - 0x12
+     - ``TBL_CMD``
+     - W
+     -
+     - starts a table access: 1 point write, 2 point read, 3 word read,
+       4 fill; bit 8 set increments ``TBL_ADDR`` when the access ends
+   * - 0x13
+     - ``TBL_WDATA_GO``
+     - W
+     -
+     - writes ``TBL_WDATA``, starts a point write and increments
+       ``TBL_ADDR``
+   * - 0x14, 0x15
+     - ``TBL_RDATA_LO``, ``TBL_RDATA_HI``
+     - R
+     - 0
+     - result of the last read: a point read gives ``{g, o}`` in
+       ``TBL_RDATA_LO``; a word read gives the whole word
+
+Unlisted addresses read as 0 and set the bad address bit. ``STATUS`` bits 1 to 7 are
+cleared by a datapath reset or ``rst_n``; writing ``STATUS`` with bit 11 set
+clears ``refused``. ``FREQ``, ``AMPL``, ``SETTLE``, ``mu_shift`` and
+``kp_shift`` are read by the core without a handshake and must be written
+only while ``cal_en`` is 0.
+
+Table accesses
+~~~~~~~~~~~~~~
+
+``TBL_ADDR`` increments column first, then row, then phase. A point write
+updates every copy of the point. A point read returns the primary copy, and
+a word read the 32-bit word of macro ``row % 2`` at address
+``16*(row >> 1) + col``. A fill writes ``{TBL_WDATA, TBL_WDATA}`` into every
+word of all eight macros, in 256 cycles.
+
+One access is in progress at a time, shown by ``STATUS.tbl_busy``. The node
+refuses a new access (the frame's refused bit and ``STATUS.refused``) while
+``tbl_busy`` is set, while ``dp_reset`` is set or the datapath is still in
+reset (``dp_active``), and a fill while ``cal_en`` is set. A refused access
+changes nothing, ``TBL_WDATA`` and ``TBL_ADDR`` included, and the host
+sends it again. Results are in ``TBL_RDATA`` once ``tbl_busy`` has
+cleared. A point written by the host during traffic is seen by the data path
+at some cycle while ``tbl_busy`` is set: each output uses either the old or
+the new value of each corner.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - data path read and port B write of one word at one edge
+     - the read returns the written word
+   * - host access and updater request for one bank
+     - the host goes first unless an update is in progress; the update
+       waits and is never split
+   * - host access while one is in progress
+     - refused
+   * - table access with ``dp_reset`` set or the datapath in reset
+     - refused
+   * - ``dp_reset`` set while a table access is in progress
+     - the datapath reset starts once the access has ended
+   * - fill with ``cal_en`` set
+     - refused
+   * - write of ``CTRL`` and any access in one frame
+     - one frame carries one access, so the order is that of the frames
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - clears
+     - keeps
+     - minimum length
+   * - ``rst_n``
+     - pin, asserted asynchronously
+     - every register of all six domains
+     - table contents
+     - 4 ``ring_clk`` periods (160 ns) with all clocks running
+   * - datapath reset
+     - ``CTRL.dp_reset``
+     - the core and lane domains: alignment, FIFOs, data path, updater
+       state, core status bits
+     - ring registers, tables, the table handshake
+     - set by one frame and cleared by a later one
+
+``rst_n`` is released in each domain through its own synchronizer. The core
+domain resets synchronously: ``rst_n`` is synchronized on both edges into
+``core_clk`` before it acts, so that every register that drives a macro
+input, and every register on the port B request path, changes only at a
+clock edge. An update in flight when ``rst_n`` falls can stop between its
+writes and leave the copies of its points unequal; the next write of such a
+point, by the host or the updater, makes them equal again. Table words are
+never written with a wrong address or data.
+
+The datapath reset works as follows. The ring node passes the request to
+the core only once no table access is in progress. The core then stops
+taking new update requests, lets the bank finish an update in progress,
+and asserts the core and lane resets at a clock edge, with ``dec_valid``
+falling at that edge. The reset lasts at least 8 core cycles and until
+``dp_reset`` is cleared. ``STATUS.dp_active`` is set from the request until
+the core has left the reset. The table handshake keeps its state, so no
+host access is lost or repeated. The lanes then realign on the converter's
+next sync pattern.
+
+While a domain is in reset its port accepts nothing: lane words are
+dropped, ``dec_valid`` is low and ring frames are not forwarded. In the
+first cycle after a reset ends, every port works: a ring frame that starts
+then is served, and lane words are captured.

@@ -1,0 +1,336 @@
+pwlc design plan
+================
+
+pwlc is the piecewise-linear corrector of the 560 MS/s, 12-bit, four-way
+interleaved digitizer, together with the four-lane source-synchronous capture
+from the sub-converters. It is built as one flat block in IHP SG13G2 at
+140 MHz, about 31,000 standard cells and eight two-port SRAMs, and handed to
+chip integration as GDS, netlist, constraints for both modes and a lane
+timing sheet. This page is the plan: units, pipeline, memories, clocks,
+floorplan and the budgets behind them. What is seen at the ports and
+registers is specified in ``doc/interface.rst``, which the reference model
+and the testbench follow.
+
+How it works
+------------
+
+Each sub-converter forwards its own 140 MHz clock ``fclkN`` with its 12-bit
+lane. We capture each lane in its own clock domain right at the pins, find
+the converter's sync marker, and write the words into an 8-entry FIFO.
+Once every lane has its marker, all four FIFOs are read in the same
+``core_clk`` cycle, so a core cycle holds the four phases of one instant.
+
+For every sample we compute the amplitude row (32 rows) and the slope column
+(16 columns, from the difference to the previous phase) with the fractions
+inside the cell. Two SRAM reads per phase return the four corners of the
+cell, because each word also holds the point's slope neighbour. The
+interpolator blends offset and gain bilinearly and applies
+``y = x + offset + gain * x``, giving a 14-bit result in quarter LSBs.
+
+In the background the updater takes one output sample every fourth cycle,
+compares it with a model of the calibration tone, and moves the four corner
+points of that sample's cell by a least-squares step, through the SRAMs'
+second port. The host loads and reads the tables through the register ring.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - function
+   * - ``u_lane0`` .. ``u_lane3``
+     - ``pwlc_lane``
+     - ``fclkN``, ``core_clk``
+     - capture flops, marker detector, 8-entry FIFO with Gray pointers and
+       entry clock gates, sample register
+   * - ``u_align``
+     - ``pwlc_align``
+     - ``core_clk``
+     - starts all FIFO reads in one cycle, flush and retry, sticky flags,
+       latency counter
+   * - ``u_index0`` .. ``u_index3``
+     - ``pwlc_index``
+     - ``core_clk``
+     - row, column, fractions, macro addresses; ``u_index0`` holds the
+       retiming register for phase 3's previous sample
+   * - ``u_bank0`` .. ``u_bank3``
+     - ``pwlc_bank``
+     - ``core_clk``
+     - two ``sram_2p_256x32`` (even and odd rows), port A output registers,
+       whole-word bypass, corner sort, port B engine
+   * - ``u_interp0`` .. ``u_interp3``
+     - ``pwlc_interp``
+     - ``core_clk``
+     - slope and amplitude interpolation, gain and offset, rounding and
+       saturation, output registers
+   * - ``u_updater``
+     - ``pwlc_updater``
+     - ``core_clk``
+     - tone model, phase loop, quadrature removal, corner updates
+   * - ``u_ring``
+     - ``pwlc_ring``
+     - ``ring_clk``, ``core_clk``
+     - frame decode and forwarding, registers, table handshake
+   * - ``u_reset``
+     - ``pwlc_reset``
+     - all
+     - reset synchronizers of the six domains, datapath reset sequencing
+
+Wrappers keep the kit's cells and the crossings in one place:
+``sram_2p_256x32`` (``RM_IHPSG13_2P_256x32_c2_bm_bist``), ``clock_gate``
+(``sg13g2_slgcp_1``), ``sync_2ff`` and ``reset_sync``.
+
+``FRAC_W``, the width of both interpolation fractions, is 7. It may be set
+between 5 and 8, which changes only the multiplier widths and the area,
+never throughput or latency. The first synthesis sets it (see
+``runs/synth_frac_w.rst``).
+
+Pipeline
+--------
+
+Four samples enter and four leave in every cycle, and nothing stalls. The
+latency from the edge that loads the sample register to the output register
+is 12 edges, one under the 13 the instrument's timestamps allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+     - placed in
+   * - 1
+     - sample, from the FIFO read
+     - west part
+   * - 2
+     - index: macro addresses (straight to the port A pins), row parity,
+       clamps, fractions, x
+     - west part
+   * - 3
+     - SRAM address latch; collision compare
+     - macro
+   * - 4
+     - port A output register
+     - channel
+   * - 5
+     - bypass, corner sort, slope differences
+     - channel
+   * - 6, 7
+     - slope interpolation
+     - channel
+   * - 8, 9
+     - amplitude interpolation
+     - east strip
+   * - 10, 11
+     - gain times x, sum, round, saturate
+     - east strip
+   * - 12
+     - output register
+     - east strip
+
+The SRAM read is the binding path: 5.32 ns from clock to data at the slow
+corner, 5.59 ns with the 5% derate, so with 0.21 ns of setup uncertainty
+and about 0.1 ns of setup, about 1.2 ns is left for the wire from the data
+pin to the port A output register. That register is therefore placed in the
+channel within about 30 um of its pin.
+
+Memories
+--------
+
+Each phase has two 256 x 32 two-port macros: even rows and odd rows. A word
+holds a point and its slope neighbour, so one read per macro gives two
+corners and the pair gives all four. Column 15 stores its own values as the
+neighbour, and at row 31 both amplitude corners come from the odd macro;
+the interpolation then needs no special case at the edges. The cost is that
+a point has up to three copies (one at column 0, two at columns 1 to 14,
+three at column 15), and every write updates them all.
+
+Port A only reads, every cycle. Port B writes whole words only: its engine
+reads the words it will change (up to three), replaces the halves in
+question and writes them back. The macro has no collision handling, so a
+port A read and a port B write of one word at one edge would return an
+undefined word. The bank compares the two addresses at the macro pins and
+replaces the whole read word by the written one a stage later.
+
+The eight macros take 8 x 702.83 x 136.97 um = 0.770 mm2.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (func)
+     - period (scan)
+     - sinks
+     - targets
+   * - ``core_clk``
+     - 7.1428 ns
+     - 40 ns
+     - about 4,200 flops, 8 SRAMs, clock gates
+     - insertion at most 2.7 ns, skew at most 0.6 ns over all sinks
+   * - ``fclk0`` .. ``fclk3``
+     - 7.1428 ns
+     - 40 ns
+     - about 130 flops each
+     - insertion at most 1.2 ns, capture spread at most 350 ps
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - about 450 flops
+     -
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5%
+OCV on cells and nets. All six clocks are asynchronous to each other.
+``fclkN`` shares ``core_clk``'s source, so the FIFO level stays constant
+apart from slow drift; its phase is unknown and drifts with temperature.
+
+Crossings use two-flop synchronizers: Gray write pointers from each lane to
+the core with the FIFO words as held data, the arm level from the core to
+each lane, a request toggle with held fields from the ring to the core and
+an acknowledge toggle with held read data back, and the status bits. The
+tone configuration (``FREQ``, ``AMPL``, ``SETTLE``, the shifts) is static
+while calibration runs. Every crossing is bounded in the constraints by a
+maximum delay of one period of the faster clock.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and is released through a reset
+synchronizer in each lane domain and in the ring domain. The core domain
+synchronizes both edges of ``rst_n`` and resets synchronously, so that no
+register that drives a macro input, or any register on the port B request
+path, changes between clock edges when ``rst_n`` falls. The datapath reset
+(a ring register bit) reaches the core and the four lane domains only after
+the ring has no table access in progress and the banks have finished their
+update. ``scan_mode`` holds every reset synchronizer released and blocks
+the datapath reset, because that bit sits on a chain and toggles in shift.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is 1.6 times as tall as wide, with the long edges west and east.
+With 0.60 mm2 of cells (estimate before synthesis) and 0.77 mm2 of macros
+at 52% utilization of the core less the 0.04 mm2 keep-out, the core needs
+1.37 / 0.52 + 0.04 = 2.67 mm2, so about 1,293 x 2,069 um; we start at
+1,300 x 2,080 um. The outline is fixed at RTL freeze from the measured area.
+
+Stripes
+~~~~~~~
+
+The block is cut into four horizontal stripes, phase 0 at the south, each
+running from its lane pins on the west edge to its output pins on the east
+edge. Each stripe is 137 + 220 + 137 = 494 um tall: the odd macro at the
+bottom, mirrored so that its pins face up, a 220 um channel, and the even
+macro above with its pins facing down. Neighbouring stripes meet back to
+back with 20 um between their macros, so four stripes take
+4 x 494 + 3 x 20 = 2,036 um.
+
+Across the die, a west part of about 390 um holds the lane capture, FIFOs,
+alignment, indexers and the ring node (north-west, next to its pins); the
+macro column is 703 um; the east strip of about 200 um holds amplitude
+interpolation, gain, the output registers and the updater. The channel holds
+only what must sit at the macro pins or next to the read data: port A output
+registers, port B registers with their hold buffers, ties, the bypass and
+slope interpolation. That is about 2,200 cells a phase, against the 4,900
+that would not fit at 60% in 220 x 703 um once the tree and repair are
+added (review finding R8).
+
+Phase 0's slope needs phase 3's previous sample. It crosses the die from
+the north stripe over one retiming register placed in phase 0's stripe.
+
+Keep-out and pins
+~~~~~~~~~~~~~~~~~
+
+A 200 x 200 um area at the south-west corner is kept for the converter's
+process and temperature monitor: a hard placement blockage, a routing
+blockage on every layer, and the grid cut around it. Lane 0's pins start at
+least 20 um north of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - per lane, 13 pins in one group at the height of its capture flops,
+       ``fclkN`` in the middle
+   * - east
+     - ``dec_dataN`` at stripe N, ``dec_valid``
+   * - north
+     - ring pins and ``ring_clk`` north-west, ``core_clk`` above the
+       boundary of the west part and the macro column, ``rst_n``
+   * - south
+     - scan pins, east of the keep-out
+
+Each lane's 12 capture flops and their clock buffers (two leaves of six
+under one parent, since the kit's fanout limit of 8 binds clocks too) are
+held within 40 um of the lane's pin group.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails, horizontal Metal5 straps that also cross the macros' Metal4
+supply pins, and vertical TopMetal1 straps that carry the block's supply
+pins. TopMetal2 stays free for the chip. Signals route on Metal1 to Metal5.
+The static IR drop is held to 3% on each rail, fed from the TopMetal1 pins;
+the chip's own drop above the block's pins comes on top of it.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters at the north edge above the boundary between the west
+part and the macro column, runs a trunk south along that boundary and
+branches east through each channel to the east strip and west into each
+stripe. The SRAM clock pins may be scheduled up to 0.3 ns early, inside the
+0.6 ns skew budget, to relieve hold at their inputs. Each ``fclkN`` tree
+stays inside its lane's area.
+
+Timing budgets (slow corner)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - SRAM read to port A output register
+     - 7.14 - 0.21 - 5.59 - setup leaves about 1.2 ns of wire and flop
+   * - SRAM inputs, hold
+     - 0.85 / 0.34 ns (slow / fast) on addresses, 1.03 / 0.40 ns on port B
+       data and mask: early SRAM clocks and delay cells, about 600 counted
+       in the area
+   * - lane capture
+     - data valid 1.3 ns either side of the fclk edge at the pins; the
+       clock path may exceed the data path by at most about 1.2 ns (hold)
+       and trail it by at most about 1.0 ns (setup); spread over the 12
+       flops at most 350 ps at each corner
+   * - outputs
+     - 7.14 - 3.2 - 0.21 = 3.73 ns from the mean clock arrival at the
+       output registers to the east pins
+   * - ring
+     - 20 ns of the 40 ns period each way
+
+Verification
+------------
+
+The Python reference model (``model/pwlc_model.py``) follows
+``doc/interface.rst`` to the bit and the cycle. It generates the calibration
+vectors in ``tests/cases/`` (``model/make_cases.py``). The self-checking
+testbench (``tb/``) was written from the specification by an engineer other
+than the RTL's authors; it carries its own reference of the static
+correction and checks every output word, and compares calibration runs with
+the model's vectors. Its runs, the review findings they cover and their
+results are listed in ``doc/design_review.rst`` and the README.
+
+Sign-off is the ``signoff`` command, configured in ``signoff/pwlc.toml``.
+The project's own scripts cover what it does not measure: lane spread and
+insertion delay, ``core_clk`` insertion and skew, utilization, the
+floorplan and scan rules, scan shift and the four-state reset check.
