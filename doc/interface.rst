@@ -145,17 +145,18 @@ Alignment, in ``core_clk``, runs in three states:
      - after 8 cycles, to ARMED
    * - ARMED
      - detectors armed, FIFOs filling from their markers
-     - to RUN when every lane's level is 2 or more; to FLUSH when any
-       lane's level is 6 or more, first
+     - to RUN when every lane's level is 1 or more; to FLUSH when any
+       lane's level is 4 or more, first
    * - RUN
      - all four FIFOs read in every cycle
      - only by a reset
 
 The level is the core's view of a FIFO: the synchronized write count minus
-the read count. It lags the true fill by up to three cycles, so the limits
-above keep the true fill within 8 entries. Lanes whose markers arrive up to
-3 core cycles apart are aligned. Further apart, the leading lane reaches
-level 6 first, alignment flushes and re-arms, sets ``STATUS.align_retry`` and
+the read count. It lags the true fill by two or three cycles, and the first
+read follows the decision by one cycle, so the limits above keep the true
+fill of every FIFO at 7 or less. Lanes whose markers arrive up to 2 core
+cycles apart are aligned. Further apart, the leading lane reaches level 4
+first, alignment flushes and re-arms, sets ``STATUS.align_retry`` and
 records in ``STATUS.fail_lanes`` which lanes had their marker at that
 moment. A lane that never sends its marker shows as a zero there.
 
@@ -287,7 +288,9 @@ generator and the count of samples taken) is cleared while ``cal_en`` is 0
 and by a datapath reset. Samples taken are numbered ``k = 0, 1, 2 ..`` from
 the first one after ``cal_en`` is set. When ``cal_en`` is set before the
 lanes align, sample 0 is phase 0 of output cycle 0, so a whole calibration
-run is repeatable to the cycle.
+run is repeatable to the cycle. Clearing ``cal_en`` drops every taken
+sample whose request has not yet been issued; a request already issued to a
+bank completes.
 
 Tone model
 ~~~~~~~~~~
