@@ -5,7 +5,7 @@ from __future__ import annotations
 import math
 from dataclasses import dataclass
 
-FRAC_W = 7
+FRAC_W = 5
 MARKER = 0x5A5
 SYNC_PERIOD = 32
 SEED = 0x2545F491

@@ -50,7 +50,7 @@ def test_index_ranges(frac):
 
 
 def test_index_example():
-    idx = model.index(37, -1100)
+    idx = model.index(37, -1100, 7)
     assert (idx.row, idx.col, idx.fa, idx.fs) == (16, 10, 37, 28)
 
 
@@ -184,7 +184,7 @@ def test_interpolation_close_to_real():
         phase = rng.randrange(4)
         halves = table.corners(phase, idx.row, idx.col)
         points = [model.unpack_point(h) for h in halves]
-        a, s = idx.fa / 128, idx.fs / 128
+        a, s = idx.fa / (1 << model.FRAC_W), idx.fs / (1 << model.FRAC_W)
         weights = [(1 - a) * (1 - s), (1 - a) * s, a * (1 - s), a * s]
         offset = sum(w * p[0] for w, p in zip(weights, points))
         gain = sum(w * p[1] for w, p in zip(weights, points))
@@ -195,10 +195,10 @@ def test_interpolation_close_to_real():
 def test_interpolation_is_bilinear():
     # with both fractions at half way the four corners weigh equally
     q = (8, -4, 20, 100)
-    value = model.interpolate(*q, 64, 64)
+    value = model.interpolate(*q, 64, 64, 7)
     assert value == (sum(q) << 7) // 4
-    assert model.interpolate(*q, 0, 0) == 8 << 7
-    assert model.interpolate(*q, 0, 127) == (8 << 7) + (-12 * 127)
+    assert model.interpolate(*q, 0, 0, 7) == 8 << 7
+    assert model.interpolate(*q, 0, 127, 7) == (8 << 7) + (-12 * 127)
 
 
 def test_row_31_clamp():
@@ -213,10 +213,11 @@ def test_row_31_clamp():
         assert corners[2:] == corners[:2]
         low = point(table, phase, 31, idx.col)
         high = point(table, phase, 31, min(idx.col + 1, 15))
-        offset = (low[0] << 7) + (high[0] - low[0]) * idx.fs
-        gain = (low[1] << 7) + (high[1] - low[1]) * idx.fs
-        acc = (x << 19) + (offset << 10) + gain * x
-        assert model.correct(idx, corners) == model.saturate((acc + (1 << 16)) >> 17, 14)
+        frac = model.FRAC_W
+        offset = (low[0] << frac) + (high[0] - low[0]) * idx.fs
+        gain = (low[1] << frac) + (high[1] - low[1]) * idx.fs
+        acc = (x << (frac + 12)) + (offset << 10) + gain * x
+        assert model.correct(idx, corners) == model.saturate((acc + (1 << (frac + 9))) >> (frac + 10), 14)
 
 
 def test_column_15_clamp():
@@ -307,7 +308,7 @@ def sample_deltas(row, col, et, random_state=0x89ABCDEF):
 
 
 def test_update_mean_equals_step():
-    updater = model.Updater(model.Settings(mu_shift=3))
+    updater = model.Updater(model.Settings(mu_shift=3), 7)
     idx = model.Index(x=-700, row=12, col=6, fa=37, fs=101)
     weights = [(128 - 37) * (128 - 101), (128 - 37) * 101, 37 * (128 - 101), 37 * 101]
     et = 5

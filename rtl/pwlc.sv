@@ -1,6 +1,6 @@
 // pwlc: piecewise-linear corrector of the four-way interleaved converter
 module pwlc #(
-  parameter int FRAC_W = 7
+  parameter int FRAC_W = 5
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
