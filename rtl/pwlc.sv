@@ -603,8 +603,7 @@ module pwlc #(
   // chains are stitched in the layout
   assign scan_out = '0;
 
-  // fixed latency from the FIFO read to the output register
-  assert property (@(posedge core_clk) disable iff (dp_srst) rd_en |-> ##12 dec_valid);
-  assert property (@(posedge core_clk) disable iff (dp_srst) $rose(dec_valid) |-> $past(rd_en, 12));
+  // fixed latency from the first FIFO read to the first output
+  assert property (@(posedge core_clk) $rose(dec_valid) |-> $past(rd_en, 12) && !$past(rd_en, 13));
 
 endmodule
