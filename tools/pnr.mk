@@ -1,0 +1,141 @@
+# layout: floorplan, power grid, scan flops and placement with laypnr in the ORFS flow
+
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+PYTHON ?= python3
+PNR_THREADS ?= 4
+
+# laypnr mishandles some paths through the build link, so the flow is given
+# real paths. In a fresh clone build/ is a plain folder made by synthesis.
+PNR_BUILD := $(if $(realpath build),$(realpath build),$(CURDIR)/build)
+PNR_WORK := $(PNR_BUILD)/pnr
+PNR_NETLIST ?= $(PNR_BUILD)/syn/pwlc.v
+PNR_SDC ?= $(PNR_BUILD)/syn/pwlc.sdc
+PNR_RESULTS := $(PNR_WORK)/results/ihp-sg13g2/pwlc/base
+PNR_REPORTS := $(PNR_WORK)/reports/ihp-sg13g2/pwlc/base
+PNR_LOGS := $(PNR_WORK)/logs/ihp-sg13g2/pwlc/base
+PLACED_NETLIST := $(PNR_RESULTS)/3_place.v
+PNR_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# The flow's synthesis stage only copies a given netlist, yet it would run
+# on every call and redo every stage after it. So the copies are made here,
+# and only when their content changes, and the flow is told that its first
+# synthesis step is done.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(PNR_WORK) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
+  -o $(PNR_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+PNR_INPUTS := $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
+
+$(PNR_BUILD)/syn/pwlc.v $(PNR_BUILD)/syn/pwlc.sdc:
+	$(MAKE) synth
+
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) pnr-always
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) pnr-always
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+.PHONY: pnr-always
+pnr-always:
+
+.PHONY: floorplan place ci-flow ci-checks ci-checks-bad check-floorplan check-floorplan-stage check-floorplan-bad \
+  picture pnr-run clean-pnr
+
+floorplan: $(PNR_INPUTS)
+	$(ORFS) floorplan
+
+place: $(PNR_INPUTS)
+	$(ORFS) place
+	cat $(PNR_REPORTS)/3_place_floorplan.rpt
+	sed -n '1,15p' $(PNR_REPORTS)/3_place_timing.rpt
+
+# CI: synthesis, the flow through global placement, its checks and the
+# floorplan check, and both checks once more on their bad inputs
+ci-flow: synth $(PNR_INPUTS)
+	$(ORFS) $(PNR_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory ci-checks CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory check-floorplan-stage CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory ci-checks-bad CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory check-floorplan-bad
+
+# A warning that an object is not found, or that a constraint does
+# nothing, means a constraint that matches nothing. check_setup covers
+# unconstrained endpoints and unclocked registers.
+CHECK_STAGE ?= 3_5_place_dp
+CHECK_SDC ?= $(PNR_SDC)
+ci-checks:
+	mkdir -p $(PNR_LOGS)
+	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl \
+	  CHECK_STAGE=$(CHECK_STAGE) CHECK_SDC=$(abspath $(CHECK_SDC)) RUN_LOG_NAME_STEM=ci_checks \
+	  > $(PNR_LOGS)/ci_checks.out 2>&1
+	grep "^CHECK\|ERROR" $(PNR_LOGS)/ci_checks.out
+	@awk '/^CHECK reading/ { on = 1 } /^CHECK read done/ { on = 0 } on && /WARNING STA-[0-9]+\].*(not found|does nothing)/ { print; bad = 1 } \
+	  END { if (bad) { print "CHECK FAIL constraints that match nothing"; exit 1 } }' $(PNR_LOGS)/ci_checks.out
+	@grep -q "^CHECK read done" $(PNR_LOGS)/ci_checks.out
+	@grep -q "^CHECK no faults" $(PNR_LOGS)/ci_checks.out
+
+# The checks must fail on the constraints and the broken layout in
+# tests/cases, each for the reason planted there.
+ci-checks-bad:
+	test -s $(PNR_RESULTS)/$(CHECK_STAGE).odb
+	cat $(PNR_SDC) tests/cases/unmatched_constraints.sdc > $(PNR_WORK)/unmatched.sdc
+	! $(MAKE) --no-print-directory ci-checks CHECK_SDC=$(PNR_WORK)/unmatched.sdc > $(PNR_LOGS)/ci_checks_bad.out 2>&1
+	grep "CHECK FAIL constraints that match nothing" $(PNR_LOGS)/ci_checks_bad.out
+	! $(MAKE) --no-print-directory ci-checks CHECK_SDC=$(CURDIR)/tests/cases/core_clock_only.sdc > $(PNR_LOGS)/ci_checks_bad.out 2>&1
+	grep "CHECK FAIL unconstrained endpoints" $(PNR_LOGS)/ci_checks_bad.out
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/broken_layout.tcl CHECK_STAGE=$(CHECK_STAGE) RUN_LOG_NAME_STEM=broken
+	! $(MAKE) --no-print-directory ci-checks CHECK_STAGE=broken > $(PNR_LOGS)/ci_checks_bad.out 2>&1
+	grep "CHECK FAIL .* off the manufacturing grid" $(PNR_LOGS)/ci_checks_bad.out
+	grep "CHECK FAIL .* lies on row" $(PNR_LOGS)/ci_checks_bad.out
+	grep "CHECK FAIL .* is on no supply net" $(PNR_LOGS)/ci_checks_bad.out
+	@echo "ci-checks failed on the bad constraints and the broken layout, as it must"
+
+$(PNR_REPORTS)/flow_settings.txt: flow/config.mk
+	mkdir -p $(@D)
+	$(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-IO_PLACER_H print-IO_PLACER_V \
+	  | grep "_LAYER:\|IO_PLACER_.:" > $@
+
+check-floorplan: place $(PNR_REPORTS)/flow_settings.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/3_place.def \
+	  $(foreach lef,$(PNR_LEFS),--lef $(lef)) --settings $(PNR_REPORTS)/flow_settings.txt
+
+check-floorplan-stage: $(PNR_REPORTS)/flow_settings.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/$(CHECK_STAGE).def \
+	  $(foreach lef,$(PNR_LEFS),--lef $(lef)) --settings $(PNR_REPORTS)/flow_settings.txt
+
+# The check must fail on the floorplan in tests/cases, for each fault
+# planted there.
+check-floorplan-bad:
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
+	  $(foreach lef,$(PNR_LEFS),--lef $(lef)) --settings tests/cases/bad_settings.txt > $(PNR_WORK)/check_floorplan_bad.out
+	cat $(PNR_WORK)/check_floorplan_bad.out
+	grep -q "u_bank2.u_odd.u_macro is N, planned FS" $(PNR_WORK)/check_floorplan_bad.out
+	grep -q "keepout_flop lies in the keep-out" $(PNR_WORK)/check_floorplan_bad.out
+	grep -q "lane 0 group starts 5.9 um north of the keep-out" $(PNR_WORK)/check_floorplan_bad.out
+	grep -q "pin dec_valid is on the north side" $(PNR_WORK)/check_floorplan_bad.out
+	grep -q "pin ring_in_data\[0\] is on TopMetal2" $(PNR_WORK)/check_floorplan_bad.out
+	grep -q "MAX_ROUTING_LAYER is TopMetal2" $(PNR_WORK)/check_floorplan_bad.out
+	grep -q "is a plain flop" $(PNR_WORK)/check_floorplan_bad.out
+	@echo "check_floorplan.py failed on the bad floorplan, as it must"
+
+picture: place
+	mkdir -p runs
+	rm -f runs/place.png
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  PICTURE_DEF=$(PNR_RESULTS)/3_place.def PICTURE_FILE=$(CURDIR)/runs/place.png RUN_LOG_NAME_STEM=picture
+	test -s runs/place.png
+
+# a script of one's own in the flow's setting: make pnr-run PNR_SCRIPT=file.tcl
+pnr-run:
+	$(ORFS) run RUN_SCRIPT=$(abspath $(PNR_SCRIPT))
+
+clean-pnr:
+	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects
+
+CLEAN_TARGETS += clean-pnr
