@@ -3,7 +3,8 @@ pwlc design review
 
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. A second review of the plan
-added cases C1 to C5, and writing the specification found S1 to S3. Each
+added cases C1 to C5, writing the specification found S1 to S3, and the
+first placement found P1. Each
 row gives the failing case, its severity, the fix, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -170,3 +171,10 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - Start at a level of 2 in every lane and retry at 6, which keeps the
        true fill within 8 for skews up to 3 cycles.
      - ``align``
+   * - P1
+     - The east strip cannot hold the updater beside the interpolators'
+       late stages: placed there, the strip is 75 to 88% full.
+     - medium
+     - The updater stands at mid height in the west part, next to the
+       indexers.
+     - placement run ``place_frac5`` (channel and strip density)

@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) in mode ``func``, with 5% derates and the specification's
+uncertainty; before the clock tree, clocks are ideal. Area is standard-cell
+area without the eight SRAMs (0.770 mm2). Each run's record is beside this
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - ``synth_frac_w`` (FRAC_W 5 to 8)
+     - ``ea813e8``
+     - synthesis
+     - +0.04 to +0.09 (synthesis estimate)
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 33,955 to 40,827
+     - 551,086 to 631,788
+   * - ``place_frac5``
+     - ``a8a0165``
+     - detailed placement
+     - -0.030
+     - -0.059
+     - not run (no tree)
+     - 0.094 (placement density)
+     - not run
+     - 40,882 placed
+     - 686,110
+
+Records: ``synth_frac_w.rst``, ``place_frac5.rst``.
