@@ -97,8 +97,23 @@ eqcheck-place: $(PLACED_NETLIST) $(SYN_DIR)/pwlc.v
 	$(call eqcheck_job,$(EQ_DIR)/eq_place)
 	cd $(EQ_DIR)/eq_place && $(EQCHECK) --config job.yaml
 
+.PHONY: equiv-ci
+# CI proves the netlist of its last layout stage, global placement
+equiv-ci:
+	$(MAKE) --no-print-directory eqcheck-place PLACED_NETLIST=$(PNR_RESULTS)/3_3_place_gp.v
+
 .PHONY: clean-syn
 clean-syn:
 	rm -rf $(SYN_DIR)/*
 
 CLEAN_TARGETS += clean-syn
+
+# the installed tools that the build and CI call
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(EQCHECK) signoff verilator poppy openroad /usr/local/bin/laypnr; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@test -d $(FLOW_HOME)/platforms/ihp-sg13g2 || { echo "missing flow platform ihp-sg13g2"; exit 1; }
+	@test -d $(PDK_ROOT)/ihp-sg13g2 || { echo "missing kit ihp-sg13g2"; exit 1; }
+	@echo "tools present"
