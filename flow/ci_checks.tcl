@@ -85,6 +85,7 @@ foreach net {VDD VSS} {
 }
 
 write_def $::env(RESULTS_DIR)/$::env(CHECK_STAGE).def
+write_verilog $::env(RESULTS_DIR)/$::env(CHECK_STAGE).v
 
 if { $failures } {
   puts "CHECK $failures faults"
