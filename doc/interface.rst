@@ -176,7 +176,7 @@ Index
 
 For phase ``p`` the previous sample is phase ``p-1`` of the same cycle, and
 for phase 0 it is phase 3 of the previous cycle (0 in the first cycle after
-reset). With ``F = FRAC_W`` (5 to 8, 7 as built):
+reset). With ``F = FRAC_W`` (5 to 8, 5 as built):
 
 .. code-block:: text
 
@@ -391,7 +391,8 @@ The node forwards every byte two ``ring_clk`` cycles later. A frame for
 another node passes unchanged. A frame addressed to this node (address
 ``0x3C``) is executed and passed on with the served bit set. A read
 replaces bytes 3 and 4 with the register's value; a write passes them
-unchanged and takes effect once byte 4 has arrived. A table access that the
+unchanged and takes effect once the whole frame, byte 5 included, has
+arrived. A table access that the
 node refuses sets the refused bit, and an unknown register sets the bad
 address bit. A frame cut short by ``valid`` falling is forwarded as far as
 it came and has no effect. Bytes after the sixth are forwarded unchanged,
