@@ -12,13 +12,13 @@ help:
 	@echo "targets: ci model-test bench-signoff synth place ci-flow early-signoff check-floorplan picture clean"
 
 SIGNOFF_CONFIG := signoff/pwlc.toml
-SIGNOFF_ONLY ?= lock,design,bench
+SIGNOFF_ONLY ?= lock,design,bench,mutants
 
 # reference model's own tests
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
-# the bench, design and lock checks of the sign-off command
+# the lock, design, bench and mutant checks of the sign-off command
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/ci_function
 
