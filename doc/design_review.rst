@@ -140,9 +140,10 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - Table updates wait ``SETTLE`` samples for the phase loop; the
        quadrature component common to all phases is removed from the error
        that drives the tables, while the phase loop still uses it.
-     - ``workload`` (tone with a phase offset at start; model and RTL
-       agree); a model test that the phase converges with tables learning
-       (not built yet)
+     - model tests: with a slow phase loop, fast tables and the model 3
+       degrees off, the phase settles within 0.1 degree and the tables stay
+       near zero; the same run without the quadrature removal fails that
+       check. ``workload`` starts 40 degrees off, RTL and model agree
    * - C5
      - With a short repeating sync pattern, lanes could take different
        markers two cycles apart without any flag.

@@ -270,9 +270,10 @@ class Sample:
 
 
 class Updater:
-    def __init__(self, settings: Settings, frac: int = FRAC_W):
+    def __init__(self, settings: Settings, frac: int = FRAC_W, quadrature: bool = True):
         self.settings = settings
         self.frac = frac
+        self.quadrature = quadrature
         self.clear()
 
     def clear(self) -> None:
@@ -291,7 +292,7 @@ class Updater:
         mq = (cfg.ampl * sine((theta + (1 << 30)) & MASK32)) >> 15
         e = saturate(y - mi, 16)
         phi = (self.phi[0] + (((e * mq) << 12) >> cfg.kp_shift)) & MASK32
-        et = saturate(e - ((self.chat[1] * mq) >> 15), 16)
+        et = saturate(e - ((self.chat[1] * mq) >> 15), 16) if self.quadrature else e
         chat = saturate(self.chat[0] + ((et * mq) >> 12), 16)
         self.phi = [phi, self.phi[0]]
         self.chat = [chat, self.chat[0]]
@@ -345,12 +346,13 @@ class Pwlc:
     bank that the generator uses to show which outputs depend on it.
     """
 
-    def __init__(self, settings: Settings, table: Table | None = None, frac: int = FRAC_W, bypass: bool = True):
+    def __init__(self, settings: Settings, table: Table | None = None, frac: int = FRAC_W, bypass: bool = True,
+                 quadrature: bool = True):
         self.settings = settings
         self.table = table if table is not None else Table()
         self.frac = frac
         self.bypass = bypass
-        self.updater = Updater(settings, frac)
+        self.updater = Updater(settings, frac, quadrature)
         self.events: dict[int, list] = {}
         self.edge = 0
         self.bank_free = [0, 0, 0, 0]

@@ -9,6 +9,7 @@ from pathlib import Path
 
 import pytest
 
+import make_cases
 import pwlc_model as model
 
 HERE = Path(__file__).resolve().parent
@@ -461,3 +462,33 @@ def test_cases_match_generator(tmp_path):
     for case in ("cal_tone", "cal_edges", "cal_dc"):
         for name in ("config.hex", "input.hex", "expected.hex", "final_words.hex"):
             assert (CASES / case / name).read_bytes() == (tmp_path / case / name).read_bytes(), f"{case}/{name}"
+
+
+# second review, case C4: the tables must not learn the tone model's phase error
+
+def phase_run(quadrature: bool):
+    tone = make_cases.Tone(freq=make_cases.freq_word(0.0431), amplitude=1100.0, start=math.radians(3.0))
+    settings = model.Settings(freq=tone.freq, ampl=round(4 * tone.amplitude), settle=256, cal_en=True, tbl_en=True,
+                              mu_shift=0, kp_shift=15)
+    core = model.Pwlc(settings, model.Table(0), quadrature=quadrature)
+    core.run(make_cases.tone_cycles(tone, 16000, 0))
+    core.drain()
+    target = round(tone.start * 2**32 / (2 * math.pi)) & model.MASK32
+    error = ((core.updater.phi[0] - target + 2**31) & model.MASK32) - 2**31
+    offsets = [abs(model.unpack_point(core.table.point_read(phase, row, col))[0])
+               for phase in range(4) for row in range(32) for col in range(16)]
+    return abs(error * 360 / 2**32), sum(offsets) / len(offsets)
+
+
+def phase_settled(degrees: float, mean_offset: float) -> bool:
+    return degrees < 0.1 and mean_offset < 1.0
+
+
+def test_phase_loop_not_absorbed_by_tables():
+    # A slow phase loop and fast tables, with the model 3 degrees off at the start.
+    assert phase_settled(*phase_run(quadrature=True))
+
+
+def test_phase_check_fails_without_quadrature_removal():
+    # The updater that the review found faulty splits the phase error between the loop and the tables.
+    assert not phase_settled(*phase_run(quadrature=False))
