@@ -163,8 +163,8 @@ module pwlc_updater #(
     end
   end
 
-  // tone phase
-  logic [31:0] base;
+  // tone phase, base counting 16*freq per sample slot
+  logic [27:0] base;
   logic [1:0]  theta_phase;
   logic [31:0] phi;
   logic [31:0] phi_step;
@@ -179,14 +179,14 @@ module pwlc_updater #(
     if (dp_srst) begin
       base <= '0;
     end else if (index_valid && running && slot == 2'd0) begin
-      base <= base + {freq[27:0], 4'd0};
+      base <= base + freq[27:0];
     end
   end
 
   assign theta_phase = group - 2'd1;
   assign corr_scaled = {{3{loop_q[31]}}, loop_q, 12'd0};
   assign phi_step = taken[1] ? 32'(corr_scaled >> kp_shift) : 32'd0;
-  assign theta_sum = base + (theta_phase[0] ? freq : 32'd0) + (theta_phase[1] ? {freq[30:0], 1'b0} : 32'd0)
+  assign theta_sum = {base, 4'd0} + (theta_phase[0] ? freq : 32'd0) + (theta_phase[1] ? {freq[30:0], 1'b0} : 32'd0)
                    + phi + phi_step;
 
   always_ff @(posedge core_clk) begin

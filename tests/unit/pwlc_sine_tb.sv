@@ -1,7 +1,7 @@
 // Exhaustive check of the tone model sine against the table formula
 module pwlc_sine_tb;
 
-  logic               clk = 1'b0;
+  logic               clk;
   logic [15:0]        angle = '0;
   logic signed [15:0] sine;
 
@@ -17,7 +17,10 @@ module pwlc_sine_tb;
     .sine  (sine)
   );
 
-  always #5 clk = ~clk;
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
 
   function automatic int reference(logic [31:0] theta);
     int i;
