@@ -9,7 +9,7 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: help clean model-test bench-signoff early-signoff ci
 help:
-	@echo "targets: ci model-test bench-signoff synth place ci-flow early-signoff check-floorplan picture clean"
+	@echo "targets: ci model-test bench-signoff synth place ci-flow check-reset-structure early-signoff check-floorplan picture clean"
 
 SIGNOFF_CONFIG := signoff/pwlc.toml
 SIGNOFF_ONLY ?= lock,design,bench,mutants
@@ -27,8 +27,19 @@ early-signoff:
 	test -s $(PNR_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early
 
+# no core_clk register feeding a macro input may reset asynchronously (second review C2);
+# the check must also fail on the planted bad netlist
+RESET_LIBS := --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+.PHONY: check-reset-structure
+check-reset-structure: build/syn/pwlc.v
+	$(PYTHON) scripts/check_reset_structure.py build/syn/pwlc.v $(RESET_LIBS)
+	! $(PYTHON) scripts/check_reset_structure.py tests/cases/async_reset_macro.v $(RESET_LIBS) > build/reset_structure_bad.out
+	grep -q "FAIL u_bank0.port_b_address\[0\] .* asynchronous reset on rst_n" build/reset_structure_bad.out
+	@echo "the reset structure check failed on the planted bad netlist, as it must"
+
 # every CI step in turn; a failed step fails the whole run, after the others have run
-CI_STEPS := model-test bench-signoff ci-flow equiv-ci early-signoff
+CI_STEPS := model-test bench-signoff ci-flow check-reset-structure equiv-ci early-signoff
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

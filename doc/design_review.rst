@@ -123,8 +123,9 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - ``rst_n`` is synchronized on both edges into ``core_clk``; every
        register on the port B path resets synchronously from it.
      - ``reset_rst`` (read-back of untouched points after ``rst_n`` in
-       mid-update); structure of the reset (no asynchronous reset on
-       macro-facing registers) checked in the netlist (not built yet)
+       mid-update); ``make check-reset-structure`` (no ``core_clk``
+       register in the fan-in of a macro input has an asynchronous reset,
+       in the synthesized netlist; seen to fail on a planted netlist)
    * - C3
      - A table access pending when the datapath reset starts was lost or
        never answered.
