@@ -45,10 +45,14 @@ with their figures stand in `signoff/pending`.
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs the reference model's tests, the lock, design, bench
 and mutant checks of the sign-off command, synthesis and the layout flow through
-global placement with its checks, equivalence of that netlist with the RTL,
-and the early sign-off of the placed design.
+global placement with its checks, the reset structure of the registers
+that feed the macros, equivalence of the placed netlist with the RTL, and
+the early sign-off of the placed design. From a clean clone it took 3.3
+minutes on this machine (commit ``5074883``, before the reset structure
+check was added).
 
 Other targets: `make synth`, `make place`, `make check-floorplan`,
+`make check-reset-structure`,
 `make picture`, `make -C tb runs` (every bench run with its time), and
 `make model-test`. Builds go to `build/`.
 
