@@ -54,22 +54,25 @@ module pwlc_bank #(
   logic [31:0] a_dout [2];
   logic [1:0]  pin_men;
   logic [1:0]  pin_wen;
-  logic [1:0]  pin_ren;
-  logic [7:0]  pin_addr [2];
+  logic [3:0]  pin_row [2];
+  logic [3:0]  pin_col;
   logic [31:0] pin_din [2];
   logic [31:0] b_dout [2];
 
   assign a_addr[0] = addr_even;
   assign a_addr[1] = addr_odd;
 
+  // Port B writes go through to B_DOUT (B_REN follows B_MEN). One edge
+  // after a write the read register holds the written word, and the bypass
+  // takes it from there.
   sram_2p_256x32 u_even (
     .clk    (core_clk),
     .a_addr (a_addr[0]),
     .a_dout (a_dout[0]),
     .b_men  (pin_men[0]),
     .b_wen  (pin_wen[0]),
-    .b_ren  (pin_ren[0]),
-    .b_addr (pin_addr[0]),
+    .b_ren  (pin_men[0]),
+    .b_addr ({pin_row[0], pin_col}),
     .b_din  (pin_din[0]),
     .b_dout (b_dout[0])
   );
@@ -80,40 +83,44 @@ module pwlc_bank #(
     .a_dout (a_dout[1]),
     .b_men  (pin_men[1]),
     .b_wen  (pin_wen[1]),
-    .b_ren  (pin_ren[1]),
-    .b_addr (pin_addr[1]),
+    .b_ren  (pin_men[1]),
+    .b_addr ({pin_row[1], pin_col}),
     .b_din  (pin_din[1]),
     .b_dout (b_dout[1])
   );
 
+  // port B read words
+  // B_DOUT comes 5.54 ns after the clock at the slow corner. These
+  // registers take it with no logic in front, which lets the layout place
+  // them at the macro pins.
+  logic [31:0] read_word [2];
+
+  always_ff @(posedge core_clk) begin
+    read_word <= b_dout;
+  end
+
   // collision compare, edge 3
-  logic [1:0]  hit_3;
-  logic [31:0] written_3 [2];
-  logic        lo_odd_3;
-  logic        clamp_row_3;
+  logic [1:0] hit_3;
+  logic       lo_odd_3;
+  logic       clamp_row_3;
 
   always_ff @(posedge core_clk) begin
     for (int m = 0; m < 2; m++) begin
-      hit_3[m] <= pin_wen[m] && pin_addr[m] == a_addr[m];
-      written_3[m] <= pin_din[m];
+      hit_3[m] <= pin_wen[m] && {pin_row[m], pin_col} == a_addr[m];
     end
     lo_odd_3 <= lo_odd;
     clamp_row_3 <= clamp_row;
   end
 
-  // read words, edge 4
+  // port A words, edge 4
   logic [1:0]  hit_4;
-  logic [31:0] written_4 [2];
   logic [31:0] read_4 [2];
   logic        lo_odd_4;
   logic        clamp_row_4;
 
   always_ff @(posedge core_clk) begin
-    for (int m = 0; m < 2; m++) begin
-      read_4[m] <= a_dout[m];
-      hit_4[m] <= hit_3[m];
-      written_4[m] <= written_3[m];
-    end
+    read_4 <= a_dout;
+    hit_4 <= hit_3;
     lo_odd_4 <= lo_odd_3;
     clamp_row_4 <= clamp_row_3;
   end
@@ -124,8 +131,8 @@ module pwlc_bank #(
   logic [31:0] lower;
   logic [31:0] upper;
 
-  assign word_even = hit_4[0] ? written_4[0] : read_4[0];
-  assign word_odd = hit_4[1] ? written_4[1] : read_4[1];
+  assign word_even = hit_4[0] ? read_word[0] : read_4[0];
+  assign word_odd = hit_4[1] ? read_word[1] : read_4[1];
   assign lower = lo_odd_4 ? word_odd : word_even;
   assign upper = clamp_row_4 ? word_odd : (lo_odd_4 ? word_even : word_odd);
 
@@ -151,7 +158,8 @@ module pwlc_bank #(
   logic [3:0]  upd_row_q [2];
   logic [3:0]  upd_col_q;
   logic [35:0] upd_delta_q [2];
-  logic [2:0]  host_op_q;
+  logic        host_fill_q;
+  logic        host_write_q;
   logic [4:0]  host_row_q;
   logic [3:0]  host_col_q;
   logic [15:0] host_wdata_q;
@@ -168,8 +176,8 @@ module pwlc_bank #(
   logic start_host;
   logic start;
 
-  assign fill_run = !run_upd && host_op_q == OP_FILL;
-  assign last = run && (fill_run ? pin_addr[0] == 8'hFF : step == 3'd7);
+  assign fill_run = !run_upd && host_fill_q;
+  assign last = run && (fill_run ? {pin_row[0], pin_col} == 8'hFF : step == 3'd7);
   assign free = !run || last;
   assign upd_take = upd_req && !hold && !upd_pend && !(run && run_upd && !last);
   assign host_take = host_req && !host_pend && !(run && !run_upd && !last);
@@ -185,8 +193,8 @@ module pwlc_bank #(
   logic [1:0]  upd_en_next;
   logic [3:0]  upd_row_next [2];
   logic [3:0]  upd_col_next;
-  logic [35:0] upd_delta_next [2];
-  logic [2:0]  host_op_next;
+  logic        host_fill_next;
+  logic        host_write_next;
   logic [4:0]  host_row_next;
   logic [3:0]  host_col_next;
   logic [15:0] host_wdata_next;
@@ -195,9 +203,8 @@ module pwlc_bank #(
   assign upd_row_next[0] = upd_take ? upd_even_addr : upd_row_q[0];
   assign upd_row_next[1] = upd_take ? upd_odd_addr : upd_row_q[1];
   assign upd_col_next = upd_take ? upd_col : upd_col_q;
-  assign upd_delta_next[0] = upd_take ? upd_even_delta : upd_delta_q[0];
-  assign upd_delta_next[1] = upd_take ? upd_odd_delta : upd_delta_q[1];
-  assign host_op_next = host_take ? host_op : host_op_q;
+  assign host_fill_next = host_take ? host_op == OP_FILL : host_fill_q;
+  assign host_write_next = host_take ? host_op == OP_WRITE : host_write_q;
   assign host_row_next = host_take ? host_row : host_row_q;
   assign host_col_next = host_take ? host_col : host_col_q;
   assign host_wdata_next = host_take ? host_wdata : host_wdata_q;
@@ -206,13 +213,27 @@ module pwlc_bank #(
     upd_en_q <= upd_en_next;
     upd_row_q <= upd_row_next;
     upd_col_q <= upd_col_next;
-    upd_delta_q <= upd_delta_next;
-    host_op_q <= host_op_next;
+    host_fill_q <= host_fill_next;
+    host_write_q <= host_write_next;
     host_row_q <= host_row_next;
     host_col_q <= host_col_next;
     host_wdata_q <= host_wdata_next;
   end
 
+  // The deltas of point c+1 move down once point c is formed, and the
+  // adders always take the low half. At column 15 they stay put and the
+  // adders form point c a second time.
+  always_ff @(posedge core_clk) begin
+    if (upd_take) begin
+      upd_delta_q[0] <= upd_even_delta;
+      upd_delta_q[1] <= upd_odd_delta;
+    end else if (run_upd && step == 3'd3 && upd_col_q != 4'd15) begin
+      upd_delta_q[0][17:0] <= upd_delta_q[0][35:18];
+      upd_delta_q[1][17:0] <= upd_delta_q[1][35:18];
+    end
+  end
+
+  // A fill leaves the step at 7 and fires none of the word slots.
   always_ff @(posedge core_clk) begin
     if (dp_srst) begin
       run <= 1'b0;
@@ -226,7 +247,7 @@ module pwlc_bank #(
         run_upd <= start_upd;
       end
       if (start) begin
-        step <= 3'd0;
+        step <= start_host && host_fill_next ? 3'd7 : 3'd0;
       end else if (step != 3'd7) begin
         step <= step + 3'd1;
       end
@@ -247,9 +268,9 @@ module pwlc_bank #(
   logic [1:0] active;
 
   assign is_upd = start ? start_upd : run_upd;
-  assign is_fill = !is_upd && host_op_next == OP_FILL;
-  assign is_write = !is_upd && host_op_next == OP_WRITE;
-  assign is_read = !is_upd && !is_fill && !is_write;
+  assign is_fill = !is_upd && host_fill_next;
+  assign is_write = !is_upd && host_write_next;
+  assign is_read = !is_upd && !host_fill_next && !host_write_next;
   assign col = is_upd ? upd_col_next : host_col_next;
   assign row[0] = is_upd ? upd_row_next[0] : host_row_next[4:1];
   assign row[1] = is_upd ? upd_row_next[1] : host_row_next[4:1];
@@ -271,11 +292,11 @@ module pwlc_bank #(
   assign has_prev = (is_upd || is_write) && col != 4'd0;
   assign has_next = is_upd && col != 4'd15;
   assign read_prev = start && has_prev;
-  assign read_cur = run && step == 3'd0 && !is_fill;
-  assign read_next = run && step == 3'd1 && has_next;
-  assign write_prev = run && step == 3'd3 && has_prev;
-  assign write_cur = run && step == 3'd4 && (is_upd || is_write);
-  assign write_next = run && step == 3'd5 && has_next;
+  assign read_cur = step == 3'd0;
+  assign read_next = step == 3'd1 && has_next;
+  assign write_prev = step == 3'd3 && has_prev;
+  assign write_cur = step == 3'd4 && (is_upd || is_write);
+  assign write_next = step == 3'd5 && has_next;
   assign fill_go = is_fill && (start || (run && !last));
 
   always_comb begin
@@ -288,53 +309,12 @@ module pwlc_bank #(
     end
   end
 
-  // new point values
-  // The read register holds word c at step 3 and word c+1 from step 4 on.
-  logic [31:0] read_word [2];
-  logic [1:0]  read_due;
-  logic [15:0] new_point [2];
-  logic [15:0] high_half [2];
-
-  always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      if (is_write) begin
-        new_point[m] = host_wdata_q;
-      end else if (step == 3'd3) begin
-        new_point[m][7:0] = add_sat(read_word[m][7:0], upd_delta_q[m][8:0]);
-        new_point[m][15:8] = add_sat(read_word[m][15:8], upd_delta_q[m][17:9]);
-      end else begin
-        new_point[m][7:0] = add_sat(read_word[m][7:0], upd_delta_q[m][26:18]);
-        new_point[m][15:8] = add_sat(read_word[m][15:8], upd_delta_q[m][35:27]);
-      end
-      if (col == 4'd15) begin
-        high_half[m] = pin_din[m][31:16];
-      end else if (is_write) begin
-        high_half[m] = read_word[m][31:16];
-      end else begin
-        high_half[m] = new_point[m];
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (dp_srst) begin
-      read_due <= 2'b00;
-    end else begin
-      read_due <= pin_ren;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    for (int m = 0; m < 2; m++) begin
-      if (read_due[m]) begin
-        read_word[m] <= b_dout[m];
-      end
-    end
-  end
-
   // port B pins
   logic [1:0] read_go;
   logic [1:0] write_go;
+  logic [7:0] fill_addr;
+
+  assign fill_addr = start ? 8'h00 : {pin_row[0], pin_col} + 8'h01;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -348,38 +328,53 @@ module pwlc_bank #(
       if (dp_srst) begin
         pin_men[m] <= 1'b0;
         pin_wen[m] <= 1'b0;
-        pin_ren[m] <= 1'b0;
-        pin_addr[m] <= 8'h00;
       end else begin
         pin_men[m] <= fill_go || read_go[m] || write_go[m];
         pin_wen[m] <= fill_go || write_go[m];
-        pin_ren[m] <= read_go[m];
-        if (fill_go) begin
-          pin_addr[m] <= start ? 8'h00 : pin_addr[0] + 8'h01;
-        end else if (read_go[m] || write_go[m]) begin
-          pin_addr[m] <= {row[m], slot_col};
-        end
       end
     end
   end
 
-  // We park the old low half of word c-1 in the write data register at
-  // step 2, one cycle before that word is written. New point c then stays
-  // there as the high half of word c-1 until it becomes the low half of
-  // word c, so no extra holding register is needed.
   always_ff @(posedge core_clk) begin
     for (int m = 0; m < 2; m++) begin
-      if (start && is_fill) begin
-        pin_din[m] <= {host_wdata_next, host_wdata_next};
-      end else if (run && !is_fill) begin
-        case (step)
-          3'd2: pin_din[m][15:0] <= read_word[m][15:0];
-          3'd3: pin_din[m][31:16] <= new_point[m];
-          3'd4: pin_din[m] <= {high_half[m], pin_din[m][31:16]};
-          3'd5: pin_din[m] <= {col == 4'd14 ? new_point[m] : read_word[m][31:16], new_point[m]};
-          default: ;
-        endcase
+      pin_row[m] <= fill_go ? fill_addr[7:4] : row[m];
+    end
+    pin_col <= fill_go ? fill_addr[3:0] : slot_col;
+  end
+
+  // write data
+  // B_DOUT keeps its word over idle edges. The read register therefore holds
+  // word c-1 at step 2, word c at step 3 and word c+1 at steps 4 and 5 (word
+  // c at column 15 and for a host write). Each new half word enters the top
+  // of the write register and moves down at the next edge.
+  logic        take_low;
+  logic        take_high;
+  logic [15:0] new_point [2];
+  logic [15:0] din_next [2];
+
+  assign take_low = step == 3'd2;
+  assign take_high = (step == 3'd4 && is_write && col != 4'd15) || (step == 3'd5 && col != 4'd14);
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      new_point[m][7:0] = add_sat(read_word[m][7:0], upd_delta_q[m][8:0]);
+      new_point[m][15:8] = add_sat(read_word[m][15:8], upd_delta_q[m][17:9]);
+      if (take_low) begin
+        din_next[m] = read_word[m][15:0];
+      end else if (take_high) begin
+        din_next[m] = read_word[m][31:16];
+      end else if (is_upd) begin
+        din_next[m] = new_point[m];
+      end else begin
+        din_next[m] = host_wdata_next;
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int m = 0; m < 2; m++) begin
+      pin_din[m][31:16] <= din_next[m];
+      pin_din[m][15:0] <= start && is_fill ? host_wdata_next : pin_din[m][31:16];
     end
   end
 
