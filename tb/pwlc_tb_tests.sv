@@ -904,6 +904,82 @@ package pwlc_tb_tests_pkg;
         end
       expect_register(REG_STATUS, 'h000F, 'h0001, "STATUS after traffic");
       wait_outputs(50);
+      host_reads_during_cal();
+    endtask
+
+    // Host reads of phase 0 during calibration hold some of its update requests back, and each of those
+    // updates must still be made. Phase 0 takes its samples at four fixed cells in turn and has all its
+    // other samples in row 0, so no output reads a word while an update of it waits.
+    task host_reads_during_cal();
+      int rows [4] = '{6, 12, 18, 24};
+      int cols [4] = '{5, 7, 9, 11};
+      int x [4];
+      int previous;
+      int slope;
+      int length;
+      int data_n;
+      int ctrl;
+      int reads;
+      int tears;
+      int row;
+      bit [15:0] point;
+      bit [31:0] word;
+      int index;
+
+      length = 4096;
+      for (int i = 0; i < length; i++) begin
+        for (int p = 1; p < 4; p++)
+          x[p] = rand_range(-2048, 2047);
+        if (i % 16 == 0) begin
+          x[0] = 128 * rows[(i / 16) % 4] - 2048 + rand_range(0, 127);
+          do begin
+            slope = 512 * cols[(i / 16) % 4] - 4096 + rand_range(0, 511);
+            previous = x[0] - slope;
+          end while (previous < -2048 || previous > 2047);
+          if (i > 0)
+            file_input[i - 1][47:36] = 12'(previous);
+        end else begin
+          x[0] = rand_range(-2048, -1921);
+        end
+        file_input[i] = {12'(x[3]), 12'(x[2]), 12'(x[1]), 12'(x[0])};
+      end
+      file_length = length;
+
+      void'(stream_switch(SEG_IDLE));
+      core_cycles(40);
+      datapath_reset(0);
+      ctrl = 3 | (rand_range(0, 1) << 4) | (rand_range(4, 8) << 8);
+      configure_cal(rand32(), rand_range(1500, 3000), 0, ctrl);
+      align_then(SEG_FILE, 3000, "host reads during calibration");
+      data_n = segments[segments.size() - 1].start - epoch_k;
+
+      // point reads of rows that no update writes
+      wait_outputs(data_n + 64 - out_n);
+      reads = 0;
+      while (aligned_now && out_n < data_n + length - 400) begin
+        row = rand_range(28, 31);
+        point_read(0, row, shadow_col, point);
+        if (point != logic_table.point(0, row, shadow_col))
+          fail($sformatf("point read 0/%0d/%0d during calibration gives %04h, expected %04h", row, shadow_col, point,
+                         logic_table.point(0, row, shadow_col)));
+        reads++;
+      end
+
+      void'(stream_switch(SEG_IDLE));
+      datapath_reset(ctrl);
+      reg_write(REG_CTRL, 0);
+      cal_model = 1'b0;
+      reconcile_updates(last_drop_edge - 40, 1'b1, "datapath reset after host reads", tears);
+      for (int site = 0; site < 4; site++)
+        for (int r = rows[site]; r <= rows[site] + 1; r++)
+          for (int c = cols[site] - 1; c <= cols[site] + 1; c++) begin
+            index = word_index(0, r, c);
+            read_word_at(index, word);
+            if (word != logic_table.word[index])
+              fail($sformatf("after %0d host reads during calibration: word %0d reads %08h, expected %08h", reads,
+                             index, word, logic_table.word[index]));
+          end
+      note($sformatf("%0d host reads during calibration, updates of phase 0 all made", reads));
     endtask
 
     // ------------------------------------------------------------------
@@ -1052,6 +1128,128 @@ package pwlc_tb_tests_pkg;
       ring_ready();
     endtask
 
+    // TBL_WDATA_GO with rst_n falling just after the given number of core edges from the ring edge that
+    // takes the request
+    task cut_point_write(input int phase, input int row, input int col, input bit [15:0] value, input int edges);
+      byte unsigned frame [];
+      byte unsigned reply [];
+      int starts;
+      goto_point(phase, row, col);
+      access_frame(REG_TBL_WDATA_GO, value, frame);
+      drop_allowed = 1'b1;
+      starts = frames_started;
+      fork
+        send(frame, reply, 1'b0);
+        begin
+          wait (frames_started > starts);
+          wait (bench.cycle >= last_start + 6);
+          repeat (edges) @(posedge bench.core_clk);
+          #1.0;
+          bench.check_forward = 1'b0;
+          bench.rst_n = 1'b0;
+          #1.0;
+          bench.expect_quiet = 1'b1;
+          #159.0;
+          bench.expect_quiet = 1'b0;
+          bench.rst_n = 1'b1;
+        end
+      join
+      shadow_phase = 0;
+      shadow_row = 0;
+      shadow_col = 0;
+      access_count = 0;
+      cal_model = 1'b0;
+      host_writes.delete();
+      view_queue.delete();
+      ring_ready();
+    endtask
+
+    // Point col of phase 3 row 0 is left with unequal copies. rst_n cuts its write between word col-1
+    // and word col, at a core edge found by trying each in turn.
+    task tear_point(input int col, output bit torn);
+      bit [31:0] below;
+      bit [31:0] at;
+      bit [15:0] old;
+      bit [15:0] value;
+      int index_below;
+      int index_at;
+      index_below = word_index(3, 0, col - 1);
+      index_at = word_index(3, 0, col);
+      torn = 1'b0;
+      for (int edges = 4; edges < 10 && !torn; edges++) begin
+        old = logic_table.point(3, 0, col);
+        value = old ^ 16'(rand_range(1, 65535));
+        cut_point_write(3, 0, col, value, edges);
+        read_word_at(index_below, below);
+        read_word_at(index_at, at);
+        if (below[15:0] != logic_table.word[index_below][15:0] || at[31:16] != logic_table.word[index_at][31:16]
+            || (below[31:16] != old && below[31:16] != value) || (at[15:0] != old && at[15:0] != value))
+          fail($sformatf("rst_n %0d core edges into a point write: words %08h %08h, point %04h or %04h expected", edges,
+                         below, at, old, value));
+        logic_table.word[index_below] = below;
+        logic_table.word[index_at] = at;
+        view_table.word[index_below] = below;
+        view_table.word[index_at] = at;
+        torn = below[31:16] != at[15:0];
+        if (torn)
+          note($sformatf("rst_n %0d core edges into the write of point 3/0/%0d left copies %04h and %04h", edges, col,
+                         at[15:0], below[31:16]));
+      end
+    endtask
+
+    // Updates of row 31 use only the odd macro, so they must leave the unequal copies of a point in
+    // row 0 as they are. Phase 3 takes every sample in row 31 at the torn column.
+    task torn_copies_kept();
+      int col;
+      bit torn;
+      int x [4];
+      int ctrl;
+      int start_edge;
+      int updates;
+      int tears;
+      bit [31:0] word;
+
+      col = rand_range(8, 14);
+      tear_point(col, torn);
+      if (!torn) begin
+        fail($sformatf("no rst_n timing left point 3/0/%0d with unequal copies", col));
+        return;
+      end
+
+      for (int i = 0; i < 256; i++) begin
+        x[3] = rand_range(1920, 2047);
+        x[2] = x[3] - (512 * col - 4096 + rand_range(0, 511));
+        x[1] = rand_range(-2048, 2047);
+        x[0] = rand_range(-2048, 2047);
+        file_input[i] = {12'(x[3]), 12'(x[2]), 12'(x[1]), 12'(x[0])};
+      end
+      file_length = 256;
+      ctrl = 3 | (rand_range(0, 1) << 4) | (rand_range(4, 8) << 8);
+      configure_cal(rand32(), rand_range(1500, 3000), 0, ctrl);
+      start_edge = edge_count;
+      align_then(SEG_FILE, 3000, "row 31 updates");
+      wait_outputs(300);
+      void'(stream_switch(SEG_IDLE));
+      chip_reset(160.0);
+      ring_ready();
+      reconcile_updates(last_drop_edge - 3, 1'b0, "rst_n after row 31 updates", tears);
+
+      updates = 0;
+      foreach (update_log[i])
+        if (update_log[i].taken_edge > start_edge && update_log[i].index[0] == word_index(3, 31, col - 1))
+          updates++;
+      if (updates == 0)
+        fail($sformatf("no update of row 31 column %0d in phase 3", col));
+      for (int c = col - 1; c <= col; c++) begin
+        read_word_at(word_index(3, 0, c), word);
+        if (word != logic_table.word[word_index(3, 0, c)])
+          fail($sformatf("word %0d of phase 3 row 0 reads %08h after %0d updates of row 31, expected %08h", c, word,
+                         updates, logic_table.word[word_index(3, 0, c)]));
+      end
+      note($sformatf("point 3/0/%0d kept its unequal copies through %0d updates of row 31", col, updates));
+      repair_point(3, 0, col, "torn point in row 0");
+    endtask
+
     task test_reset_rst();
       int ring_offset;
       int tears;
@@ -1084,6 +1282,7 @@ package pwlc_tb_tests_pkg;
         check_random_words(24, $sformatf("words after rst_n in round %0d", round));
       end
       note($sformatf("%0d points were left with unequal copies and written again", total_tears));
+      torn_copies_kept();
 
       align_then(SEG_RANDOM, 3000, "after the last rst_n");
       wait_outputs(200);
@@ -1626,13 +1825,23 @@ package pwlc_tb_tests_pkg;
         fail($sformatf("STATUS %04h after lane 1 stopped for 10 cycles", value));
       else
         note($sformatf("STATUS %04h after lane 1 stopped for 10 cycles", value));
+
+      // lane 1 clock stopped through the datapath reset
+      lane_stall[1] = 1000000;
       void'(stream_switch(SEG_IDLE));
       core_cycles(40);
       datapath_reset(0);
       expect_status('h00FF, 'h0000, "underflow cleared by a datapath reset");
+
+      // The clock comes back while the core is armed and the stream is idle. A lane that still
+      // held its writing state would fill its FIFO without a marker and force a retry.
+      core_cycles(16);
+      lane_stall[1] = 1;
+      core_cycles(24);
       score_on = 1'b1;
       align_then(SEG_RANDOM, 3000, "after the underflow");
       wait_outputs(100);
+      expect_status('h00FF, 'h0001, "lane 1 clock stopped through a datapath reset");
       score_on = 1'b0;
       lane_rush[2] = 10;
       core_cycles(40);
@@ -1651,6 +1860,71 @@ package pwlc_tb_tests_pkg;
 
     // ------------------------------------------------------------------
     // register ring
+
+    // the next frame takes its first byte at ring cycle target
+    task wait_frame_start(input int target);
+      do
+        @(negedge bench.ring_clk);
+      while (bench.cycle < target - 2);
+    endtask
+
+    // A point write whose status byte arrives in the first ring cycle after the step of TBL_ADDR must
+    // use the stepped address. Frames cannot follow a short access that closely, so the step ends a fill,
+    // and the write moves one ring cycle later after each refusal until it is taken.
+    task access_after_step(input int phase, input int row, input int col);
+      bit [15:0] fill_value;
+      bit [15:0] point;
+      int result;
+      byte unsigned status;
+      int fill_start;
+      int gap;
+      int refused_first;
+      bit taken;
+
+      taken = 1'b0;
+      refused_first = 0;
+      gap = int'($ceil(256.0 * clock_period / 40.0));
+      while (!taken && refused_first < 20) begin
+        fill_value = 16'(rand32());
+        point = ~fill_value;
+        goto_point(phase, row, col);
+        reg_write(REG_TBL_WDATA, fill_value);
+        table_start(REG_TBL_CMD, CMD_FILL | CMD_INCREMENT);
+        fill_start = last_start;
+        logic_table.fill(fill_value);
+        view_table.fill(fill_value);
+        host_writes.delete();
+        advance_shadow();
+
+        wait_frame_start(fill_start + gap);
+        access(1'b1, REG_TBL_WDATA_GO, point, result, status);
+        if (last_start != fill_start + gap)
+          fail($sformatf("TBL_WDATA_GO left %0d ring cycles after the fill, not %0d", last_start - fill_start, gap));
+        taken = !status[FRAME_REFUSED];
+        if (taken) begin
+          access_count++;
+          logic_table.set_point(shadow_phase, shadow_row, shadow_col, point);
+          view_table.set_point(shadow_phase, shadow_row, shadow_col, point);
+          advance_shadow();
+        end else begin
+          refused_first++;
+          gap++;
+        end
+        table_wait();
+      end
+
+      if (!taken) begin
+        fail("TBL_WDATA_GO after an incrementing fill was refused 20 times");
+        return;
+      end
+      note($sformatf("TBL_WDATA_GO taken %0d ring cycles after an incrementing fill, %0d cycles earlier refused",
+                     gap, refused_first));
+      if (refused_first == 0)
+        fail("TBL_WDATA_GO was taken at the first try, so the first free cycle was not found");
+      check_point_copies(phase, row, col + 1, point, "point write just after the step of TBL_ADDR");
+      check_point_copies(phase, row, col, logic_table.point(phase, row, col), "point before the step of TBL_ADDR");
+      reg_write(REG_STATUS, 'h0800);
+    endtask
 
     task check_rw(input byte unsigned address, input int mask, input string name);
       int value;
@@ -1813,6 +2087,8 @@ package pwlc_tb_tests_pkg;
       logic_table.set_point(0, 9, 0, 16'h0F0F);
       expect_register(REG_TBL_ADDR, 'hFFFF, table_address(0, 9, 0), "TBL_ADDR after a point write without increment");
       check_point_copies(0, 9, 0, 16'h0F0F, "point write by TBL_CMD at column 0");
+      access_after_step(rand_range(0, 3), rand_range(0, 31), rand_range(0, 14));
+      goto_point(0, 9, 0);
 
       // refusals
       reg_write(REG_STATUS, 'h0800);
@@ -1830,6 +2106,18 @@ package pwlc_tb_tests_pkg;
       read_status(value);
       if (!value[ST_REFUSED])
         fail($sformatf("STATUS %04h: refused not set", value));
+
+      // refused kept by STATUS frames that are not writes to this node
+      access(1'b0, REG_STATUS, 'h0800, result, status);
+      if (!result[ST_REFUSED])
+        fail($sformatf("STATUS %04h read with bit 11 in the frame: refused not set", result));
+      frame = '{8'h3D, 8'h01, REG_STATUS, 8'h08, 8'h00, 8'h00};
+      send(frame, reply);
+      reg_write(REG_STATUS, 'h07FF);
+      read_status(value);
+      if (!value[ST_REFUSED])
+        fail($sformatf("STATUS %04h: refused cleared by a read, a frame for another node or a write without bit 11",
+                       value));
       expect_register(REG_TBL_WDATA, 'hFFFF, 'h4455, "TBL_WDATA after a refused TBL_WDATA_GO");
       expect_register(REG_TBL_ADDR, 'hFFFF, table_address(0, 9, 0), "TBL_ADDR after refused accesses");
       table_wait();
