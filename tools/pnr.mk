@@ -28,7 +28,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
   -o $(PNR_RESULTS)/1_1_yosys_canonicalize.rtlil
 
-PNR_INPUTS := $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
+PNR_SETTINGS := $(PNR_WORK)/settings.sha256
+PNR_INPUTS := $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_SETTINGS)
+
+# The flow tracks its stages by date alone, so a change of the layout
+# settings' content clears the floorplan and placement to be made again.
+$(PNR_SETTINGS): pnr-always
+	mkdir -p $(@D)
+	sha256sum flow/*.tcl flow/config.mk > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else $(ORFS) clean_floorplan clean_place > /dev/null; mv $@.new $@; fi
 
 $(PNR_BUILD)/syn/pwlc.v $(PNR_BUILD)/syn/pwlc.sdc:
 	$(MAKE) synth
