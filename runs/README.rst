@@ -41,4 +41,15 @@ file.
      - 40,882 placed
      - 686,110
 
-Records: ``synth_frac_w.rst``, ``place_frac5.rst``.
+   * - ``place_banks``
+     - ``a01d44d``
+     - detailed placement
+     - +0.226
+     - 0.000
+     - not run (no tree)
+     - 0.085 (placement density)
+     - not run
+     - 38,216 placed (31,825 synthesized)
+     - 631,921
+
+Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``.

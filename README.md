@@ -21,15 +21,16 @@ clock trees, routing, GDS and a whole sign-off run come next.
 |---|---|---|---|
 | throughput | 4 samples a cycle | 4.000 | bench `workload`, sign-off `bench` check |
 | latency, FIFO read to output | at most 13 cycles | 12 | bench `workload` and `latency` |
-| bench runs | all pass | 10 of 10 pass, 15 s | `make -C tb runs` |
-| setup, slow corner, func | 0 ns | -0.030 ns after placement, ideal clocks | `place_frac5`, `a8a0165` |
+| bench runs | all pass | 10 of 10 pass, 19.6 s | sign-off `bench` check, `a01d44d` |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20, no survivor | sign-off `mutants` check, `a01d44d` |
+| setup, slow corner, func | 0 ns | +0.226 ns after placement, ideal clocks | `place_banks`, `a01d44d` |
 | setup, fast corner and scan mode | 0 ns | not run | |
 | hold, both corners | 0 ns | not run | |
-| cells as placed | about 31,000 | 40,882 (3,781 tie cells) | `place_frac5`, `a8a0165` |
-| utilization | 52% | 52.0% | `place_frac5`, `a8a0165` |
-| outline | 1.6:1, long edges west and east | 1,348.8 x 2,158.1 um | `place_frac5`, `a8a0165` |
-| channel density | at most 60% | 52.0 to 52.5% | `place_frac5`, `a8a0165` |
-| static IR drop | at most 3% per rail | 1.33% VDD, 1.11% VSS (estimate, default activity, no tree) | `place_frac5`, `a8a0165` |
+| cells as placed | about 31,000 | 38,216 (3,649 tie cells); 31,825 synthesized | `place_banks`, `a01d44d` |
+| utilization | 52% | 51.9% | `place_banks`, `a01d44d` |
+| outline | 1.6:1, long edges west and east | 1,324.8 x 2,119.7 um | `place_banks`, `a01d44d` |
+| channel density | at most 60% | 44.9 to 45.9% | `place_banks`, `a01d44d` |
+| static IR drop | at most 3% per rail | 1.87% VDD, 1.68% VSS (estimate, default activity, no tree) | `place_banks`, `a01d44d` |
 | lane capture spread | at most 350 ps | not run (needs the clock trees) | |
 | fclk insertion delay | at most 1.2 ns | not run | |
 | core_clk insertion, skew | at most 2.7 ns, 0.6 ns | not run | |
