@@ -219,8 +219,8 @@ Outline
 The die is 1.6 times as tall as wide, with the long edges west and east.
 With 0.60 mm2 of cells (estimate before synthesis) and 0.77 mm2 of macros
 at 52% utilization of the core less the 0.04 mm2 keep-out, the core needs
-1.37 / 0.52 + 0.04 = 2.67 mm2, so about 1,293 x 2,069 um. The first placement measured 0.686 mm2 of cells after
-repair, which gives a die of 1,348.8 x 2,158.1 um with a 10 um core margin
+1.37 / 0.52 + 0.04 = 2.67 mm2, so about 1,293 x 2,069 um. The latest placement measured 0.632 mm2 of cells after
+repair, which gives a die of 1,324.8 x 2,119.7 um with a 10 um core margin
 (``flow/config.mk`` derives it from that one figure). The outline is fixed
 at RTL freeze from the measured area.
 
@@ -232,8 +232,8 @@ running from its lane pins on the west edge to its output pins on the east
 edge. Each stripe holds the odd macro at the bottom, mirrored so that its
 pins face up, a channel, and the even macro above with its pins facing
 down. Neighbouring stripes meet back to back with 20 um between their
-macros. With the die at 2,158 um (below) the channel is 240.6 um:
-4 x (137 + 240.6 + 137) + 3 x 20 = 2,118 um of the core.
+macros. With the die at 2,120 um (below) the channel is 230.5 um:
+4 x (137 + 230.5 + 137) + 3 x 20 = 2,078 um of the core.
 
 Across the die, a west part of about 390 um holds the lane capture, FIFOs,
 alignment, indexers and the ring node (north-west, next to its pins); the
