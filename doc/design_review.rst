@@ -4,7 +4,7 @@ pwlc design review
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. A second review of the plan
 added cases C1 to C5, writing the specification found S1 to S3, and the
-first placement found P1. Each
+first synthesis and placement found P1 and P2. Each
 row gives the failing case, its severity, the fix, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -180,3 +180,16 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - The updater stands at mid height in the west part, next to the
        indexers.
      - placement run ``place_frac5`` (channel and strip density)
+   * - P2
+     - The updater's budget of 5,000 cells cannot hold the specified
+       arithmetic at one sample every 4 cycles: a sample needs 13 products
+       (five of 16 x 17 bits for the tone and loops, four of 16 x 11 for
+       the weights, four of 27 x 12 for the gain steps), so at least three
+       or four multipliers of about 1,600 cells each. Synthesis gives
+       9,500 cells.
+     - medium
+     - None yet. Taking a sample every 16 cycles would let one multiplier
+       serve each kind of product, at a quarter of the adaptation rate;
+       that is an architecture change and needs its own review.
+     - ``runs/synth_frac_w.rst``, ``runs/place_banks.rst``; open in
+       ``signoff/pending`` (``cells_placed``)
