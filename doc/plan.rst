@@ -6,10 +6,9 @@ interleaved digitizer, together with the four-lane source-synchronous capture
 from the sub-converters. It is built as one flat block in IHP SG13G2 at
 140 MHz, about 31,000 standard cells and eight two-port SRAMs, and handed to
 chip integration as GDS, netlist, constraints for both modes and a lane
-timing sheet. This page is the plan: units, pipeline, memories, clocks,
-floorplan and the budgets behind them. What is seen at the ports and
-registers is specified in ``doc/interface.rst``, which the reference model
-and the testbench follow.
+timing sheet. What is seen at the ports and registers is specified in the
+interface specification, which the reference model and the testbench
+follow.
 
 How it works
 ------------
@@ -326,13 +325,13 @@ Verification
 ------------
 
 The Python reference model (``model/pwlc_model.py``) follows
-``doc/interface.rst`` to the bit and the cycle. It generates the calibration
+interface specification to the bit and the cycle. It generates the calibration
 vectors in ``tests/cases/`` (``model/make_cases.py``). The self-checking
 testbench (``tb/``) was written from the specification by an engineer other
 than the RTL's authors; it carries its own reference of the static
 correction and checks every output word, and compares calibration runs with
 the model's vectors. Its runs, the review findings they cover and their
-results are listed in ``doc/design_review.rst`` and the README.
+results are listed in the design review table and the README.
 
 Sign-off is the ``signoff`` command, configured in ``signoff/pwlc.toml``.
 The project's own scripts cover what it does not measure: lane spread and
