@@ -327,8 +327,8 @@ Verification
 The Python reference model (``model/pwlc_model.py``) follows
 interface specification to the bit and the cycle. It generates the calibration
 vectors in ``tests/cases/`` (``model/make_cases.py``). The self-checking
-testbench (``tb/``) was written from the specification by an engineer other
-than the RTL's authors; it carries its own reference of the static
+testbench (``tb/``) is written from the specification alone, not from the
+RTL; it carries its own reference of the static
 correction and checks every output word, and compares calibration runs with
 the model's vectors. Its runs, the review findings they cover and their
 results are listed in the design review table and the README.
