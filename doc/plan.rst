@@ -325,7 +325,7 @@ Verification
 ------------
 
 The Python reference model (``model/pwlc_model.py``) follows
-interface specification to the bit and the cycle. It generates the calibration
+the interface specification to the bit and the cycle. It generates the calibration
 vectors in ``tests/cases/`` (``model/make_cases.py``). The self-checking
 testbench (``tb/``) is written from the specification alone, not from the
 RTL; it carries its own reference of the static
