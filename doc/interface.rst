@@ -161,7 +161,8 @@ records in ``STATUS.fail_lanes`` which lanes had their marker at that
 moment. A lane that never sends its marker shows as a zero there.
 
 In RUN, a read with a level of 0 sets ``STATUS.underflow``, and a level of 8
-or more sets ``STATUS.overflow``. Both are sticky until a reset. The data
+or more sets ``STATUS.overflow``. The level is 4 bits wide and wraps, so a
+lane that has run dry reads as overflowing too. Both are sticky until a reset. The data
 path goes on running; the host realigns by a datapath reset.
 
 The first word read is the marker. With all lanes read in one cycle, output
@@ -477,7 +478,10 @@ Registers
      - result of the last read: a point read gives ``{g, o}`` in
        ``TBL_RDATA_LO``; a word read gives the whole word
 
-Unlisted addresses read as 0 and set the bad address bit. ``STATUS`` bits 1 to 7 are
+Unlisted addresses read as 0 and set the bad address bit. A read of a
+write-only register returns 0 and a write to a read-only register is
+ignored; neither sets the bad address bit. A ``TBL_CMD`` value other than 1
+to 4 starts nothing and is not refused. ``STATUS`` bits 1 to 7 are
 cleared by a datapath reset or ``rst_n``; writing ``STATUS`` with bit 11 set
 clears ``refused``. ``FREQ``, ``AMPL``, ``SETTLE``, ``mu_shift`` and
 ``kp_shift`` are read by the core without a handshake and must be written
@@ -520,7 +524,8 @@ Where requests meet
    * - table access with ``dp_reset`` set or the datapath in reset
      - refused
    * - ``dp_reset`` set while a table access is in progress
-     - the datapath reset starts once the access has ended
+     - the datapath reset starts once the access has ended; if
+       ``dp_reset`` is cleared before that, no datapath reset takes place
    * - fill with ``cal_en`` set
      - refused
    * - write of ``CTRL`` and any access in one frame
