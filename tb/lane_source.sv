@@ -2,7 +2,9 @@
 module lane_source #(
   parameter int LANE = 0
 ) (
-  output logic        fclk,
+  // Starts low. From an unknown start the first assignment would be a falling
+  // edge at time 0, which counts a word and shifts this lane by one.
+  output logic        fclk = 1'b0,
   output logic [11:0] data
 );
   import pwlc_tb_pkg::*;
@@ -16,7 +18,6 @@ module lane_source #(
 
   // clock, drifting one picosecond every 16 cycles
   initial begin
-    fclk = 1'b0;
     wait (clocks_running);
     #(lane_phase[LANE]);
     forever begin

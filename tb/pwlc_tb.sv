@@ -123,9 +123,13 @@ module pwlc_tb;
     test.ring_phase = 40.0 * real'(rand_range(0, 999)) / 1000.0;
 
     // Whole-word skews are whole-cycle skews only with lanes of one phase.
+    // The core edges are kept about half a period from the lane edges,
+    // because where they meet a zero-delay netlist can settle each lane's
+    // pointer crossing its own way and add a cycle of skew.
     if (test.test_name == "align") begin
       for (int lane = 0; lane < 4; lane++)
         lane_phase[lane] = clock_period * 0.45;
+      test.core_phase = lane_phase[0] + clock_period * real'(rand_range(400, 600)) / 1000.0;
       drift_limit_ps = 0;
     end
 
