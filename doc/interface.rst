@@ -155,8 +155,11 @@ The level is the core's view of a FIFO: the synchronized write count minus
 the read count. It lags the true fill by two or three cycles, and the first
 read follows the decision by one cycle, so the limits above keep the true
 fill of every FIFO at 7 or less. Lanes whose markers arrive up to 2 core
-cycles apart are aligned. Further apart, the leading lane reaches level 4
-first, alignment flushes and re-arms, sets ``STATUS.align_retry`` and
+cycles apart are aligned, counted as the core samples the lanes: when the
+``core_clk`` edge meets the lane clocks' edges, a synchronizer can resolve a
+cycle late and two words of skew look like three, and alignment then
+retries until the synchronizers resolve otherwise. Further apart, the
+leading lane reaches level 4 first, alignment flushes and re-arms, sets ``STATUS.align_retry`` and
 records in ``STATUS.fail_lanes`` which lanes had their marker at that
 moment. A lane that never sends its marker shows as a zero there.
 
