@@ -132,3 +132,11 @@ What was not checked
 The +24% growth comes from one placement, before the clock tree, hold
 repair and routing, of a netlist a few RTL edits older than the sweep. The
 counts move with every RTL change.
+
+After the bank change
+---------------------
+
+The banks were later made smaller (run ``place_banks``), which took the
+whole block at ``FRAC_W = 5`` from 33,955 to 31,825 synthesized cells and
+38,216 placed instances. The widths above 5 add the same cells as before,
+so 5 is still the width nearest the plan.

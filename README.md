@@ -24,7 +24,7 @@ clock trees, routing, GDS and a whole sign-off run come next.
 | bench runs | all pass | 10 of 10 pass, 19.6 s | sign-off `bench` check, `a01d44d` |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20, no survivor | sign-off `mutants` check, `a01d44d` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | sign-off `coverage` check, `a6916cc` |
-| gate-level bench, synthesized netlist | every run from 4 starts | 10 of 10 runs from 3 random starts and all ones; layout netlist not yet made | sign-off `gatesim` check, with the lane clock fix |
+| gate-level bench, synthesized netlist | every run from 4 starts | 10 of 10 runs from 3 random starts and all ones; layout netlist not yet made | sign-off `gatesim` check, `d575a6d` |
 | setup, slow corner, func | 0 ns | +0.226 ns after placement, ideal clocks | `place_banks`, `a01d44d` |
 | setup, fast corner and scan mode | 0 ns | not run | |
 | hold, both corners | 0 ns | not run | |
