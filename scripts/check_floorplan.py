@@ -520,7 +520,7 @@ def main():
     except (CheckError, OSError, KeyError, ValueError) as error:
         checker.failed += 1
         print(f"FAIL could not check: {error}")
-    print(f"{checker.passed} passed, {checker.failed} failed")
+    print(f"floorplan rules: {checker.passed} hold, {checker.failed} broken")
     return 1 if checker.failed else 0
 
 
