@@ -19,8 +19,8 @@ clock trees, routing, GDS and a whole sign-off run come next.
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| throughput | 4 samples a cycle | 4.000 | bench `workload`, sign-off `bench` check |
-| latency, FIFO read to output | at most 13 cycles | 12 | bench `workload` and `latency` |
+| throughput | 4 samples a cycle | 4.000 | bench `workload`, sign-off `bench` check, `a01d44d` |
+| latency, FIFO read to output | at most 13 cycles | 12 | bench `workload` and `latency`, `a01d44d` |
 | bench runs | all pass | 10 of 10 pass, 19.6 s | sign-off `bench` check, `a01d44d` |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20, no survivor | sign-off `mutants` check, `a01d44d` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | sign-off `coverage` check, `a6916cc` |
