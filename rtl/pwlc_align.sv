@@ -85,10 +85,12 @@ module pwlc_align (
     end
   end
 
-  assign arm = state != FLUSH;
+  // Arm and aligned cross into other clock domains, so each is taken
+  // straight from one state bit, with no decode that could glitch.
+  assign arm = state[0];
   assign flush = state == FLUSH;
   assign rd_en = state == RUN;
-  assign aligned = state == RUN;
+  assign aligned = state[1];
 
   // read tracking
   always_ff @(posedge core_clk) begin
