@@ -60,10 +60,15 @@ set_output_delay {*}$ring_outside -max 20.0 [get_ports {ring_out_data* ring_out_
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out_data* ring_out_valid}]
 
 # idle scan ports
-set_input_delay {*}$core_outside -max 3.5714 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 3.5714 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+# Each chain holds one clock domain: 0 to 3 the lanes, 4 the ring and 5 to 12 the core.
+set chain_clocks {fclk0 fclk1 fclk2 fclk3 ring_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk}
+for {set chain 0} {$chain < 13} {incr chain} {
+    set chain_outside [at_mean_arrival [lindex $chain_clocks $chain]]
+    set_input_delay {*}$chain_outside -max 3.5714 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_outside -max 3.5714 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
 
 # reset pin
 # rst_n is asynchronous and reaches only synchronizers. The nominal delay keeps their inputs constrained, and the

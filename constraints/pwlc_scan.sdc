@@ -1,8 +1,7 @@
 # pwlc scan mode
 
 # tester clocks
-# The tester drives all six clock pins from one 25 MHz source, so the clocks are timed together here. Shift paths
-# that pass from one domain to another then get setup and hold checks like any other path.
+# The tester drives all six clock pins from one 25 MHz source, so the clocks are timed together here.
 foreach clock {core_clk fclk0 fclk1 fclk2 fclk3 ring_clk} {
     create_clock -name $clock -period 40.0 [get_ports $clock]
     set_clock_uncertainty -setup 1.2 [get_clocks $clock]
@@ -51,8 +50,26 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_in_data* ring_in_vali
 set_output_delay {*}$ring_outside -max 10.0 [get_ports {ring_out_data* ring_out_valid}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out_data* ring_out_valid}]
 
-# scan ports and reset
-set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_in* scan_en rst_n}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in* scan_en rst_n}]
-set_output_delay {*}$core_outside -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+# scan enable and reset
+# The core tree is the latest, so these are given against it and reach every domain with hold to spare.
+set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_en rst_n}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en rst_n}]
+
+# scan chains
+# Each chain holds one clock domain: 0 to 3 the lanes, 4 the ring and 5 to 12 the core.
+set chain_clocks {fclk0 fclk1 fclk2 fclk3 ring_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk}
+for {set chain 0} {$chain < 13} {incr chain} {
+    set chain_outside [at_mean_arrival [lindex $chain_clocks $chain]]
+    set_input_delay {*}$chain_outside -max 10.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_outside -max 10.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
+
+# capture between domains
+# The tester pulses one domain's clock at a time in capture, so a path from a lane or the ring into the core is
+# never launched and captured by one pulse. Shift paths stay inside one domain. Setup on these paths stays timed.
+foreach clock {fclk0 fclk1 fclk2 fclk3 ring_clk} {
+    # lane or ring to core: no capture pulse launches and captures both ends
+    set_false_path -hold -from [get_clocks $clock] -to [get_clocks core_clk]
+}
