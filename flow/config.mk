@@ -49,6 +49,7 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -56,4 +57,26 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PLACE_DENSITY ?= 0.55
 export PRE_RESIZE_TCL = $(FLOW_DIR)/release.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# clock tree
+# The kit's fanout limit of 8 binds clock nets too. The bound on skew keeps
+# the tree builder from spending skew on data paths.
+export PRE_CTS_TCL = $(FLOW_DIR)/capture_clock.tcl
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# routing
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export OR_SEED = 7
+
+# finishing
+# Decap cells break the kit's Metal1 rules next to some cells, so the core
+# is filled with plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
