@@ -11,6 +11,7 @@ PNR_BUILD := $(if $(realpath build),$(realpath build),$(CURDIR)/build)
 PNR_WORK := $(PNR_BUILD)/pnr
 PNR_NETLIST ?= $(PNR_BUILD)/syn/pwlc.v
 PNR_SDC ?= $(PNR_BUILD)/syn/pwlc.sdc
+PNR_FLOW_SDC := $(PNR_WORK)/flow.sdc
 PNR_RESULTS := $(PNR_WORK)/results/ihp-sg13g2/pwlc/base
 PNR_REPORTS := $(PNR_WORK)/reports/ihp-sg13g2/pwlc/base
 PNR_LOGS := $(PNR_WORK)/logs/ihp-sg13g2/pwlc/base
@@ -25,18 +26,36 @@ PNR_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(PNR_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
-  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_FLOW_SDC) PWLC_FLOW_SDC=$(PNR_FLOW_SDC) \
   -o $(PNR_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 PNR_SETTINGS := $(PNR_WORK)/settings.sha256
 PNR_INPUTS := $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_SETTINGS)
 
 # The flow tracks its stages by date alone, so a change of the layout
-# settings' content clears the floorplan and placement to be made again.
+# settings' content clears the stages they feed. Each group of stages has
+# its own digest, and a change clears that group and every later one.
+PNR_PLACE_FILES := flow/config.mk $(filter-out flow/capture_clock.tcl flow/post_cts.tcl flow/fastroute.tcl \
+  flow/picture.tcl flow/ci_checks.tcl,$(wildcard flow/*.tcl))
+PNR_CTS_FILES := flow/capture_clock.tcl flow/post_cts.tcl
+PNR_ROUTE_FILES := flow/fastroute.tcl
+
 $(PNR_SETTINGS): pnr-always
 	mkdir -p $(@D)
-	sha256sum flow/*.tcl flow/config.mk > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else $(ORFS) clean_floorplan clean_place > /dev/null; mv $@.new $@; fi
+	sha256sum $(PNR_PLACE_FILES) > $@.place
+	sha256sum $(PNR_CTS_FILES) > $@.cts
+	sha256sum $(PNR_ROUTE_FILES) > $@.route
+	if ! cmp -s $@.place $@.place.old; then \
+	  $(ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish > /dev/null; \
+	elif ! cmp -s $@.cts $@.cts.old; then \
+	  $(ORFS) clean_cts clean_route clean_finish > /dev/null; \
+	elif ! cmp -s $@.route $@.route.old; then \
+	  $(ORFS) clean_route clean_finish > /dev/null; \
+	fi
+	for group in place cts route; do mv $@.$$group $@.$$group.old; done
+	cat $@.*.old > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
 
 $(PNR_BUILD)/syn/pwlc.v $(PNR_BUILD)/syn/pwlc.sdc:
 	$(MAKE) synth
@@ -45,14 +64,21 @@ $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) pnr-always
 	mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
-$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) pnr-always
+# The flow leaves scan_en free, so that shift paths get hold repair.
+$(PNR_FLOW_SDC): $(PNR_SDC) pnr-always
+	mkdir -p $(@D)
+	grep -v "set_case_analysis 0 \[get_ports scan_en\]" $< > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_FLOW_SDC) pnr-always
 	mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
 .PHONY: pnr-always
 pnr-always:
 
-.PHONY: floorplan place ci-flow ci-checks ci-checks-bad check-floorplan check-floorplan-stage check-floorplan-bad \
+.PHONY: floorplan place cts route final ci-flow ci-checks ci-checks-bad check-floorplan check-floorplan-stage check-floorplan-bad \
   picture pnr-run clean-pnr
 
 floorplan: $(PNR_INPUTS)
@@ -62,6 +88,19 @@ place: $(PNR_INPUTS)
 	$(ORFS) place
 	cat $(PNR_REPORTS)/3_place_floorplan.rpt
 	sed -n '1,15p' $(PNR_REPORTS)/3_place_timing.rpt
+
+cts: $(PNR_INPUTS)
+	$(ORFS) cts
+
+route: $(PNR_INPUTS)
+	$(ORFS) route
+
+# final layout: database, DEF, netlist and the merged GDS
+PNR_FINAL := $(PNR_WORK)/final
+final: $(PNR_INPUTS)
+	$(ORFS) finish
+	mkdir -p $(PNR_FINAL)
+	for ext in odb def v sdc gds; do cmp -s $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/pwlc.$$ext || cp $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/pwlc.$$ext; done
 
 # CI: synthesis, the flow through global placement, its checks and the
 # floorplan check, and both checks once more on their bad inputs
