@@ -103,6 +103,12 @@ Ports
 ``scan_en`` and ``scan_in`` are read only once the chains are stitched in
 the layout. In functional use ``scan_mode`` and ``scan_en`` are held low.
 
+Each chain holds the flops of one clock domain: chains 0 to 3 lanes 0 to 3,
+chain 4 the ring and chains 5 to 12 the core. In test the six clock pins are
+driven from one 25 MHz source. Shift runs all domains together, and capture
+pulses one domain's clock at a time, so that no path between domains is
+launched and captured by the same pulse.
+
 Sample and output formats
 -------------------------
 
@@ -258,7 +264,10 @@ edge 1. The corrected words of that cycle appear at the outputs after edge
 12, with ``dec_valid`` high, and a new cycle follows at every edge. The
 latency is 12 core cycles, constant, and ``dec_valid`` stays high from then
 until a reset. ``LATENCY`` counts edges from edge 1 to the edge that raises
-``dec_valid``, both included, and reads 12.
+``dec_valid``, both included, and reads 12. It is read over the ring without
+a handshake and holds still from then until a reset. A ring frame lasts
+longer than those 12 cycles, so a read that follows a read of ``STATUS``
+with ``aligned`` set finds it still.
 
 Table timing
 ~~~~~~~~~~~~
