@@ -28,9 +28,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # die size
 # The die is 1.6 times as tall as wide. Its width follows from the cell area
-# measured after repair at placement (FRAC_W = 5, banks with write-through), so that cells
-# and macros fill 52% of the core less the keep-out.
-export PLACED_CELL_AREA ?= 631000
+# of the first routed layout (657,203 um2 without fill), so that cells and
+# macros fill 52% of the core less the keep-out. This is the outline frozen
+# with the RTL.
+export PLACED_CELL_AREA ?= 657203
 export CORE_MARGIN_UM = 10
 export KEEPOUT_UM = 200
 export DIE_WIDTH := $(shell awk -v cells=$(PLACED_CELL_AREA) -v m=$(CORE_MARGIN_UM) -v k=$(KEEPOUT_UM) 'BEGIN { \

@@ -1,4 +1,4 @@
-# Picture of the placed layout, from its DEF
+# Picture of a layout, from its DEF
 
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 set ::second_of {}
 set is_second {}
 foreach inst $flops {
-  if { ![regexp {(^|\.)(u_\w*sync\w*|u_\w*reset\w*)\.(meta|stage1)(\[|\$|$)} [$inst getName]] } {
+  if { ![regexp {(^|\.)(u_\w*sync\w*|u_\w*reset\w*)\.(meta|stage1)(\\?\[|\$|$)} [$inst getName]] } {
     continue
   }
   set net [[$inst findITerm Q] getNet]
@@ -56,6 +56,7 @@ foreach inst $flops {
   dict set ::second_of [$inst getName] [lindex $found 0]
   dict set is_second [[lindex $found 0] getName] 1
 }
+utl::info FLW 928 "Keeping [dict size $::second_of] synchronizer first stages beside their second stages."
 
 proc location { inst } {
   set box [$inst getBBox]
@@ -202,14 +203,30 @@ proc output_net { inst } {
   return $net
 }
 
+# port buffers
+# Ports were buffered before the chains existed, so each scan port gets its
+# own buffer here, beside its pin.
+set ::port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+proc port_buffer_at { port name } {
+  set box [$port getBBox]
+  set inst [odb::dbInst_create [ord::get_db_block] $::port_buffer $name]
+  $inst setLocation [$box xMin] [expr { [$box yMax] + 12 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 set stitched 0
 for { set chain 0 } { $chain < 13 } { incr chain } {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$in_port getNet]
-  if { $previous == "NULL" } {
-    set previous [odb::dbNet_create $block "scan_in_$chain"]
-    $in_port connect $previous
+  set port_net [$in_port getNet]
+  if { $port_net == "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_in_port_$chain"]
+    $in_port connect $port_net
   }
+  set buffer [port_buffer_at $in_port "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_$chain"]
+  [$buffer findITerm X] connect $previous
   foreach inst $order($chain) {
     set scan_data [$inst findITerm SCD]
     set old [$scan_data getNet]
@@ -229,7 +246,11 @@ for { set chain 0 } { $chain < 13 } { incr chain } {
     $out_port disconnect
     lappend old_ties $old
   }
-  $out_port connect $previous
+  set buffer [port_buffer_at $out_port "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm X] connect $port_net
+  $out_port connect $port_net
   utl::info FLW 925 "Scan chain $chain: [llength $order($chain)] flops."
 }
 
@@ -254,6 +275,9 @@ foreach net [lsort -unique $old_ties] {
     odb::dbNet_destroy $net
   }
 }
+
+# Repair would take the port buffers out again.
+set_dont_touch [get_cells {scan_in_buffer_* scan_out_buffer_*}]
 
 if { $stitched != [llength $flops] } {
   utl::error FLW 926 "Stitched $stitched of [llength $flops] scan flops."
