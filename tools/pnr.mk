@@ -8,7 +8,7 @@ PNR_THREADS ?= 4
 # laypnr mishandles some paths through the build link, so the flow is given
 # real paths. In a fresh clone build/ is a plain folder made by synthesis.
 PNR_BUILD := $(if $(realpath build),$(realpath build),$(CURDIR)/build)
-PNR_WORK := $(PNR_BUILD)/pnr
+PNR_WORK ?= $(PNR_BUILD)/pnr
 PNR_NETLIST ?= $(PNR_BUILD)/syn/pwlc.v
 PNR_SDC ?= $(PNR_BUILD)/syn/pwlc.sdc
 PNR_FLOW_SDC := $(PNR_WORK)/flow.sdc
@@ -36,7 +36,7 @@ PNR_INPUTS := $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_SETT
 # settings' content clears the stages they feed. Each group of stages has
 # its own digest, and a change clears that group and every later one.
 PNR_PLACE_FILES := flow/config.mk $(filter-out flow/capture_clock.tcl flow/post_cts.tcl flow/fastroute.tcl \
-  flow/picture.tcl flow/ci_checks.tcl,$(wildcard flow/*.tcl))
+  flow/picture.tcl flow/ci_checks.tcl flow/final_def.tcl,$(wildcard flow/*.tcl))
 PNR_CTS_FILES := flow/capture_clock.tcl flow/post_cts.tcl
 PNR_ROUTE_FILES := flow/fastroute.tcl
 
@@ -78,8 +78,8 @@ $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_FLOW_SDC) pnr-always
 .PHONY: pnr-always
 pnr-always:
 
-.PHONY: floorplan place cts route final ci-flow ci-checks ci-checks-bad check-floorplan check-floorplan-stage check-floorplan-bad \
-  picture pnr-run clean-pnr
+.PHONY: floorplan place cts route final check-floorplan-final ci-flow ci-checks ci-checks-bad check-floorplan check-floorplan-stage check-floorplan-bad \
+  picture picture-final pnr-run clean-pnr
 
 floorplan: $(PNR_INPUTS)
 	$(ORFS) floorplan
@@ -100,7 +100,9 @@ PNR_FINAL := $(PNR_WORK)/final
 final: $(PNR_INPUTS)
 	$(ORFS) finish
 	mkdir -p $(PNR_FINAL)
-	for ext in odb def v sdc gds; do cmp -s $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/pwlc.$$ext || cp $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/pwlc.$$ext; done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_def.tcl FINAL_DEF=$(PNR_WORK)/final_def.def RUN_LOG_NAME_STEM=final_def
+	cmp -s $(PNR_WORK)/final_def.def $(PNR_FINAL)/pwlc.def || cp $(PNR_WORK)/final_def.def $(PNR_FINAL)/pwlc.def
+	for ext in odb v sdc gds; do cmp -s $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/pwlc.$$ext || cp $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/pwlc.$$ext; done
 
 # CI: synthesis, the flow through global placement, its checks and the
 # floorplan check, and both checks once more on their bad inputs
@@ -152,6 +154,10 @@ check-floorplan: place $(PNR_REPORTS)/flow_settings.txt
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/3_place.def \
 	  $(foreach lef,$(PNR_LEFS),--lef $(lef)) --settings $(PNR_REPORTS)/flow_settings.txt
 
+check-floorplan-final: $(PNR_REPORTS)/flow_settings.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_FINAL)/pwlc.def \
+	  $(foreach lef,$(PNR_LEFS),--lef $(lef)) --settings $(PNR_REPORTS)/flow_settings.txt
+
 check-floorplan-stage: $(PNR_REPORTS)/flow_settings.txt
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/$(CHECK_STAGE).def \
 	  $(foreach lef,$(PNR_LEFS),--lef $(lef)) --settings $(PNR_REPORTS)/flow_settings.txt
@@ -177,6 +183,14 @@ picture: place
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  PICTURE_DEF=$(PNR_RESULTS)/3_place.def PICTURE_FILE=$(CURDIR)/runs/place.png RUN_LOG_NAME_STEM=picture
 	test -s runs/place.png
+
+picture-final:
+	test -s $(PNR_FINAL)/pwlc.def
+	mkdir -p runs
+	rm -f runs/final.png
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  PICTURE_DEF=$(PNR_FINAL)/pwlc.def PICTURE_FILE=$(CURDIR)/runs/final.png RUN_LOG_NAME_STEM=picture_final
+	test -s runs/final.png
 
 # a script of one's own in the flow's setting: make pnr-run PNR_SCRIPT=file.tcl
 pnr-run:
