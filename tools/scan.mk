@@ -1,0 +1,121 @@
+# scan rules check and scan shift simulation of the layout netlist with poppy
+
+POPPY ?= poppy
+PYTHON ?= python3
+
+NETLIST ?= build/pnr/final/pwlc.v
+
+SCAN_DIR := build/scan
+SCAN_SEED ?= 1
+SCAN_THREADS ?= 4
+SCAN_TIMEOUT_S ?= 300
+SCAN_LIBS := --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# flop pins the bench watches: the CTRL dp_reset bit, the core's datapath
+# reset state and the reset inputs of the lane reset synchronizers
+SCAN_PROBES := --probe dp_reset=u_ring.ctrl_dp_reset --probe resetting=u_reset.resetting \
+  $(foreach lane,0 1 2 3,--probe lane$(lane)_reset=u_reset.g_lane[$(lane)].u_lane_reset.stage1:RESET_B)
+
+# rules check, which also writes the bench's chains.svh; exit 1 is a
+# broken rule, exit 2 an input it could not read
+# $(1) folder, $(2) netlist
+define scan_check
+	$(PYTHON) scripts/check_scan.py $(2) $(SCAN_LIBS) --include $(1)/chains.svh $(SCAN_PROBES) > $(1)/check.txt
+endef
+
+# The netlist starts from X with the kit's cell models, and -nospecify ties
+# the models' delayed inputs straight to their pins.
+# $(1) folder, $(2) netlist
+define scan_files
+	printf '%s\n' +define+FUNCTIONAL -nospecify "--timescale 1ns/1ps" +incdir+$(1) \
+	  $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	  $(2) tb/scan/scan_tb.sv > $(1)/files.f
+endef
+
+# $(1) folder, $(2) log, $(3) plusargs
+define scan_run
+	start=$$(date +%s.%N); \
+	timeout $(SCAN_TIMEOUT_S) $(POPPY) sim -f $(1)/files.f --top scan_tb --seed $(SCAN_SEED) \
+	  --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) $(3) > $(2) 2>&1; status=$$?; \
+	printf 'simulation exit %s after %.1f s\n' $$status $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep "^SCAN\|ERROR" $(2); \
+	test $$status -eq 0 && grep -q "^SCAN PASS" $(2)
+endef
+
+.PHONY: check-scan check-scan-bad scan-sim scan-sim-bad clean-scan
+
+check-scan:
+	test -s $(NETLIST)
+	rm -rf $(SCAN_DIR)/rules
+	mkdir -p $(SCAN_DIR)/rules
+	$(call scan_check,$(SCAN_DIR)/rules,$(NETLIST)) || { cat $(SCAN_DIR)/rules/check.txt; exit 1; }
+	cat $(SCAN_DIR)/rules/check.txt
+
+# The check must fail on a copy of the netlist with one link cut, on a line
+# it cannot read and on a netlist without scan_out.
+check-scan-bad:
+	test -s $(NETLIST)
+	rm -rf $(SCAN_DIR)/cut
+	mkdir -p $(SCAN_DIR)/cut
+	$(PYTHON) tests/cases/cut_scan_link.py $(NETLIST) $(SCAN_DIR)/cut/pwlc.v
+	! $(call scan_check,$(SCAN_DIR)/cut,$(SCAN_DIR)/cut/pwlc.v)
+	cat $(SCAN_DIR)/cut/check.txt
+	grep -q "^BROKEN chains: " $(SCAN_DIR)/cut/check.txt
+	grep -q "^  chain [0-9]* stops after [0-9]* flops at " $(SCAN_DIR)/cut/check.txt
+	grep -q "^BROKEN flops: " $(SCAN_DIR)/cut/check.txt
+	grep -q "^scan rules: .* [1-9][0-9]* broken" $(SCAN_DIR)/cut/check.txt
+	sed '0,/^ wire _/{/^ wire _/s/;$$/ ?;/}' $(NETLIST) > $(SCAN_DIR)/cut/unreadable.v
+	$(PYTHON) scripts/check_scan.py $(SCAN_DIR)/cut/unreadable.v $(SCAN_LIBS) > $(SCAN_DIR)/cut/unreadable.txt; \
+	  test $$? -eq 2
+	cat $(SCAN_DIR)/cut/unreadable.txt
+	grep -q "^ERROR .*cannot read '?;" $(SCAN_DIR)/cut/unreadable.txt
+	sed '/^ *output \[12:0\] scan_out;/d' $(NETLIST) > $(SCAN_DIR)/cut/no_scan_out.v
+	$(PYTHON) scripts/check_scan.py $(SCAN_DIR)/cut/no_scan_out.v $(SCAN_LIBS) > $(SCAN_DIR)/cut/no_scan_out.txt; \
+	  test $$? -eq 2
+	cat $(SCAN_DIR)/cut/no_scan_out.txt
+	grep -q "^ERROR ports missing .* scan_out\[0\]" $(SCAN_DIR)/cut/no_scan_out.txt
+	@echo "check_scan.py failed on the cut chain, the unreadable line and the missing port, as it must"
+
+# Chain lengths come from the rules check. A broken rule does not stop the
+# shift, but a netlist it cannot read does.
+scan-sim:
+	test -s $(NETLIST)
+	rm -rf $(SCAN_DIR)/sim
+	mkdir -p $(SCAN_DIR)/sim
+	$(call scan_check,$(SCAN_DIR)/sim,$(NETLIST)); test $$? -le 1 || { cat $(SCAN_DIR)/sim/check.txt; exit 1; }
+	test -s $(SCAN_DIR)/sim/chains.svh
+	$(call scan_files,$(SCAN_DIR)/sim,$(NETLIST))
+	@$(call scan_run,$(SCAN_DIR)/sim,$(SCAN_DIR)/sim/scan_sim.log,)
+
+# The shift must fail on the cut chain, with scan_mode low, and on a copy
+# of the netlist whose lane reset synchronizers are not held in scan mode
+# (review item R7).
+scan-sim-bad:
+	test -s $(NETLIST)
+	rm -rf $(SCAN_DIR)/sim_bad
+	mkdir -p $(SCAN_DIR)/sim_bad/cut $(SCAN_DIR)/sim_bad/scan_mode_low $(SCAN_DIR)/sim_bad/unblocked
+	$(PYTHON) tests/cases/cut_scan_link.py $(NETLIST) $(SCAN_DIR)/sim_bad/cut/pwlc.v
+	$(call scan_check,$(SCAN_DIR)/sim_bad/cut,$(SCAN_DIR)/sim_bad/cut/pwlc.v); test $$? -eq 1
+	$(call scan_files,$(SCAN_DIR)/sim_bad/cut,$(SCAN_DIR)/sim_bad/cut/pwlc.v)
+	@! { $(call scan_run,$(SCAN_DIR)/sim_bad/cut,$(SCAN_DIR)/sim_bad/cut/scan_sim.log,); }
+	grep -q "^SCAN chain [0-9]* length [0-9]* FAIL" $(SCAN_DIR)/sim_bad/cut/scan_sim.log
+	$(call scan_check,$(SCAN_DIR)/sim_bad/scan_mode_low,$(NETLIST)); test $$? -le 1
+	$(call scan_files,$(SCAN_DIR)/sim_bad/scan_mode_low,$(NETLIST))
+	@! { $(call scan_run,$(SCAN_DIR)/sim_bad/scan_mode_low,$(SCAN_DIR)/sim_bad/scan_mode_low/scan_sim.log,+scan_mode=0); }
+	grep -q "^SCAN chain 0 length [0-9]* FAIL" $(SCAN_DIR)/sim_bad/scan_mode_low/scan_sim.log
+	$(PYTHON) tests/cases/unblock_lane_reset.py $(NETLIST) $(SCAN_DIR)/sim_bad/unblocked/pwlc.v $(SCAN_LIBS)
+	$(call scan_check,$(SCAN_DIR)/sim_bad/unblocked,$(SCAN_DIR)/sim_bad/unblocked/pwlc.v); test $$? -le 1
+	$(call scan_files,$(SCAN_DIR)/sim_bad/unblocked,$(SCAN_DIR)/sim_bad/unblocked/pwlc.v)
+	@! { $(call scan_run,$(SCAN_DIR)/sim_bad/unblocked,$(SCAN_DIR)/sim_bad/unblocked/scan_sim.log,); }
+	grep -q "^SCAN chain 0 length [0-9]* FAIL" $(SCAN_DIR)/sim_bad/unblocked/scan_sim.log
+	grep -q "^SCAN FAIL: the datapath reset reached the lane reset synchronizers" $(SCAN_DIR)/sim_bad/unblocked/scan_sim.log
+	@echo "the scan shift failed on the cut chain, with scan_mode low and with the lane resets unblocked, as it must"
+
+clean-scan:
+	rm -rf $(SCAN_DIR)
+
+CLEAN_TARGETS += clean-scan
