@@ -1,0 +1,303 @@
+#!/usr/bin/env python3
+"""Lane timing sheet and clock tree figures of a layout at the slow and fast corners."""
+
+import argparse
+import csv
+import math
+import os
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+CORNERS = ("slow", "fast")
+CLOCKS = ("core_clk", "fclk0", "fclk1", "fclk2", "fclk3", "ring_clk")
+SCRIPTS = {"lane": "lane_timing.tcl", "tree": "clock_tree.tcl"}
+
+# limits in ns
+CAPTURE_SPREAD = 0.350
+LANE_INSERTION = 1.2
+CORE_INSERTION = 2.7
+CORE_SKEW = 0.6
+
+
+class Unreadable(Exception):
+    pass
+
+
+def run_corners(kind, options, folder):
+    """One timing run a corner, side by side; the record file of each."""
+    script = Path(__file__).resolve().parent / SCRIPTS[kind]
+    runs = {}
+    for corner in CORNERS:
+        record = folder / f"{corner}.csv"
+        log = folder / f"{corner}.log"
+        record.unlink(missing_ok=True)
+        env = dict(os.environ,
+                   TIMING_CORNER=corner,
+                   TIMING_DEF=str(Path(options.def_file).resolve()),
+                   TIMING_SDC=str(Path(options.sdc).resolve()),
+                   TIMING_SPEF=str(Path(options.spef).resolve()) if options.spef else "",
+                   TIMING_PARASITICS=options.parasitics,
+                   TIMING_RECORD=str(record))
+        command = [options.openroad, "-no_init", "-no_splash", "-exit", "-threads", str(options.threads), str(script)]
+        with open(log, "w") as out:
+            runs[corner] = (subprocess.Popen(command, env=env, stdout=out, stderr=subprocess.STDOUT), record, log)
+
+    start = time.monotonic()
+    problems = []
+    for corner, (process, record, log) in runs.items():
+        try:
+            process.wait(timeout=max(1, options.timeout - (time.monotonic() - start)))
+        except subprocess.TimeoutExpired:
+            process.kill()
+            process.wait()
+            problems.append(f"{corner}: timed out after {options.timeout} s")
+            continue
+        text = log.read_text(errors="replace")
+        refused = [line for line in text.splitlines() if line.startswith(("TIMING ERROR", "[ERROR", "Error:"))]
+        if refused:
+            problems.extend(f"{corner}: {line}" for line in refused)
+        elif process.returncode != 0:
+            problems.append(f"{corner}: the timing run ended with code {process.returncode}, see {log}")
+        elif not record.is_file():
+            problems.append(f"{corner}: no record written, see {log}")
+    print(f"corner runs took {time.monotonic() - start:.0f} s")
+    if problems:
+        raise Unreadable("; ".join(problems))
+    return {corner: runs[corner][1] for corner in CORNERS}
+
+
+def number(text, where):
+    try:
+        value = float(text)
+    except ValueError:
+        raise Unreadable(f"{where}: '{text}' is not a number")
+    if not math.isfinite(value):
+        raise Unreadable(f"{where}: '{text}' is not a finite number")
+    return value
+
+
+def read_records(path, corner, layout):
+    """Records of one corner by kind. Layout gives each kind's count of fields before and after its one free-text
+    field, and a line of any other kind is refused."""
+    lines = path.read_text().splitlines()
+    if not lines or lines[0] != f"corner,{corner}":
+        raise Unreadable(f"{path}: does not begin with the {corner} corner")
+    if lines[-1] != f"end,{corner}":
+        raise Unreadable(f"{path}: ends early")
+    records = {"parasitics": None}
+    for index, line in enumerate(lines[1:-1], start=2):
+        where = f"{path}:{index}"
+        kind, _, rest = line.partition(",")
+        if kind == "parasitics":
+            records["parasitics"] = rest
+            continue
+        if kind not in layout:
+            raise Unreadable(f"{where}: unparsed line '{line}'")
+        head, tail = layout[kind]
+        fields = rest.split(",", head)
+        if len(fields) != head + 1:
+            raise Unreadable(f"{where}: unparsed line '{line}'")
+        middle = fields[head].rsplit(",", tail) if tail else [fields[head]]
+        if len(middle) != tail + 1:
+            raise Unreadable(f"{where}: unparsed line '{line}'")
+        values = fields[:head] + middle
+        records.setdefault(kind, []).append(values)
+    if not records["parasitics"]:
+        raise Unreadable(f"{path}: no parasitics named")
+    return records
+
+
+def write_csv(path, header, rows):
+    with open(path, "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(header)
+        writer.writerows(rows)
+
+
+def lane_sheet(records, folder, name):
+    flop_rows = []
+    lines = []
+    verdicts = []
+    lines.append(f"{'lane':<5}{'corner':<7}{'data ns':>15}{'clock ns':>15}{'spread ps':>11}{'view':>7}"
+                 f"{'insertion ns':>14}  result")
+    for corner in CORNERS:
+        lanes = {}
+        for lane, insertion, latest, sinks, buffers in records[corner].get("lane", []):
+            lanes[int(lane)] = (number(insertion, f"{corner} lane {lane}"), latest, int(sinks), int(buffers))
+        flops = {}
+        for lane, bit, flop, data_late, data_early, clock_late, clock_early in records[corner].get("flop", []):
+            where = f"{corner} {flop}"
+            flops.setdefault(int(lane), {})
+            if int(bit) in flops[int(lane)]:
+                raise Unreadable(f"{where}: bit {bit} appears twice")
+            flops[int(lane)][int(bit)] = (flop, number(data_late, where), number(data_early, where),
+                                          number(clock_late, where), number(clock_early, where))
+        for lane in range(4):
+            if lane not in lanes:
+                raise Unreadable(f"{corner}: no insertion delay for lane {lane}")
+            bits = flops.get(lane, {})
+            if sorted(bits) != list(range(12)):
+                raise Unreadable(f"{corner}: lane {lane} has capture bits {sorted(bits)}, expected 0 to 11")
+
+            # The setup check sets late data against the early clock, the hold check early data against the late clock.
+            views = {"setup": {}, "hold": {}}
+            for bit, (flop, data_late, data_early, clock_late, clock_early) in bits.items():
+                views["setup"][flop] = data_late - clock_early
+                views["hold"][flop] = data_early - clock_late
+                flop_rows.append([corner, lane, bit, flop, f"{data_late:.4f}", f"{data_early:.4f}",
+                                  f"{clock_late:.4f}", f"{clock_early:.4f}",
+                                  f"{data_late - clock_early:.4f}", f"{data_early - clock_late:.4f}"])
+            spreads = {}
+            for view, offsets in views.items():
+                low = min(offsets, key=offsets.get)
+                high = max(offsets, key=offsets.get)
+                spreads[view] = (offsets[high] - offsets[low], low, high)
+            view = max(spreads, key=lambda key: spreads[key][0])
+            spread, low, high = spreads[view]
+            insertion, latest, sinks, buffers = lanes[lane]
+
+            data = [value for item in bits.values() for value in item[1:3]]
+            clock = [value for item in bits.values() for value in item[3:5]]
+            spread_ok = spread <= CAPTURE_SPREAD
+            insertion_ok = insertion <= LANE_INSERTION
+            result = "holds" if spread_ok and insertion_ok else "BROKEN"
+            lines.append(f"{lane:<5}{corner:<7}{min(data):>7.3f}..{max(data):<6.3f}{min(clock):>7.3f}..{max(clock):<6.3f}"
+                         f"{spread * 1000:>11.0f}{view:>7}{insertion:>14.3f}  {result}")
+            verdicts.append((spread_ok, f"lane {lane} {corner}: capture spread {spread * 1000:.0f} ps ({view} view, "
+                                        f"{low} to {high}), limit {CAPTURE_SPREAD * 1000:.0f} ps"))
+            verdicts.append((insertion_ok, f"lane {lane} {corner}: fclk{lane} insertion {insertion:.3f} ns at {latest} "
+                                           f"of {sinks} flops, {buffers} tree buffers, limit {LANE_INSERTION} ns"))
+
+    write_csv(folder / f"{name}.csv",
+              ["corner", "lane", "bit", "flop", "data_late_ns", "data_early_ns", "clock_late_ns", "clock_early_ns",
+               "setup_offset_ns", "hold_offset_ns"], flop_rows)
+    return lines, verdicts
+
+
+def tree_figures(records, folder, name):
+    figure_rows = []
+    sink_rows = []
+    lines = []
+    verdicts = []
+    lines.append(f"{'clock':<10}{'corner':<7}{'sinks':>7}{'macro':>7}{'buffers':>9}{'depth':>7}"
+                 f"{'min ns':>9}{'max ns':>9}{'skew ns':>9}{'mid skew':>10}  result")
+    counts = {}
+    for corner in CORNERS:
+        macros = records[corner].get("macros", [])
+        if len(macros) != 1:
+            raise Unreadable(f"{corner}: no macro count")
+        macros = int(number(macros[0][0], f"{corner} macros"))
+        summaries = {values[0]: values[1:] for values in records[corner].get("clock", [])}
+        sinks = {}
+        for clock, pin, macro, early, late in records[corner].get("sink", []):
+            where = f"{corner} {pin}"
+            sinks.setdefault(clock, []).append((pin, int(macro), number(early, where), number(late, where)))
+        for clock in CLOCKS:
+            if clock not in summaries or clock not in sinks:
+                raise Unreadable(f"{corner}: no figures for {clock}")
+            count, buffers, gates, shallow, deep = (int(value) for value in summaries[clock])
+            pins = sinks[clock]
+            if len(pins) != count:
+                raise Unreadable(f"{corner}: {clock} names {count} sinks but lists {len(pins)}")
+            counts.setdefault(clock, set()).add(count)
+            macro_pins = sum(macro for _, macro, _, _ in pins)
+            if clock == "core_clk" and (macros == 0 or macro_pins != 2 * macros):
+                raise Unreadable(f"{corner}: core_clk reaches {macro_pins} SRAM clock pins of {macros} macros")
+
+            # The checked skew runs from the earliest early arrival to the latest late one, so it carries the derate.
+            # The skew of the midpoints between early and late leaves the derate out and is shown beside it.
+            early = {pin: value for pin, _, value, _ in pins}
+            late = {pin: value for pin, _, _, value in pins}
+            middle = [(early[pin] + late[pin]) / 2 for pin in early]
+            first = min(early, key=early.get)
+            last = max(late, key=late.get)
+            insertion = late[last]
+            skew = insertion - early[first]
+            middle_skew = max(middle) - min(middle)
+            result = "report only"
+            if clock == "core_clk":
+                insertion_ok = insertion <= CORE_INSERTION
+                skew_ok = skew <= CORE_SKEW
+                result = "holds" if insertion_ok and skew_ok else "BROKEN"
+                verdicts.append((insertion_ok, f"core_clk {corner}: insertion {insertion:.3f} ns at {last}, "
+                                               f"limit {CORE_INSERTION} ns"))
+                verdicts.append((skew_ok, f"core_clk {corner}: skew {skew:.3f} ns ({middle_skew:.3f} ns between midpoints), "
+                                          f"earliest {first}, latest {last}, limit {CORE_SKEW} ns"))
+            lines.append(f"{clock:<10}{corner:<7}{count:>7}{macro_pins:>7}{buffers:>9}{f'{shallow}-{deep}':>7}"
+                         f"{early[first]:>9.3f}{insertion:>9.3f}{skew:>9.3f}{middle_skew:>10.3f}  {result}")
+            figure_rows.append([clock, corner, count, macro_pins, buffers, gates, shallow, deep,
+                                f"{early[first]:.4f}", first, f"{insertion:.4f}", last, f"{skew:.4f}",
+                                f"{middle_skew:.4f}"])
+            sink_rows.extend([clock, corner, pin, macro, f"{early:.4f}", f"{late:.4f}"]
+                             for pin, macro, early, late in pins)
+    for clock, seen in counts.items():
+        if len(seen) != 1:
+            raise Unreadable(f"{clock} has {sorted(seen)} sinks at the two corners")
+
+    write_csv(folder / f"{name}.csv",
+              ["clock", "corner", "sinks", "macro_pins", "buffers", "gates", "depth_min", "depth_max",
+               "min_arrival_ns", "earliest_sink", "max_arrival_ns", "latest_sink", "skew_ns", "mid_skew_ns"],
+              figure_rows)
+    write_csv(folder / f"{name}_sinks.csv",
+              ["clock", "corner", "pin", "macro", "early_ns", "late_ns"], sink_rows)
+    return lines, verdicts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("kind", choices=sorted(SCRIPTS), help="lane: lane timing sheet, tree: clock tree figures")
+    parser.add_argument("--def", dest="def_file", required=True, help="layout DEF")
+    parser.add_argument("--spef", default="", help="parasitics to read instead of estimating or extracting them")
+    parser.add_argument("--parasitics", default="auto", choices=("auto", "placement", "extraction"),
+                        help="placement estimates, extraction from the routing, or whichever the DEF allows")
+    parser.add_argument("--sdc", default="constraints/pwlc_func.sdc")
+    parser.add_argument("--out", default="build/timing", help="folder of the sheet")
+    parser.add_argument("--name", help="file name stem of the sheet")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--threads", type=int, default=2, help="threads of each corner run")
+    parser.add_argument("--timeout", type=float, default=1800, help="seconds for both corner runs")
+    options = parser.parse_args()
+
+    name = options.name or {"lane": "lane_timing", "tree": "clock_tree"}[options.kind]
+    title = {"lane": "lane timing", "tree": "clock tree"}[options.kind]
+    folder = Path(options.out)
+    runs = folder / f"{name}_runs"
+    runs.mkdir(parents=True, exist_ok=True)
+    sheet = folder / f"{name}.txt"
+    for stale in (sheet, folder / f"{name}.csv", folder / f"{name}_sinks.csv"):
+        stale.unlink(missing_ok=True)
+
+    try:
+        if not Path(options.def_file).is_file():
+            raise Unreadable(f"no layout at {options.def_file}")
+        paths = run_corners(options.kind, options, runs)
+        layout = {"lane": {"lane": (2, 2), "flop": (2, 4)},
+                  "tree": {"macros": (0, 0), "clock": (0, 5), "sink": (1, 3)}}[options.kind]
+        records = {corner: read_records(path, corner, layout) for corner, path in paths.items()}
+        if options.kind == "lane":
+            lines, verdicts = lane_sheet(records, folder, name)
+        else:
+            lines, verdicts = tree_figures(records, folder, name)
+        if not verdicts:
+            raise Unreadable("no figure to check")
+    except (Unreadable, ValueError) as problem:
+        print(f"{title}: cannot read the layout's timing: {problem}")
+        return 2
+
+    held = sum(1 for ok, _ in verdicts if ok)
+    broken = len(verdicts) - held
+    header = [f"layout {options.def_file}",
+              f"constraints {options.sdc}, clocks propagated",
+              "parasitics " + ", ".join(f"{corner} {records[corner]['parasitics']}" for corner in CORNERS),
+              ""]
+    body = header + lines + [""] + [f"{'holds ' if ok else 'BROKEN'} {text}" for ok, text in verdicts]
+    body.append(f"{title}: {held} hold, {broken} broken")
+    sheet.write_text("\n".join(body) + "\n")
+    print("\n".join(body))
+    return 1 if broken else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
