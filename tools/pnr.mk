@@ -25,7 +25,7 @@ PNR_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 # synthesis step is done.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(PNR_WORK) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/post_route.tcl \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_FLOW_SDC) PWLC_FLOW_SDC=$(PNR_FLOW_SDC) \
   -o $(PNR_RESULTS)/1_1_yosys_canonicalize.rtlil
 
@@ -38,7 +38,7 @@ PNR_INPUTS := $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_SETT
 PNR_PLACE_FILES := flow/config.mk $(filter-out flow/capture_clock.tcl flow/post_cts.tcl flow/fastroute.tcl \
   flow/picture.tcl flow/ci_checks.tcl flow/final_def.tcl,$(wildcard flow/*.tcl))
 PNR_CTS_FILES := flow/capture_clock.tcl flow/post_cts.tcl
-PNR_ROUTE_FILES := flow/fastroute.tcl
+PNR_ROUTE_FILES := flow/fastroute.tcl tools/post_route.tcl
 
 $(PNR_SETTINGS): pnr-always
 	mkdir -p $(@D)
