@@ -9,16 +9,16 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: help clean model-test bench-signoff early-signoff ci
 help:
-	@echo "targets: ci model-test bench-signoff synth place ci-flow check-reset-structure early-signoff check-floorplan picture clean"
+	@echo "targets: ci signoff layout own-checks model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan picture picture-final clean"
 
 SIGNOFF_CONFIG := signoff/pwlc.toml
-SIGNOFF_ONLY ?= lock,design,bench,mutants
+SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 # reference model's own tests
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
-# the lock, design, bench and mutant checks of the sign-off command
+# the lock, design, bench, mutant and coverage checks of the sign-off command
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/ci_function
 
@@ -38,8 +38,33 @@ check-reset-structure: build/syn/pwlc.v
 	grep -q "FAIL u_bank0.port_b_address\[0\] .* asynchronous reset on rst_n" build/reset_structure_bad.out
 	@echo "the reset structure check failed on the planted bad netlist, as it must"
 
+# layout from a clean checkout: synthesis, then the flow to GDS
+.PHONY: layout own-checks signoff
+layout: synth
+	$(MAKE) --no-print-directory final
+
+# the project's own checks of the final layout, then each on its bad input
+OWN_CHECKS := check-floorplan-final check-scan scan-sim reset-sim check-utilization lane-timing clock-tree \
+  check-floorplan-bad check-scan-bad scan-sim-bad reset-sim-bad check-utilization-bad lane-timing-bad clock-tree-bad
+own-checks:
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# every sign-off check and the project's own scripts; the verdict is the
+# sign-off command's last line and the own checks' count
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pwlc; status=$$?; \
+	$(MAKE) --no-print-directory own-checks; own=$$?; \
+	test $$status -eq 0 && test $$own -eq 0
+
 # every CI step in turn; a failed step fails the whole run, after the others have run
-CI_STEPS := model-test bench-signoff ci-flow check-reset-structure equiv-ci early-signoff
+CI_STEPS := model-test bench-signoff ci-flow check-reset-structure check-utilization-bad equiv-ci early-signoff
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

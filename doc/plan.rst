@@ -209,6 +209,55 @@ the ring has no table access in progress and the banks have finished their
 update. ``scan_mode`` holds every reset synchronizer released and blocks
 the datapath reset, because that bit sits on a chain and toggles in shift.
 
+Scan
+----
+
+Every flop is a scan flop. The flow swaps each one for its scan twin after
+the floorplan and stitches the chains by location after the first global
+placement. There are 13 chains, each in one clock domain: one per lane, one
+for the ring and eight for the core. The core's flops are cut by column
+into eight chains of equal length, and each of them runs north through one
+half of its column and back south through the other, so that it starts and
+ends near the scan pins on the south edge. Each scan port has its own
+buffer beside its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 3
+     - ``fclk0`` to ``fclk3``
+     - 121 each
+   * - 4
+     - ``ring_clk``
+     - 207
+   * - 5 to 11
+     - ``core_clk``
+     - 576 each
+   * - 12
+     - ``core_clk``
+     - 575
+
+A synchronizer's first stage is always followed on its chain by its own
+second stage. No chain then ends on a first stage, and a first stage drives
+no other flop. ``scan_en`` reaches every flop through a tree of buffers and
+inverter pairs with no more than 8 loads on any cell. In shift all six
+clocks run at 25 MHz. In capture the tester pulses one domain at a time, so
+the constraints of mode ``scan`` check no hold from a lane or the ring into
+the core.
+
+``make check-scan`` traces every chain in the layout netlist from
+``scan_in`` to ``scan_out`` and checks these rules, with the clock of each
+flop traced back through the tree and the clock gates to its pin.
+``make scan-sim`` shifts zeros, ones, alternating bits and random bits
+through all chains at once, each the chain length plus 24 bits long, in a
+simulation of the netlist with the kit's cell models. Every bit must come
+back exactly one chain length later. The ring chain carries
+``CTRL.dp_reset``, which the patterns toggle about 350 times, and the bench
+fails if a lane reset synchronizer sees a reset meanwhile (review item R7).
+
 Floorplan
 ---------
 
