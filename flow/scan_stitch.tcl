@@ -278,6 +278,7 @@ foreach net [lsort -unique $old_ties] {
 
 # Repair would take the port buffers out again.
 set_dont_touch [get_cells {scan_in_buffer_* scan_out_buffer_*}]
+global_connect
 
 if { $stitched != [llength $flops] } {
   utl::error FLW 926 "Stitched $stitched of [llength $flops] scan flops."
