@@ -73,7 +73,10 @@ covers it. Bench runs are named by their ``+test=`` argument.
        and clears the other domains' synchronizers.
      - medium
      - ``scan_mode`` blocks every internally generated reset.
-     - scan shift simulation through every chain (not built yet)
+     - ``make scan-sim`` on the routed netlist: the bit toggles about 350
+       times in shift, no lane reset synchronizer sees a reset, and all 13
+       chains pass; a copy with the block taken out fails
+       (``runs/route_first.rst``)
    * - R8
      - The channels were too full: about 4,900 cells a phase in
        220 x 703 um.
@@ -86,13 +89,16 @@ covers it. Bench runs are named by their ``+test=`` argument.
        of 8.
      - low
      - Two leaf buffers of six under one parent.
-     - clock tree run: signoff electrical and the lane timing sheet (not
-       run yet)
+     - ``flow/capture_clock.tcl``; sign-off ``electrical`` passes and the
+       lane timing sheet gives a spread of 6 to 50 ps
+       (``runs/route_first.rst``)
    * - R10
      - The hold budget used the address figure for every SRAM input.
      - low
      - Budgets by pin group; about 600 delay cells in the area.
-     - post-route hold at both corners (not run yet)
+     - sign-off ``slack``: hold met at both corners in both modes after
+       667 hold buffers; one SRAM address pin missed by 18 ps until the
+       post-route repair (``runs/route_first.rst``)
    * - R11
      - The unit cell counts did not add up and left out tree and repair.
      - low

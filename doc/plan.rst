@@ -196,6 +196,33 @@ tone configuration (``FREQ``, ``AMPL``, ``SETTLE``, the shifts) is static
 while calibration runs. Every crossing is bounded in the constraints by a
 maximum delay of one period of the faster clock.
 
+The trees are built after placement with a skew bound of 0.3 ns and leaves
+of at most 8 sinks. Before that, each lane's 12 capture flops get a root
+buffer in their box with two leaf buffers of six, which the tree builder
+keeps. A clock pin left with more than 8 loads gets one buffer ahead of
+them. The routed layout gives these figures, with 5% derate, from
+``make clock-tree`` and ``make lane-timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - insertion, slow / fast
+     - skew, slow / fast
+   * - ``core_clk``
+     - 4,607 flops, 16 SRAM clock pins
+     - 1.847 / 0.968 ns
+     - 0.542 / 0.300 ns
+   * - ``fclk0`` .. ``fclk3``
+     - 121 flops each
+     - 0.69 to 0.88 / 0.30 to 0.38 ns
+     - capture spread 16 to 50 / 6 to 23 ps
+   * - ``ring_clk``
+     - 207 flops
+     - 0.50 / 0.23 ns
+     -
+
 Resets
 ------
 
@@ -267,10 +294,16 @@ Outline
 The die is 1.6 times as tall as wide, with the long edges west and east.
 With 0.60 mm2 of cells (estimate before synthesis) and 0.77 mm2 of macros
 at 52% utilization of the core less the 0.04 mm2 keep-out, the core needs
-1.37 / 0.52 + 0.04 = 2.67 mm2, so about 1,293 x 2,069 um. The latest placement measured 0.632 mm2 of cells after
-repair, which gives a die of 1,324.8 x 2,119.7 um with a 10 um core margin
-(``flow/config.mk`` derives it from that one figure). The outline is fixed
-at RTL freeze from the measured area.
+1.37 / 0.52 + 0.04 = 2.67 mm2, so about 1,293 x 2,069 um.
+
+The outline was fixed at RTL freeze from the first routed layout, which
+holds 0.657 mm2 of cells without fill (after the clock trees, hold and
+repair). Cells and macros then need (0.657 + 0.770) / 0.52 + 0.036 =
+2.78 mm2 of core, where 0.036 mm2 is the keep-out's part of the core. With
+a 10 um core margin and the width rounded up to ten sites (4.8 um) this
+gives a die of 1,339.2 x 2,142.72 um, or 2.870 mm2, keep-out included.
+``flow/config.mk`` derives it from the one cell area figure. At that
+outline the final layout fills 51.8% of the core less the keep-out.
 
 Stripes
 ~~~~~~~

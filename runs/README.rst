@@ -52,4 +52,30 @@ file.
      - 38,216 placed (31,825 synthesized)
      - 631,921
 
-Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``.
+   * - ``route1`` (sign-off run ``whole1``)
+     - ``f845693``
+     - GDS, whole sign-off
+     - +0.703
+     - 0.000
+     - +0.035 (fast)
+     - none
+     - 0
+     - 39,662 placed
+     - 659,669
+   * - ``route2`` (sign-off run ``whole2``)
+     - ``b6b23a3``
+     - GDS, whole sign-off: PASS
+     - +0.527
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - 39,631 placed (31,778 synthesized)
+     - 658,979
+
+Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
+``route_first.rst`` (both routed layouts). ``whole2_signoff.txt`` is the
+sign-off output of ``route2``, and ``signoff.csv`` its main figures, written
+by ``signoff run --record``. ``lane_timing.txt`` and ``clock_tree.txt`` are
+copies of what ``make lane-timing`` and ``make clock-tree`` wrote for
+``route2``, and ``final.png`` its picture (``make picture-final``).
