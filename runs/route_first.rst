@@ -116,6 +116,15 @@ patterns through every chain while ``CTRL.dp_reset`` toggles 350 times, the
 four-state reset simulation from four random clock phases, utilization,
 the lane timing sheet (16 hold) and the clock tree figures (4 hold).
 
+Most of the growth from synthesis to placement is buffering. Timing-driven
+global placement leaves 3,134 ``rebuffer`` cells in ``route2``, and the
+tree, hold and slew repairs add about 2,700 more. A trial of ``route2``'s
+settings with ``GPL_TIMING_DRIVEN = 0`` (folder ``pnr5``, not signed off)
+placed 36,066 cells with fill and ties aside, 750 fewer, at +0.46 ns of
+setup slack in the flow's own report, because slew repair put 1,141
+buffers where the placer's had been. That is no answer to the cell count,
+so ``route2`` stands.
+
 Left open or unchecked:
 
 * 36,816 cells as placed without ties and fill, against about 31,000 in
