@@ -50,6 +50,12 @@ the clock tree figures `runs/clock_tree.txt`. Both are written by
 comes nearest the planned cell count (`runs/synth_frac_w.rst`). Open items
 with their figures stand in `signoff/pending`.
 
+Still open beside the cell count: the updater sits in the west part, not in
+the east strip that the plan gave it (design review P1), metal density is
+not checked by sign-off's DRC run, and the hand-off views (abstract LEF,
+Liberty, SPEF) are not built yet. The run record `runs/route_first.rst`
+lists what else was left unchecked.
+
 ## RTL freeze
 
 The RTL is frozen. It last changed in commit `b45f564`, which took the
