@@ -87,3 +87,11 @@ max = 13
 [[goal]]
 figure = "macro_area_um2"
 min = 770000
+
+# outline frozen with the RTL: 1,339.2 x 2,142.72 um, 1.6:1, long edges west
+# and east, from 52% utilization of the core less the keep-out (cells 658,979
+# um2 without fill, macros 770,133 um2, routed layout of the frozen RTL)
+[[goal]]
+figure = "die_area_um2"
+min = 2864000
+max = 2875000
