@@ -176,6 +176,21 @@ def lane_sheet(records, folder, name):
     return lines, verdicts
 
 
+def sram_offset(corner, pins):
+    flops = [(early, late) for _, macro, early, late in pins if not macro]
+    srams = [(early + late) / 2 for _, macro, early, late in pins if macro]
+    if not flops or not srams:
+        raise Unreadable(f"{corner}: core_clk has {len(flops)} flip-flop and {len(srams)} SRAM clock pins")
+    middle = [(early + late) / 2 for early, late in flops]
+    mean = sum(middle) / len(middle)
+    return {"corner": corner, "flops": len(flops),
+            "flop_min": min(early for early, _ in flops), "flop_max": max(late for _, late in flops),
+            "flop_skew": max(late for _, late in flops) - min(early for early, _ in flops),
+            "flop_mid_skew": max(middle) - min(middle), "flop_mean": mean,
+            "srams": len(srams), "sram_min": min(srams), "sram_max": max(srams),
+            "offset_min": mean - max(srams), "offset_max": mean - min(srams)}
+
+
 def tree_figures(records, folder, name):
     figure_rows = []
     sink_rows = []
@@ -184,6 +199,7 @@ def tree_figures(records, folder, name):
     lines.append(f"{'clock':<10}{'corner':<7}{'sinks':>7}{'macro':>7}{'buffers':>9}{'depth':>7}"
                  f"{'min ns':>9}{'max ns':>9}{'skew ns':>9}{'mid skew':>10}  result")
     counts = {}
+    split_rows = []
     for corner in CORNERS:
         macros = records[corner].get("macros", [])
         if len(macros) != 1:
@@ -227,6 +243,8 @@ def tree_figures(records, folder, name):
                                           f"earliest {first}, latest {last}, limit {CORE_SKEW} ns"))
             lines.append(f"{clock:<10}{corner:<7}{count:>7}{macro_pins:>7}{buffers:>9}{f'{shallow}-{deep}':>7}"
                          f"{early[first]:>9.3f}{insertion:>9.3f}{skew:>9.3f}{middle_skew:>10.3f}  {result}")
+            if clock == "core_clk":
+                split_rows.append(sram_offset(corner, pins))
             figure_rows.append([clock, corner, count, macro_pins, buffers, gates, shallow, deep,
                                 f"{early[first]:.4f}", first, f"{insertion:.4f}", last, f"{skew:.4f}",
                                 f"{middle_skew:.4f}"])
@@ -235,6 +253,19 @@ def tree_figures(records, folder, name):
     for clock, seen in counts.items():
         if len(seen) != 1:
             raise Unreadable(f"{clock} has {sorted(seen)} sinks at the two corners")
+
+    # The plan pulls the SRAM clock pins early on purpose, so the flip-flops' own skew is shown apart,
+    # with the offset that the SRAM pins got. The limit stays on all sinks, as checked above.
+    lines.append("")
+    lines.append("core_clk flip-flops apart from the SRAM clock pins, and the SRAM pins' early offset (report only)")
+    lines.append(f"{'corner':<8}{'flops':>7}{'min ns':>9}{'max ns':>9}{'skew ns':>9}{'mid skew':>10}"
+                 f"{'mean ns':>9}{'SRAM pins':>11}{'SRAM ns':>16}{'early ns':>16}")
+    for row in split_rows:
+        lines.append(f"{row['corner']:<8}{row['flops']:>7}{row['flop_min']:>9.3f}{row['flop_max']:>9.3f}"
+                     f"{row['flop_skew']:>9.3f}{row['flop_mid_skew']:>10.3f}{row['flop_mean']:>9.3f}"
+                     f"{row['srams']:>11}{row['sram_min']:>8.3f}-{row['sram_max']:.3f}"
+                     f"{row['offset_min']:>8.3f}-{row['offset_max']:.3f}")
+    lines.append("early: mean flip-flop midpoint arrival less each SRAM pin's midpoint arrival")
 
     write_csv(folder / f"{name}.csv",
               ["clock", "corner", "sinks", "macro_pins", "buffers", "gates", "depth_min", "depth_max",
