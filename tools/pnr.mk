@@ -95,14 +95,21 @@ cts: $(PNR_INPUTS)
 route: $(PNR_INPUTS)
 	$(ORFS) route
 
-# final layout: database, DEF, netlist and the merged GDS
+# final layout: database, DEF, netlist and the merged GDS with its metal fill
 PNR_FINAL := $(PNR_WORK)/final
 final: $(PNR_INPUTS)
 	$(ORFS) finish
 	mkdir -p $(PNR_FINAL)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_def.tcl FINAL_DEF=$(PNR_WORK)/final_def.def RUN_LOG_NAME_STEM=final_def
 	cmp -s $(PNR_WORK)/final_def.def $(PNR_FINAL)/pwlc.def || cp $(PNR_WORK)/final_def.def $(PNR_FINAL)/pwlc.def
-	for ext in odb v sdc gds; do cmp -s $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/pwlc.$$ext || cp $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/pwlc.$$ext; done
+	for ext in odb v sdc; do cmp -s $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/pwlc.$$ext || cp $(PNR_RESULTS)/6_final.$$ext $(PNR_FINAL)/pwlc.$$ext; done
+	sha256sum $(PNR_RESULTS)/6_final.gds flow/metal_fill.py > $(PNR_WORK)/fill.sha256.new
+	if ! cmp -s $(PNR_WORK)/fill.sha256.new $(PNR_WORK)/fill.sha256 || ! test -s $(PNR_FINAL)/pwlc.gds; then \
+	  $(PYTHON) flow/metal_fill.py $(PNR_RESULTS)/6_final.gds $(PNR_FINAL)/pwlc.gds.new --processes $(PNR_THREADS) \
+	    > $(PNR_WORK)/metal_fill.log && mv $(PNR_FINAL)/pwlc.gds.new $(PNR_FINAL)/pwlc.gds; \
+	fi
+	cat $(PNR_WORK)/metal_fill.log
+	mv $(PNR_WORK)/fill.sha256.new $(PNR_WORK)/fill.sha256
 
 # CI: synthesis, the flow through global placement, its checks and the
 # floorplan check, and both checks once more on their bad inputs
