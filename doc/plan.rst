@@ -88,6 +88,213 @@ between 5 and 8, which changes only the multiplier widths and the area,
 never throughput or latency. The first synthesis sets it (see
 ``runs/synth_frac_w.rst``).
 
+Size
+----
+
+At ``FRAC_W`` = 5 pwlc synthesizes to 31,778 standard cells and the eight
+SRAMs, and the routed layout places 36,816 cells without ties and fill.
+These measured figures are the planned size from now on. The requirements'
+figure of about 31,000 cells as placed was an estimate made before the
+first synthesis. ``FRAC_W`` already stands at 5, the smallest width
+allowed, so we correct the plan to the measured size. Nothing is padded
+and no function is cut to meet the old figure. The main difference is the
+updater, whose arithmetic at one sample every four cycles needs about
+9,600 cells against the 5,000 estimated (design review P2). A smaller
+updater is an area-recovery change for a later release.
+
+Every figure in this section comes from ``make cell-counts`` on the routed
+layout ``route2``, commit ``b6b23a3``, and its report is copied to
+``runs/cell_counts.txt``.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+Synthesis flattens the design. Registers and instantiated cells keep their
+RTL path (``u_bank0.port_b_address[0]``), so they are counted by name. An
+unnamed combinational cell (``_12345_``) is counted with the unit of the
+nearest register, clock gate or SRAM in its fan-out, nearest in cells of
+logic depth, because each unit's logic computes the next state of its own
+registers, and the placement regions take the same input cones. A cell that
+is equally near to several units goes to the first of them in the order of
+the table below. That rule decided 58 of the 26,448 unnamed cells, most of
+them between the lanes and the indexers or between two instances of one
+unit. The 13 buffers whose nearest load is an output port are top-level
+glue. ``make cell-counts`` fails unless the units add up to the netlist's
+31,786 cells exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first estimate, ``FRAC_W`` = 7
+     - synthesized, ``FRAC_W`` = 5
+     - flip-flops among them
+   * - lanes (4)
+     - 1,800 (4 x 450)
+     - 1,305
+     - 572
+   * - align
+     - 300
+     - 167
+     - 21
+   * - indexers (4)
+     - 800 (4 x 200)
+     - 436
+     - 189
+   * - banks (4), with the SRAM wrappers' glue
+     - 4,400 (4 x 1,100)
+     - 7,294
+     - 1,748
+   * - interpolators (4)
+     - 16,000 (4 x 4,000)
+     - 11,779
+     - 1,846
+   * - updater
+     - 5,000
+     - 9,583
+     - 647
+   * - ring
+     - 2,000
+     - 1,156
+     - 254
+   * - resets
+     - not estimated
+     - 45
+     - 21
+   * - top-level glue
+     - not estimated
+     - 13
+     - 0
+   * - standard cells
+     - about 30,300 before growth
+     - 31,778
+     - 5,298
+   * - SRAMs
+     - 8
+     - 8
+     -
+
+The synthesized cells include the lanes' 32 FIFO clock gates, 924 buffers
+and 2 ties. Against the first estimate the updater is about 4,600 cells
+larger and the banks about 2,900, while the interpolators, with the
+narrower fractions, are about 4,200 smaller.
+
+Growth to the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cell that the layout flow adds is told by the name that its step
+gives it, and ``make cell-counts`` fails on any cell that fits no kind or
+more than one. Cells kept from synthesis are those whose names are in the
+synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - made by
+     - cells
+   * - synthesized standard cells
+     - synthesis
+     - 31,778
+   * - synthesis buffers removed
+     - global placement, before it starts
+     - -924
+   * - synthesis ties removed
+     - tie repair in the floorplan
+     - -2
+   * - synthesis logic removed
+     - global placement and setup repair
+     - -86
+   * - kept from synthesis (1,018 of them resized, 4,997 swapped for the
+       scan twin of the same size)
+     -
+     - 30,766
+   * - rebuffering (``rebufferN``)
+     - timing-driven global placement
+     - +3,107
+   * - logic rebuilt (``remapN``)
+     - setup repair after the clock trees
+     - +73
+   * - slew, capacitance and fanout repair (``load_slewN``, ``max_capN``,
+       ``fanoutN``)
+     - repair after global placement, after the trees and after global
+       routing
+     - +1,086
+   * - hold buffers (``holdN``)
+     - hold repair after the trees, after global routing and after
+       detailed routing
+     - +667
+   * - clock tree buffers: ``core_clk`` 772, ``fclk0`` to ``fclk3`` 156,
+       ``ring_clk`` 35
+     - the tree builder, and the 12 capture clock buffers placed before it
+     - +963
+   * - port buffers (``inputN``, ``outputN``)
+     - port buffering in global placement
+     - +125
+   * - scan port buffers (``scan_in_buffer_N``, ``scan_out_buffer_N``)
+     - scan stitching
+     - +26
+   * - antenna diodes (``ANTENNA_N``)
+     - antenna repair in global and detailed routing
+     - +3
+   * - placed without ties and fill
+     -
+     - 36,816
+   * - tie cells (named after the cell they serve)
+     - tie repair in the floorplan
+     - 2,815
+   * - fill cells (``FILLER_N_N``)
+     - fill after routing
+     - 330,835
+   * - tap cells
+     - none, the kit has no tap cell
+     - 0
+
+The placed count is 16% above synthesis, and rebuffering in global
+placement is the largest part of the growth. The placed count follows
+``make check-utilization``: every placed cell except ties, fill, taps and
+the SRAMs, so the three antenna diodes are in it. ``make cell-counts``
+counts it both by name and by cell class and fails unless the two agree
+with each other and with 36,816.
+
+Where the updater sits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The updater sits in the west part at mid height, against the macro column
+and next to the indexers whose fields it takes. The plan first put it in
+the east strip, but there, beside the interpolators' late stages, the strip
+would be 75 to 88% full (design review P1, run ``place_frac5``). In the
+routed layout every updater cell has its centre west of the column, and its
+registers' centroid lies 122 um west of the column and 12 um below the
+core's mid height. Coordinates are in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells or area
+     - box, lower left to upper right
+     - centroid
+   * - updater, 647 registers
+     - (156.0, 669.1) to (418.6, 1,474.2)
+     - (291.2, 1,059.5)
+   * - updater, its 9,413 synthesized cells in the layout
+     - (156.0, 378.0) to (418.6, 1,474.2)
+     - (275.6, 1,080.7)
+   * - indexers, 189 registers
+     - (105.6, 241.9) to (1,321.4, 1,806.8)
+     - (318.9, 1,038.3)
+   * - west part, core edge to the column
+     - (10.1, 11.3) to (413.3, 2,131.9)
+     - (211.7, 1,071.6)
+   * - macro column
+     - (413.3, 21.3) to (1,116.1, 2,121.9)
+     - (764.7, 1,071.6)
+
+Eight of the indexers' fraction and sample registers are placed in the
+east strip beside the interpolators they feed, which stretches the
+indexers' box across the die. The other 181 stay in the west part, between
+y = 242 and 1,807 um.
+
 Pipeline
 --------
 
