@@ -1,0 +1,50 @@
+# cell counts by unit and by kind, from the synthesized netlist and the routed layout
+
+PYTHON ?= python3
+
+COUNTS_DIR := build/counts
+COUNTS_NETLIST ?= build/syn/pwlc.v
+COUNTS_DEF ?= build/pnr/final/pwlc.def
+COUNTS_PLACED ?= 36816
+COUNTS_RUN ?=
+CELL_COUNTS = $(PYTHON) scripts/cell_counts.py $(foreach lef,$(PNR_LEFS),--lef $(lef))
+
+.PHONY: cell-counts cell-counts-bad clean-counts
+
+cell-counts:
+	test -s $(COUNTS_NETLIST)
+	test -s $(COUNTS_DEF)
+	mkdir -p $(COUNTS_DIR) runs
+	$(CELL_COUNTS) --netlist $(COUNTS_NETLIST) --def $(COUNTS_DEF) --expect-placed $(COUNTS_PLACED) \
+	  $(if $(COUNTS_RUN),--run "$(COUNTS_RUN)") --out $(COUNTS_DIR)/cell_counts.txt > $(COUNTS_DIR)/cell_counts.out \
+	  || { cat $(COUNTS_DIR)/cell_counts.out; exit 1; }
+	cat $(COUNTS_DIR)/cell_counts.txt
+	cp $(COUNTS_DIR)/cell_counts.txt runs/cell_counts.txt
+
+# The counts must fail on a layout with a cell of no known kind, and on a
+# netlist with a register of no unit.
+COUNTS_BAD := $(COUNTS_DIR)/bad
+
+cell-counts-bad:
+	test -s $(COUNTS_NETLIST)
+	test -s $(COUNTS_DEF)
+	mkdir -p $(COUNTS_BAD)
+	$(PYTHON) tests/cases/stray_cell.py def $(COUNTS_DEF) $(COUNTS_BAD)/stray.def
+	! $(CELL_COUNTS) --netlist $(COUNTS_NETLIST) --def $(COUNTS_BAD)/stray.def \
+	  --out $(COUNTS_BAD)/stray_def.txt > $(COUNTS_BAD)/stray_def.out
+	grep "^FAIL" $(COUNTS_BAD)/stray_def.out
+	grep -q "^FAIL instance spare_buf_0 (sg13g2_buf_1) matches no kind$$" $(COUNTS_BAD)/stray_def.out
+	grep -q "^FAIL components in no kind: 1$$" $(COUNTS_BAD)/stray_def.out
+	$(PYTHON) tests/cases/stray_cell.py netlist $(COUNTS_NETLIST) $(COUNTS_BAD)/stray.v
+	! $(CELL_COUNTS) --netlist $(COUNTS_BAD)/stray.v --def $(COUNTS_DEF) \
+	  --out $(COUNTS_BAD)/stray_netlist.txt > $(COUNTS_BAD)/stray_netlist.out
+	grep "^FAIL" $(COUNTS_BAD)/stray_netlist.out
+	grep -q "^FAIL unit totals .* do not add up .* 1 in no unit, first u_monitor.flag" $(COUNTS_BAD)/stray_netlist.out
+	grep -q "^FAIL 1 fault$$" $(COUNTS_BAD)/stray_netlist.out
+	rm -f $(COUNTS_BAD)/stray.def
+	@echo "the cell counts failed on the stray layout cell and the register of no unit, as they must"
+
+clean-counts:
+	rm -rf $(COUNTS_DIR)
+
+CLEAN_TARGETS += clean-counts
