@@ -1,0 +1,539 @@
+pwlc integration notes
+======================
+
+pwlc is the piecewise-linear corrector of the 560 MS/s four-way interleaved
+digitizer. It captures the four converter lanes at its west edge, corrects
+offset and gain from tables held in eight SRAMs and delivers four 14-bit
+samples every 140 MHz core cycle to the decimation filter at its east edge.
+
+The block goes to the chip as a hard partition. These notes describe the
+routed layout ``route2`` (commit ``b6b23a3``) and its whole sign-off run
+``whole2``, and every figure below comes from one of them.
+
+Outline and layers
+------------------
+
+The die is 1,339.2 x 2,142.72 um (2.870 mm2), with its origin at the
+south-west corner. It is placed with the long edges west and east, as drawn
+(DEF orientation N), and every coordinate in these notes is in that frame.
+The 200 x 200 um square at the origin is a keep-out for the converter's
+monitor. Cells and rows stay 10 um inside the die edge.
+
+Inside, the block is cut into four horizontal stripes, phase 0 at the
+south. Each stripe carries one phase from its lane pins on the west edge,
+through its two SRAMs in the SRAM column, to its output pins on the east
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use in the block
+   * - Metal1
+     - cell wiring and the supply rails along the rows
+   * - Metal2 to Metal5
+     - signal wires, with the pins on Metal2 (north and south edges) and
+       Metal3 (west and east edges). The SRAMs bring their supply on
+       Metal4, and Metal5 also carries supply straps over the SRAMs.
+   * - TopMetal1
+     - vertical VDD and VSS straps, which are the block's supply pins
+   * - TopMetal2
+     - nothing. It belongs to the chip.
+
+Over the block the chip may route on TopMetal2 only.
+
+Pins
+----
+
+Each lane enters on the west edge as one group of 13 pins at the middle of
+its stripe, with ``fclkN`` in the middle of its 12 data bits so that the
+capture flops see even clock and data wires. The outputs of each phase
+leave on the east edge at the same height as its lane, and ``dec_valid``
+sits just above phase 0's group. The ring pins, ``ring_clk``, ``rst_n`` and
+``core_clk`` are on the north edge, and the scan pins on the south edge
+east of the keep-out. Every signal pin is a 0.2 x 0.72 um rectangle that
+touches the die edge.
+
+The tables below are ``doc/pin_map.rst``, which ``make pin-map`` writes from
+the final DEF (``scripts/pin_map.py``). Its header carries the DEF's
+SHA-256, which is the one that sign-off run ``whole2`` recorded as its
+input. Pins are listed along each edge, west and east from south to north,
+north and south from west to east.
+
+.. include:: pin_map.rst
+
+Keep-out
+--------
+
+The square from (0, 0) to (200, 200) um is kept for the converter's
+process and temperature monitor. The block has a placement blockage and a
+routing blockage on every layer from Metal1 to TopMetal2 there, and draws
+nothing in it (``make check-floorplan-final`` on ``route2``). The three
+westmost pairs of TopMetal1 straps stop at y = 201.64 um, and no pin lies
+on the keep-out's edges.
+
+At the chip level the square takes the monitor and its wiring on any
+layer. Nothing of the block may be placed or routed in it. The monitor's
+wires leave the square to the west or south, outside the block, or run
+over the block on TopMetal2.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, at 1.2 V (1.08 V at the slow corner
+and 1.32 V at the fast one). The supply pins are the TopMetal1 straps of
+the grid. They are 4 um wide and stand in pairs, VSS to the west and VDD
+2 um east of it, with 22 pairs at a pitch of 61.24 um across the whole
+width. The pitch puts one pair just inside the rows on each side of the
+SRAM column. The straps run from about y = 11 um to y = 2,132 um, and the
+pin map gives each one.
+
+The chip connects with horizontal TopMetal2 straps across the block and
+TopVia2 vias down onto the TopMetal1 straps of both nets wherever they
+cross. The straps can take vias anywhere along their length. Over the
+keep-out there is nothing to land on, because the three western pairs
+start above it.
+
+.. list-table:: Static IR drop (sign-off ``ir``, run ``whole2``)
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - worst point
+   * - VDD
+     - 0.445 mV (0.037%)
+     - cell ``_33904_`` at (244.90, 839.33)
+   * - VSS
+     - 0.518 mV (0.043%)
+     - ``clkbuf_4_2_0_core_clk`` at (1132.56, 1107.15)
+
+The drop is static, at the workload's power below, with each rail fed at
+the ideal supply over all 22 of its TopMetal1 pin shapes. The chip's own
+drop down to the pins comes on top of it. The requirements give 3% per rail
+for both levels together, so the chip's grid, including the stretch of
+TopMetal1 between two of its TopMetal2 straps, may drop just under 2.96%.
+
+.. list-table:: Power (sign-off ``power``, run ``whole2``, mode ``func``, typical corner, 1.2 V, 25 C)
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - total
+     - 75.71
+   * - clock network
+     - 11.82
+   * - registers
+     - 30.15
+   * - logic
+     - 4.56
+   * - SRAMs
+     - 29.18
+   * - leakage (part of the total)
+     - 0.01
+
+That is about 63 mA from the supply. The workload is the testbench's
+``workload`` run, the ``cal_tone`` calibration case (seed 1, 1.48 ms). Its
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+Clocks
+------
+
+Six clocks enter the block, each on its own pin. Every clock tree is built
+inside the block, and the figures below are from the pin to the register
+clock pins, with the 5% derates.
+
+.. list-table:: Insertion delay (``make clock-tree`` on ``route2``, ``runs/clock_tree.txt``) and mean arrival at the registers (sign-off ``clocks``, run ``whole2``), in ns
+   :header-rows: 1
+
+   * - clock
+     - period
+     - sinks
+     - insertion, slow
+     - insertion, fast
+     - mean arrival, slow / typical / fast
+   * - ``core_clk``
+     - 7.1428
+     - 4,607 flops, 16 SRAM clock pins
+     - 1.305 to 1.847
+     - 0.668 to 0.968
+     - 1.731 / 1.140 / 0.792
+   * - ``fclk0``
+     - 7.1428
+     - 121 flops
+     - 0.759 to 0.878
+     - 0.330 to 0.379
+     - 0.844 / 0.526 / 0.347
+   * - ``fclk1``
+     - 7.1428
+     - 121 flops
+     - 0.622 to 0.719
+     - 0.272 to 0.319
+     - 0.683 / 0.433 / 0.289
+   * - ``fclk2``
+     - 7.1428
+     - 121 flops
+     - 0.602 to 0.691
+     - 0.261 to 0.304
+     - 0.659 / 0.418 / 0.279
+   * - ``fclk3``
+     - 7.1428
+     - 121 flops
+     - 0.672 to 0.794
+     - 0.293 to 0.347
+     - 0.745 / 0.469 / 0.315
+   * - ``ring_clk``
+     - 40
+     - 207 flops
+     - 0.443 to 0.500
+     - 0.197 to 0.232
+     - 0.481 / 0.306 / 0.209
+
+``core_clk`` skew over all its sinks is 0.542 ns slow and 0.300 ns fast.
+The plan's limits are 0.6 ns of skew and 2.7 ns of insertion for
+``core_clk`` and 1.2 ns of insertion for each ``fclkN``.
+
+The output budget of ``dec_data`` and ``dec_valid`` is counted from
+``core_clk``'s mean arrival at the block's registers, not from the pin. The
+decimation filter's registers should therefore be clocked at that point,
+which means that the chip's tree to the filter is balanced to the block's
+``core_clk`` pin plus the mean arrival in the table, at each corner. A filter
+clock that arrives earlier takes time from the 3.2 ns budget, and one that
+arrives later takes it from hold, because the block guarantees its outputs
+only from that point on (a minimum output delay of 0).
+
+Each ``fclkN`` comes from its sub-converter with its lane. The lane budget
+is a window at the block's pins around the rising ``fclkN`` edge at its own
+pin, and the block's own tree is already inside its timing. The chip only
+has to keep that window, which means that the 12 data wires of a lane and
+its clock wire must reach the pins with matched delays. Any skew between
+them at the pins comes out of the converter's window.
+
+The ring budgets are counted from ``ring_clk``'s mean arrival in the same
+way, and the neighbouring ring nodes' clocks should be balanced to that
+point too. At 40 ns with 20 ns each way the ring has
+plenty of room.
+
+All six clocks are asynchronous to each other, and every crossing is made
+and bounded inside the block, so the chip has no timing path between them
+through the block. Note that ``core_clk`` must come from the same source as
+the converter's clocks (the sampling clock divided by four). Each lane FIFO
+absorbs any phase and a slow drift, but not a frequency difference.
+
+In test all six pins are driven from one 25 MHz source (see Scan).
+
+Port budgets
+------------
+
+The budgets below are those of the architecture. They assume that every
+input is driven by an ``sg13g2_buf_4`` and every output loaded with 20 fF,
+and a chip net that differs must be timed with the block's Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - budget
+     - counted from
+   * - ``lane0_data`` to ``lane3_data``
+     - func
+     - ``fclk0`` to ``fclk3``
+     - valid from 1.3 ns before to 1.3 ns after the rising edge (input
+       delay 5.8428 ns max, 1.3 ns min)
+     - the ``fclkN`` edge at its pin
+   * - ``dec_data0`` to ``dec_data3``, ``dec_valid``
+     - func
+     - ``core_clk``
+     - output delay 3.2 ns max, 0 min
+     - mean arrival at the registers
+   * - ``ring_in_data``, ``ring_in_valid``
+     - func
+     - ``ring_clk``
+     - input delay 20 ns max, 0 min
+     - mean arrival at the registers
+   * - ``ring_out_data``, ``ring_out_valid``
+     - func
+     - ``ring_clk``
+     - output delay 20 ns max, 0 min
+     - mean arrival at the registers
+   * - ``scan_in``, ``scan_out``
+     - func
+     - the chain's clock
+     - 3.5714 ns max, 0 min (idle)
+     - mean arrival at the registers
+   * - ``rst_n``
+     - func
+     - none
+     - asynchronous
+     -
+   * - every port but the clocks and ``scan_mode``
+     - scan
+     - the port's domain (``core_clk`` for ``scan_en`` and ``rst_n``)
+     - 10 ns max, 0 min, at 25 MHz
+     - mean arrival at the registers
+
+The lane timing sheet (``runs/lane_timing.txt``, ``make lane-timing`` on
+``route2``) gives the block's own part of the lane capture. The data delay
+runs from the lane pin to the capture flop's D pin, and the clock delay from
+the ``fclkN`` pin to its CLK pin. The spread is the widest difference of
+the data-to-clock offset over the 12 bits of a lane, which is what the
+block takes from the converter's window.
+
+.. list-table:: Lane capture, slow / fast corner
+   :header-rows: 1
+
+   * - lane
+     - data delay (ns)
+     - clock delay (ns)
+     - spread (ps)
+   * - 0
+     - 0.095 to 0.126 / 0.041 to 0.054
+     - 0.772 to 0.855 / 0.334 to 0.370
+     - 21 / 9
+   * - 1
+     - 0.096 to 0.122 / 0.041 to 0.052
+     - 0.622 to 0.688 / 0.272 to 0.301
+     - 16 / 6
+   * - 2
+     - 0.094 to 0.119 / 0.040 to 0.051
+     - 0.605 to 0.669 / 0.265 to 0.293
+     - 16 / 7
+   * - 3
+     - 0.104 to 0.166 / 0.044 to 0.074
+     - 0.672 to 0.745 / 0.293 to 0.326
+     - 50 / 23
+
+The spread may reach 350 ps. Over all lanes and both corners the clock
+reaches a capture flop 0.21 to 0.76 ns after its data, which the window's
+1.3 ns of hold covers. Sign-off times the lane inputs against the window
+itself, so nothing more is needed from the chip than the window at the
+pins.
+
+Reset
+-----
+
+``rst_n`` is active low and may be asserted at any time, without reference
+to a clock. It must stay low for at least 160 ns (four ``ring_clk``
+periods) with every clock running (interface specification, Resets).
+
+Each domain leaves reset on its own. The ring and each lane release through
+a reset synchronizer of two flops, which asserts asynchronously and
+releases two edges of the domain's clock later. The core synchronizes both
+edges of ``rst_n`` through two flops and resets synchronously, so that no
+register that drives an SRAM input changes between clock edges. The chip
+needs no sequencing between the domains. The tables keep their contents
+through every reset. An update in flight when ``rst_n`` falls can leave
+the copies of its points unequal, until that point is next written.
+
+After a reset the lanes align only on the converter's sync pattern, so the
+converter must send it after every reset of the block, ``rst_n`` or the
+datapath reset, before it sends data.
+
+The datapath reset is ``CTRL.dp_reset`` (bit 2 of register 0x01). One ring
+frame sets it and a later one clears it. It resets the core and lane
+domains (alignment, FIFOs, data path, updater state and the core status
+bits) and keeps the ring registers, the tables and the table handshake. It
+starts only when no table access is in progress and the bank has finished
+its update, with ``dec_valid`` falling at that edge, and lasts at least 8
+core cycles and until the bit is cleared. ``STATUS.dp_active`` shows it.
+
+In test, ``scan_mode`` holds every reset synchronizer released and blocks
+the datapath reset.
+
+Scan
+----
+
+Every flop is a scan flop, 5,298 in all, on 13 chains that each stay in one
+clock domain. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
+chains are stitched in the layout only, and the RTL ties ``scan_out`` low,
+so test patterns must be made from the routed netlist.
+
+.. list-table:: Chains (``make check-scan`` on ``route2``)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 3
+     - ``fclk0`` to ``fclk3``
+     - 121 each
+   * - 4
+     - ``ring_clk``
+     - 207
+   * - 5 to 11
+     - ``core_clk``
+     - 576 each
+   * - 12
+     - ``core_clk``
+     - 575
+
+The tester must hold these conditions:
+
+* ``scan_mode`` high for the whole test. It holds every reset synchronizer
+  released, blocks the datapath reset and enables the clock gates' test
+  input.
+* ``rst_n`` high. The reset synchronizers' own flops sit on chains 0 to 4,
+  and ``rst_n`` still clears them asynchronously.
+* All six clock pins driven from one 25 MHz source.
+* ``scan_en`` high to shift, all chains together. The longest chain takes
+  576 cycles, 23 us.
+* ``scan_en`` low to capture, with one domain's clock pulsed at a time. The
+  scan constraints check no hold from a lane or the ring into the core,
+  which is safe only when the domains are pulsed apart.
+
+``scan_en`` reaches every flop through a tree of 1,222 buffers and 190
+inverters with at most 8 loads on a cell (same run). Because every chain
+stays in its domain and capture pulses one domain at a time, the six clock
+pins need no balancing among themselves in test. Skew between them only
+uses up setup slack, which is 16.4 ns in mode ``scan`` at the slow corner
+(sign-off ``slack``, run ``whole2``).
+
+In functional use ``scan_mode`` and ``scan_en`` are held low and
+``scan_in`` is held at a constant level.
+
+Register ring programming
+-------------------------
+
+The host reaches the block over the register ring at node address 0x3C. A
+frame is six bytes on consecutive ``ring_clk`` cycles with ``valid`` high
+(node address, command with bit 0 set for a write, register address, data
+bits 15:8, data bits 7:0, status sent as zero), followed by at least one
+idle cycle. The node passes every byte on two cycles later and returns the
+status byte with bit 0 served, bit 1 refused or bit 2 bad address.
+
+To load the tables and start calibration:
+
+#. Release ``rst_n`` and read ``ID`` (0x00), which must return 0x7031.
+#. With ``cal_en`` still 0, write ``CTRL`` (0x01) with ``mu_shift`` (bits
+   7:4) and ``kp_shift`` (bits 11:8), and write ``FREQ_LO`` (0x08),
+   ``FREQ_HI`` (0x09), ``AMPL`` (0x0A) and ``SETTLE`` (0x0B). The core
+   reads these without a handshake, so they may change only while
+   ``cal_en`` is 0.
+#. To start from one value everywhere, write ``TBL_WDATA`` (0x11) with
+   ``{g, o}`` and ``TBL_CMD`` (0x12) with 4. The fill takes 256 core cycles.
+#. Write ``TBL_ADDR`` (0x10) with 0, then write each point's ``{g, o}`` to
+   ``TBL_WDATA_GO`` (0x13). Each write updates every copy of the point and
+   steps ``TBL_ADDR`` by column, then row, then phase, so 2,048 writes load
+   all four phases.
+#. To check, write ``TBL_ADDR`` with 0 and ``TBL_CMD`` with 0x102 (point
+   read, then step), and read ``TBL_RDATA_LO`` (0x14) once ``tbl_busy`` has
+   cleared, for every point.
+#. Write ``CTRL`` with ``cal_en`` (bit 0) and ``tbl_en`` (bit 1) set and the
+   same shifts. When this happens before the lanes align, the run is
+   repeatable to the cycle.
+#. Poll ``STATUS`` (0x02). ``aligned`` (bit 0) shows that the lanes run,
+   and ``settled`` (bit 8) that the tables have started to learn.
+   ``align_retry``, ``overflow``, ``underflow`` and ``fail_lanes`` report
+   faults, and ``LATENCY`` (0x04) reads 12.
+#. Clear ``cal_en`` to stop, after which the tables can be read back.
+
+Only one table access runs at a time (``STATUS.tbl_busy``, bit 9). The node
+refuses a new one while ``tbl_busy`` is set, while the datapath reset is
+set or still running, and a fill while ``cal_en`` is set. A refused access
+changes nothing, ``TBL_ADDR`` included, and sets the frame's refused bit
+and ``STATUS.refused``, so the host simply sends the frame again. Host
+accesses during calibration are served ahead of the updater, but the run
+then no longer follows the reference model to the bit.
+
+What sign-off did not check
+---------------------------
+
+The whole sign-off of ``route2`` passed (run ``whole2``, 29 checks), yet the
+block is not signed off. It places 36,816 cells without ties and fill
+(``make check-utilization`` on ``route2``) against about 31,000 in the
+requirements, and that item stays open. The
+updater also stands in the west part rather than in the east strip that the
+plan gave it (design review P1).
+
+These were left unchecked or only partly checked:
+
+* The SRAMs are black boxes to DRC and LVS, as the kit supplies them. The
+  chip's own DRC and LVS see the same.
+* Metal density was not checked, and the block holds no metal fill. The
+  chip's density check and metal fill must cover its area.
+* The ``rtl`` check rests on 20,000 random cycles for 548 of its 18,424
+  compare points, in the interpolators' multipliers. The rest is proved.
+  This check and ``equiv`` compare with ``scan_en`` at 0 and leave
+  ``scan_out`` out.
+* Scan capture and fault coverage were not simulated, and no test patterns
+  exist. ``make scan-sim`` checks shift through every chain only.
+* The reset simulation (``make reset-sim``) exercises ``rst_n`` only.
+* The crossings check judges structure only. Gray coding, pulse widths and
+  the stability of held data are left to the testbench. The static
+  settings (the tone settings and ``LATENCY``) and ``rst_n`` in mode
+  ``scan`` are listed with their reasons, not verified.
+* The IR drop is static with ideal supplies at the pins. The chip's grid
+  above the pins was not modelled, and neither dynamic drop nor current
+  density was judged.
+* Power leaves glitches out, as its activity comes from a simulation
+  without cell delays.
+* The extraction rules are nominal only. The slow and fast corners take
+  their capacitance times 1.12 and 0.88.
+* The router's own checker skips some ``LEF58_ENCLOSURE`` rules, and nets
+  with a non-default rule were held to the LEF's spacing. The kit's DRC
+  deck found no violation.
+* The ``core_clk`` skew, with the derate included, has only 58 ps to spare
+  at the slow corner.
+
+Views
+-----
+
+The layout views are written by ``make layout`` into ``build/pnr/final/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``pwlc.gds``
+     - the block merged with the kit's SRAM layout, pins on each layer's pin
+       purpose with their labels
+   * - layout
+     - ``pwlc.def``
+     - the routed design with the keep-out blockages, from which the pin
+       map is made
+   * - netlist
+     - ``pwlc.v``
+     - the routed netlist with the scan chains, without supply pins
+   * - constraints
+     - ``constraints/pwlc_func.sdc``, ``constraints/pwlc_scan.sdc``
+     - the block's own modes. They take the mean clock arrival from a
+       helper of the sign-off command, so they do not run outside it.
+   * - timing sheets
+     - ``runs/lane_timing.txt``, ``runs/clock_tree.txt``
+     - lane capture and clock tree figures of ``route2``
+
+The abstract LEF, the Liberty views at the slow, typical and fast corners,
+the parasitics, the netlists and the integration constraints for both modes
+are made by ``make handoff`` into ``handoff/``.
+
+Rebuilding
+----------
+
+The Makefile exports ``FLOW_HOME`` and ``PDK_ROOT`` (``/opt/orfs/flow`` and
+``/opt/pdk`` unless set), and everything is built under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make layout``
+     - synthesis and the layout flow to GDS, into ``build/pnr/final/``
+       (about two minutes with eight threads, ``PNR_THREADS``)
+   * - ``make handoff``
+     - the hand-off views from the final layout
+   * - ``make signoff``
+     - ``make layout``, then the whole sign-off run into
+       ``build/signoff/pwlc/``, then ``make own-checks``. It takes about an
+       hour, most of it in DRC.
+   * - ``make own-checks``
+     - the project's checks of the final layout (floorplan, scan rules and
+       shift, reset simulation, utilization, lane timing, clock tree), each
+       also on its bad input
+   * - ``make pin-map``
+     - ``doc/pin_map.rst`` from the final DEF
