@@ -9,7 +9,7 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: help clean model-test bench-signoff early-signoff ci
 help:
-	@echo "targets: ci signoff layout own-checks model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan picture picture-final clean"
+	@echo "targets: ci signoff layout handoff own-checks model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
 
 SIGNOFF_CONFIG := signoff/pwlc.toml
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
@@ -45,7 +45,9 @@ layout: synth
 
 # the project's own checks of the final layout, then each on its bad input
 OWN_CHECKS := check-floorplan-final check-scan scan-sim reset-sim check-utilization lane-timing clock-tree \
-  check-floorplan-bad check-scan-bad scan-sim-bad reset-sim-bad check-utilization-bad lane-timing-bad clock-tree-bad
+  cell-counts check-lef check-handoff-sdc check-liberty \
+  check-floorplan-bad check-scan-bad scan-sim-bad reset-sim-bad check-utilization-bad lane-timing-bad clock-tree-bad \
+  cell-counts-bad check-lef-bad check-handoff-sdc-bad check-liberty-bad pin-map-bad
 own-checks:
 	@passed=0; failed=0; \
 	for step in $(OWN_CHECKS); do \
@@ -57,14 +59,17 @@ own-checks:
 	test $$failed -eq 0
 
 # every sign-off check and the project's own scripts; the verdict is the
-# sign-off command's last line and the own checks' count
+# sign-off command's last line and the own checks' count. The hand-off views
+# and the pin map are built first, since sign-off holds the committed copies
+# to them.
 signoff: layout
+	$(MAKE) --no-print-directory handoff pin-map
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pwlc; status=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
 	test $$status -eq 0 && test $$own -eq 0
 
 # every CI step in turn; a failed step fails the whole run, after the others have run
-CI_STEPS := model-test bench-signoff ci-flow check-reset-structure check-utilization-bad equiv-ci early-signoff
+CI_STEPS := model-test bench-signoff ci-flow check-reset-structure check-utilization-bad pin-map-bad equiv-ci early-signoff
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

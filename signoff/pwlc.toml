@@ -9,6 +9,10 @@ gds = "build/pnr/final/pwlc.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the kit's density rules, on the GDS with its metal fill
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pwlc_func.sdc"]
@@ -65,3 +69,20 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["scan"]
 reason = "in scan mode scan_mode holds every reset synchronizer released, so rst_n reaches no flop's reset while the tester shifts or captures; the reset is tested in functional mode"
+
+# hand-off views: the committed copies must equal a fresh build (make handoff, make pin-map)
+[[rebuilt]]
+committed = "handoff/pwlc.lef"
+built = "build/handoff/pwlc.lef"
+
+[[rebuilt]]
+committed = "handoff/pwlc_*.sdc"
+built = "build/handoff/pwlc_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/pwlc_*.lib"
+built = "build/handoff/pwlc_*.lib"
+
+[[rebuilt]]
+committed = "doc/pin_map.rst"
+built = "build/pin_map/pin_map.rst"
