@@ -183,9 +183,10 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - The east strip cannot hold the updater beside the interpolators'
        late stages: placed there, the strip is 75 to 88% full.
      - medium
-     - The updater stands at mid height in the west part, next to the
-       indexers.
-     - placement run ``place_frac5`` (channel and strip density)
+     - Decided: the updater stands at mid height in the west part, against
+       the macro column and next to the indexers. The plan now says so.
+     - placement run ``place_frac5`` (channel and strip density); its place
+       on ``route2`` from ``make cell-counts`` (plan, Size)
    * - P2
      - The updater's budget of 5,000 cells cannot hold the specified
        arithmetic at one sample every 4 cycles: a sample needs 13 products
@@ -194,8 +195,10 @@ covers it. Bench runs are named by their ``+test=`` argument.
        or four multipliers of about 1,600 cells each. Synthesis gives
        9,500 cells.
      - medium
-     - None yet. Taking a sample every 16 cycles would let one multiplier
-       serve each kind of product, at a quarter of the adaptation rate;
-       that is an architecture change and needs its own review.
-     - ``runs/synth_frac_w.rst``, ``runs/place_banks.rst``; open in
-       ``signoff/pending`` (``cells_placed``)
+     - The planned size is corrected to the measured one: 31,778 cells
+       synthesized and 36,816 placed without ties and fill, with
+       ``FRAC_W`` at 5. No function is cut. A smaller updater, taking a
+       sample every 16 cycles so that one multiplier serves each kind of
+       product, is an area-recovery change for a later release.
+     - ``runs/synth_frac_w.rst``, ``runs/place_banks.rst``; per-unit counts
+       from ``make cell-counts`` on ``route2`` (plan, Size)

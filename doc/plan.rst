@@ -4,9 +4,10 @@ pwlc design plan
 pwlc is the piecewise-linear corrector of the 560 MS/s, 12-bit, four-way
 interleaved digitizer, together with the four-lane source-synchronous capture
 from the sub-converters. It is built as one flat block in IHP SG13G2 at
-140 MHz, about 31,000 standard cells and eight two-port SRAMs, and handed to
-chip integration as GDS, netlist, constraints for both modes and a lane
-timing sheet. What is seen at the ports and registers is specified in the
+140 MHz, about 31,800 standard cells as synthesized (36,800 as placed) and
+eight two-port SRAMs, and handed to chip integration as a hard partition:
+GDS, abstract LEF, Liberty models, netlist, SPEF, constraints for both modes
+and a lane timing sheet. What is seen at the ports and registers is specified in the
 interface specification, which the reference model and the testbench
 follow.
 
@@ -83,10 +84,10 @@ Wrappers keep the kit's cells and the crossings in one place:
 ``sram_2p_256x32`` (``RM_IHPSG13_2P_256x32_c2_bm_bist``), ``clock_gate``
 (``sg13g2_slgcp_1``), ``sync_2ff`` and ``reset_sync``.
 
-``FRAC_W``, the width of both interpolation fractions, is 7. It may be set
-between 5 and 8, which changes only the multiplier widths and the area,
-never throughput or latency. The first synthesis sets it (see
-``runs/synth_frac_w.rst``).
+``FRAC_W``, the width of both interpolation fractions, was planned at 7. It
+may be set between 5 and 8, which changes only the multiplier widths and the
+area, never throughput or latency. The first synthesis set it to 5, the
+width nearest the planned cell count (see ``runs/synth_frac_w.rst``).
 
 Size
 ----
@@ -536,7 +537,9 @@ that would not fit at 60% in 220 x 703 um once the tree and repair are
 added (review finding R8).
 
 Phase 0's slope needs phase 3's previous sample. It crosses the die from
-the north stripe over one retiming register placed in phase 0's stripe.
+the north stripe over one retiming register. The placer puts that register's
+bits between the stripes rather than in phase 0's stripe (y = 586 to
+1,368 um on ``route2``), and the path meets timing there.
 
 Keep-out and pins
 ~~~~~~~~~~~~~~~~~
@@ -574,6 +577,27 @@ supply pins, and vertical TopMetal1 straps that carry the block's supply
 pins. TopMetal2 stays free for the chip. Signals route on Metal1 to Metal5.
 The static IR drop is held to 3% on each rail, fed from the TopMetal1 pins;
 the chip's own drop above the block's pins comes on top of it.
+
+Metal fill
+~~~~~~~~~~
+
+The kit asks for at least 35% of each of Metal1 to Metal5 and 25% of
+TopMetal1, over the whole layout and in every 800 x 800 um window. Routing
+alone gives 7.5% (Metal5) to 24.5% (Metal1). ``flow/metal_fill.py`` adds
+floating fill to the merged GDS: it cuts the area more than 0.5 um from any
+drawn shape into squares of at most 4.4 um (3.6 um on the sparse Metal4 and
+Metal5, 9.6 um on TopMetal1, with 3.2 um spacing there) and drops every
+piece narrower than 1 um (5 um on TopMetal1). Nothing goes inside the
+keep-out or on TopMetal2. The fill sits in the GDS alone, as floating
+metal, so the database, the extracted parasitics and the timing do not see
+it. With it the layers reach 42.9% (Metal5) to 50.1% (TopMetal1).
+
+Two of the kit's density rules remain that the block cannot meet on its
+own. Both are global rules over the whole chip. TopMetal2 needs 25%, and
+the block leaves that layer to the chip. Activ needs 35% and the block has
+29.8%: fill on a device layer may not cover a cell, and the area outside
+the rows and SRAMs is about 0.22 mm2 (7.7% of the die). Fill can cover
+about half of that, which adds under 4%.
 
 Clock trees
 ~~~~~~~~~~~
