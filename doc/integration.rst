@@ -7,8 +7,12 @@ offset and gain from tables held in eight SRAMs and delivers four 14-bit
 samples every 140 MHz core cycle to the decimation filter at its east edge.
 
 The block goes to the chip as a hard partition. These notes describe the
-routed layout ``route2`` (commit ``b6b23a3``) and its whole sign-off run
-``whole2``, and every figure below comes from one of them.
+release layout: the routed design ``route2`` (commit ``b6b23a3``) with the
+metal fill that the final stage adds to its GDS (commit ``06d85f2``). Its
+whole sign-off runs are ``whole2`` (before the fill) and ``whole3`` (with
+it, and with the density rules). The database is the same in both, so the
+timing, power and IR figures of the two runs are equal, and every figure
+below names the run it comes from.
 
 Outline and layers
 ------------------
@@ -190,8 +194,12 @@ clock pins, with the 5% derates.
      - 0.481 / 0.306 / 0.209
 
 ``core_clk`` skew over all its sinks is 0.542 ns slow and 0.300 ns fast.
-The plan's limits are 0.6 ns of skew and 2.7 ns of insertion for
-``core_clk`` and 1.2 ns of insertion for each ``fclkN``.
+The SRAM clock pins are pulled early on purpose, to relieve hold at their
+inputs. Among the flip-flops alone the skew is 0.348 ns slow and 0.217 ns
+fast, and the SRAM pins arrive 0.241 to 0.283 ns (slow) and 0.098 to
+0.130 ns (fast) before the flip-flops' mean (``runs/clock_tree.txt``). The
+plan's limits are 0.6 ns of skew over all sinks and 2.7 ns of insertion for
+``core_clk``, and 1.2 ns of insertion for each ``fclkN``.
 
 The output budget of ``dec_data`` and ``dec_valid`` is counted from
 ``core_clk``'s mean arrival at the block's registers, not from the pin. The
@@ -437,22 +445,134 @@ and ``STATUS.refused``, so the host simply sends the frame again. Host
 accesses during calibration are served ahead of the updater, but the run
 then no longer follows the reference model to the bit.
 
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/``, with a manifest
+of sizes and checksums (``MANIFEST.txt``). The text views are also
+committed in ``handoff/``, and the sign-off command's ``rebuilt`` check
+holds them to a fresh build. The release notes give the size and checksum
+of every view at the release commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - abstract
+     - ``handoff/pwlc.lef``
+     - outline, every signal pin on its layer with its shape, VDD and VSS
+       on the TopMetal1 straps, obstructions on Metal1 to TopMetal1 over the
+       whole block except the keep-out, nothing on TopMetal2
+   * - timing models
+     - ``handoff/pwlc_slow.lib``, ``pwlc_typ.lib``, ``pwlc_fast.lib``
+     - one cell ``pwlc`` for each corner, described below
+   * - constraints
+     - ``handoff/pwlc_func.sdc``, ``handoff/pwlc_scan.sdc``
+     - the block's two modes with the mean clock arrivals resolved to
+       reference registers, so they run in any timer with the netlist and
+       SPEF. The block's own files in ``constraints/`` call a helper of the
+       sign-off command and do not run outside it.
+   * - netlists
+     - ``build/handoff/pwlc.v``, ``pwlc.pg.v``
+     - the routed netlist with the scan chains, without and with supply
+       pins. Fill and decap cells are left out.
+   * - parasitics
+     - ``build/handoff/spef/pwlc_{slow,typ,fast}.spef``
+     - one extraction with the kit's rules, the slow and fast copies with
+       capacitance times 1.12 and 0.88
+   * - layout
+     - ``build/handoff/pwlc.gds``, ``pwlc.def``
+     - the GDS with the SRAM layouts and the metal fill, and the routed DEF
+       with the keep-out blockages
+   * - timing sheets
+     - ``runs/lane_timing.txt``, ``runs/clock_tree.txt``
+     - lane capture and clock tree figures
+
+The netlists, SPEF, GDS and DEF are not committed. ``make check-lef`` holds
+the abstract's outline, pins and obstructions to the final DEF, and
+``make check-handoff-sdc`` times each mode with the hand-off constraints
+against the block's own, which agree within 1.8 ps of worst slack (the
+helper picks its reference register per corner, and one file serves all
+three).
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model was written from the routed layout with extracted parasitics and
+propagated clocks, one corner in a session of its own, because a session
+with several corners loaded gives every view the slow corner's
+clock-to-output. The constraints are the functional ones with the driving
+cell set on the data inputs only, since one on a clock port would be
+counted into every arc, and with ``scan_en`` left free so that the models
+carry its checks. The fast model uses the SRAMs' only fast view, at -55 C.
+The area is the die outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arcs
+   * - ``lane0_data`` to ``lane3_data``
+     - setup and hold against their own ``fclk0`` to ``fclk3``
+   * - ``ring_in_data``, ``ring_in_valid``
+     - setup and hold against ``ring_clk``
+   * - ``dec_data0`` to ``dec_data3``, ``dec_valid``
+     - clock to output against ``core_clk``, early and late
+   * - ``ring_out_data``, ``ring_out_valid``
+     - clock to output against ``ring_clk``, early and late
+   * - ``scan_in``, ``scan_out``
+     - setup and hold, and clock to output, against the chain's clock
+   * - ``scan_en``
+     - setup and hold against all six clocks
+   * - ``rst_n``
+     - recovery against each clock, written as setup arcs, and no hold
+   * - ``scan_mode``
+     - pin only
+   * - the six clocks
+     - clock pins with the tree's minimum and maximum delay, minimum pulse
+       width and minimum period (``core_clk`` 6.616 ns at the slow corner)
+
+Setup and hold arcs include the block's 5% derates. Clock-to-output and
+clock tree delays are nominal, so the chip's timer applies its own derates
+to them as to any cell. A model written from the scan constraints gave the
+same arcs on every port, so the three models serve both modes, with
+``scan_mode`` and ``scan_en`` set by the chip's mode constraints.
+
+``make check-liberty`` compares the slow and fast models with flat timing of
+the routed block at the same slews and loads. The tolerance is 5 ps or 0.5%,
+whichever is larger, which covers the wire from a pin to its first cell
+(up to 4 ps, counted inside the arc by the model and inside the driver by
+a flat timer) and table interpolation. Of 632 figures the largest
+differences are 3.99 ps (lane setup, slow), 2.43 ps (output clock to
+output, slow) and 5.50 ps (``scan_en`` setup, slow). ``rst_n`` recovery into
+the lanes reads 47 ps (slow) and 17 ps (fast) shorter in the model, which
+the check lists as a known difference: the flat timer carries the slowest
+slew of a gate's inputs, here from the datapath reset request, while the
+model carries the path's own. ``rst_n`` has about 4 ns to spare.
+
+The models leave out internal paths other than each clock's minimum
+period, the bound on ``rst_n``, exceptions with ``-through``, power and
+noise data, and the metal fill.
+
 What sign-off did not check
 ---------------------------
 
-The whole sign-off of ``route2`` passed (run ``whole2``, 29 checks), yet the
-block is not signed off. It places 36,816 cells without ties and fill
-(``make check-utilization`` on ``route2``) against about 31,000 in the
-requirements, and that item stays open. The
-updater also stands in the west part rather than in the east strip that the
-plan gave it (design review P1).
-
-These were left unchecked or only partly checked:
+The sign-off command judged the layout in both modes at all three corners
+(runs ``whole2`` and ``whole3``). These were left unchecked or only partly
+checked:
 
 * The SRAMs are black boxes to DRC and LVS, as the kit supplies them. The
   chip's own DRC and LVS see the same.
-* Metal density was not checked, and the block holds no metal fill. The
-  chip's density check and metal fill must cover its area.
+* Two of the kit's density rules are global rules over the whole chip that
+  the block cannot meet alone: TopMetal2 at 0% against 25% (the layer
+  belongs to the chip) and Activ at 29.8% against 35% (fill on a device
+  layer may not cover a cell). The chip's fill must bring both up over its
+  whole area. Every other density rule, the 800 um windows included,
+  passes with the block's metal fill (``runs/density_fill.rst``).
+* The metal fill is in the GDS alone, as floating metal, so the extracted
+  parasitics, the timing and the models do not include its capacitance.
 * The ``rtl`` check rests on 20,000 random cycles for 548 of its 18,424
   compare points, in the interpolators' multipliers. The rest is proved.
   This check and ``equiv`` compare with ``scan_en`` at 0 and leave
@@ -474,42 +594,12 @@ These were left unchecked or only partly checked:
 * The router's own checker skips some ``LEF58_ENCLOSURE`` rules, and nets
   with a non-default rule were held to the LEF's spacing. The kit's DRC
   deck found no violation.
-* The ``core_clk`` skew, with the derate included, has only 58 ps to spare
-  at the slow corner.
-
-Views
------
-
-The layout views are written by ``make layout`` into ``build/pnr/final/``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - contents
-   * - layout
-     - ``pwlc.gds``
-     - the block merged with the kit's SRAM layout, pins on each layer's pin
-       purpose with their labels
-   * - layout
-     - ``pwlc.def``
-     - the routed design with the keep-out blockages, from which the pin
-       map is made
-   * - netlist
-     - ``pwlc.v``
-     - the routed netlist with the scan chains, without supply pins
-   * - constraints
-     - ``constraints/pwlc_func.sdc``, ``constraints/pwlc_scan.sdc``
-     - the block's own modes. They take the mean clock arrival from a
-       helper of the sign-off command, so they do not run outside it.
-   * - timing sheets
-     - ``runs/lane_timing.txt``, ``runs/clock_tree.txt``
-     - lane capture and clock tree figures of ``route2``
-
-The abstract LEF, the Liberty views at the slow, typical and fast corners,
-the parasitics, the netlists and the integration constraints for both modes
-are made by ``make handoff`` into ``handoff/``.
+* The ``core_clk`` skew over all sinks, with the derate included, has
+  58 ps to spare at the slow corner. Among the flip-flops alone it has
+  252 ps.
+* The timing models are compared with flat timing at the slow and fast
+  corners only, and ``rst_n`` recovery into the lanes differs by up to
+  47 ps, as described above.
 
 Rebuilding
 ----------
@@ -523,17 +613,23 @@ The Makefile exports ``FLOW_HOME`` and ``PDK_ROOT`` (``/opt/orfs/flow`` and
    * - command
      - what it does
    * - ``make layout``
-     - synthesis and the layout flow to GDS, into ``build/pnr/final/``
-       (about two minutes with eight threads, ``PNR_THREADS``)
+     - synthesis and the layout flow to GDS with its metal fill, into
+       ``build/pnr/final/`` (about three minutes with the default four
+       threads, ``PNR_THREADS``)
    * - ``make handoff``
-     - the hand-off views from the final layout
+     - the hand-off views and their manifest from the final layout, into
+       ``build/handoff/`` (about two minutes)
    * - ``make signoff``
-     - ``make layout``, then the whole sign-off run into
-       ``build/signoff/pwlc/``, then ``make own-checks``. It takes about an
-       hour, most of it in DRC.
+     - ``make layout``, ``make handoff`` and ``make pin-map``, then the
+       whole sign-off run into ``build/signoff/pwlc/``, then
+       ``make own-checks``. It takes over an hour, most of it in DRC.
    * - ``make own-checks``
      - the project's checks of the final layout (floorplan, scan rules and
-       shift, reset simulation, utilization, lane timing, clock tree), each
-       also on its bad input
-   * - ``make pin-map``
-     - ``doc/pin_map.rst`` from the final DEF
+       shift, reset simulation, utilization, lane timing, clock tree, cell
+       counts, the abstract, the hand-off constraints and the timing
+       models), each also on its bad input
+   * - ``make pin-map``, ``make pin-map-commit``
+     - the pin map from the final DEF into ``build/pin_map/``, and its copy
+       into ``doc/pin_map.rst``
+   * - ``make handoff-commit``, ``make handoff-liberty-commit``
+     - copies of the text views into ``handoff/``
