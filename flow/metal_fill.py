@@ -26,8 +26,8 @@ LAYERS = {
     "Metal1": (8, 0.5, 1.0, 4.4, 0.6, 1.0),
     "Metal2": (10, 0.5, 1.0, 4.4, 0.6, 1.0),
     "Metal3": (30, 0.5, 1.0, 4.4, 0.6, 1.0),
-    "Metal4": (50, 0.5, 1.0, 3.6, 1.4, 1.0),
-    "Metal5": (67, 0.5, 1.0, 3.6, 1.4, 1.0),
+    "Metal4": (50, 0.5, 1.0, 4.0, 1.0, 1.0),
+    "Metal5": (67, 0.5, 1.0, 4.0, 1.0, 1.0),
     "TopMetal1": (126, 3.2, 5.0, 9.6, 3.2, 3.0),
 }
 
@@ -74,7 +74,10 @@ def fill_band(arguments):
     keepout = db.DBox(KEEPOUT[0], KEEPOUT[1], KEEPOUT[2] + edge, KEEPOUT[3] + edge)
     free -= db.Region(db.Box(keepout.to_itype(dbu)))
 
-    # cut into squares on a fixed grid, then drop what is narrower than the smallest width
+    # Cut into squares on a fixed grid, and keep in each square the largest
+    # rectangle of the free area that is at least the smallest width both
+    # ways. Rectangles alone leave no narrow neck or notch, which the width
+    # and space rules measure across corners.
     half = round(width / dbu / 2)
     free = free.sized(-half).sized(half)
     cells = db.Region()
@@ -85,12 +88,25 @@ def fill_band(arguments):
             cells.insert(db.DBox(x, y, x + square, y + square).to_itype(dbu))
             x += pitch
         y += pitch
-    fill = (free & cells).sized(-half).sized(half)
-    fill = fill & cells
-    fill.merge()
+    smallest = round(width / dbu)
+    step = round(pitch / dbu)
+    origin_x = round((die.left + edge) / dbu)
+    origin_y = round((die.bottom + edge) / dbu)
+    best = {}
+    for piece in (free & cells).each():
+        for part in piece.decompose_convex():
+            box = part.bbox()
+            if box.width() < smallest or box.height() < smallest or part.num_points() != 4:
+                continue
+            key = ((box.left - origin_x) // step, (box.bottom - origin_y) // step)
+            area = box.width() * box.height()
+            if key not in best or area > best[key][0] or (area == best[key][0] and str(box) < str(best[key][1])):
+                best[key] = (area, box)
+    fill = db.Region()
+    for _, box in best.values():
+        fill.insert(box)
 
     drawn_area = (drawn & db.Region(db.Box(owned.to_itype(dbu)))).area() * dbu * dbu
-    # A piece may have holes around drawn metal, so it travels as text.
     pieces = [str(polygon) for polygon in fill.each()]
     return name, pieces, drawn_area, fill.area() * dbu * dbu
 
