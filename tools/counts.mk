@@ -9,16 +9,19 @@ COUNTS_PLACED ?= 36816
 COUNTS_RUN ?=
 CELL_COUNTS = $(PYTHON) scripts/cell_counts.py $(foreach lef,$(PNR_LEFS),--lef $(lef))
 
-.PHONY: cell-counts cell-counts-bad clean-counts
+.PHONY: cell-counts cell-counts-commit cell-counts-bad clean-counts
 
 cell-counts:
 	test -s $(COUNTS_NETLIST)
 	test -s $(COUNTS_DEF)
-	mkdir -p $(COUNTS_DIR) runs
+	mkdir -p $(COUNTS_DIR)
 	$(CELL_COUNTS) --netlist $(COUNTS_NETLIST) --def $(COUNTS_DEF) --expect-placed $(COUNTS_PLACED) \
 	  $(if $(COUNTS_RUN),--run "$(COUNTS_RUN)") --out $(COUNTS_DIR)/cell_counts.txt > $(COUNTS_DIR)/cell_counts.out \
 	  || { cat $(COUNTS_DIR)/cell_counts.out; exit 1; }
 	cat $(COUNTS_DIR)/cell_counts.txt
+
+# the record in runs/, named after its layout: make cell-counts-commit COUNTS_RUN="route2, commit b6b23a3"
+cell-counts-commit: cell-counts
 	cp $(COUNTS_DIR)/cell_counts.txt runs/cell_counts.txt
 
 # The counts must fail on a layout with a cell of no known kind, and on a
