@@ -8,8 +8,8 @@ samples every 140 MHz core cycle to the decimation filter at its east edge.
 
 The block goes to the chip as a hard partition. These notes describe the
 release layout: the routed design ``route2`` (commit ``b6b23a3``) with the
-metal fill that the final stage adds to its GDS (commit ``06d85f2``). Its
-whole sign-off runs are ``whole2`` (before the fill) and ``whole3`` (with
+metal fill that the final stage adds to its GDS (commit ``3add002``). Its
+whole sign-off runs are ``whole2`` (before the fill) and ``whole4`` (with
 it, and with the density rules). The database is the same in both, so the
 timing, power and IR figures of the two runs are equal, and every figure
 below names the run it comes from.
@@ -560,7 +560,7 @@ What sign-off did not check
 ---------------------------
 
 The sign-off command judged the layout in both modes at all three corners
-(runs ``whole2`` and ``whole3``). These were left unchecked or only partly
+(runs ``whole2`` and ``whole4``). These were left unchecked or only partly
 checked:
 
 * The SRAMs are black boxes to DRC and LVS, as the kit supplies them. The

@@ -584,13 +584,17 @@ Metal fill
 The kit asks for at least 35% of each of Metal1 to Metal5 and 25% of
 TopMetal1, over the whole layout and in every 800 x 800 um window. Routing
 alone gives 7.5% (Metal5) to 24.5% (Metal1). ``flow/metal_fill.py`` adds
-floating fill to the merged GDS: it cuts the area more than 0.5 um from any
-drawn shape into squares of at most 4.4 um (3.6 um on the sparse Metal4 and
-Metal5, 9.6 um on TopMetal1, with 3.2 um spacing there) and drops every
-piece narrower than 1 um (5 um on TopMetal1). Nothing goes inside the
-keep-out or on TopMetal2. The fill sits in the GDS alone, as floating
+floating fill to the merged GDS. It cuts the area more than 0.5 um from any
+drawn shape into squares on a fixed grid (4.4 um with 0.6 um between them
+on Metal1 to Metal3, 4 um with 1 um on the sparse Metal4 and Metal5, and
+9.6 um with 3.2 um on TopMetal1) and keeps in each square the largest
+rectangle that fits, at least 1 um both ways (5 um on TopMetal1).
+Rectangles alone leave no narrow neck or inner corner, which the kit's
+width and space rules for fill measure across corners. Nothing goes inside
+the keep-out or on TopMetal2. The fill sits in the GDS alone, as floating
 metal, so the database, the extracted parasitics and the timing do not see
-it. With it the layers reach 42.9% (Metal5) to 50.1% (TopMetal1).
+it. With it the layers reach 40.2% (Metal2) to 50.1% (TopMetal1)
+(``runs/density_fill.rst``).
 
 Two of the kit's density rules remain that the block cannot meet on its
 own. Both are global rules over the whole chip. TopMetal2 needs 25%, and
