@@ -72,10 +72,38 @@ file.
      - 0
      - 39,631 placed (31,778 synthesized)
      - 658,979
+   * - ``route2`` with the first metal fill (sign-off run ``whole3``,
+       stopped in DRC)
+     - ``8709467``
+     - GDS, whole sign-off: every check through LVS passed, then 1,892
+       markers of the kit's fill width and space rules
+     - +0.527
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 1,892 (fill only)
+     - 39,631 placed
+     - 658,979
+   * - ``route2`` with the rectangle metal fill (sign-off run ``whole4``)
+     - ``3add002``
+     - GDS, whole sign-off: 29 passed, ``drc`` failed on the two global
+       density rules ``AFil.g`` and ``TM2.c`` alone, listed in
+       ``signoff/pending``
+     - +0.527
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0 (2 global density rules)
+     - 39,631 placed
+     - 658,979
 
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
-``route_first.rst`` (both routed layouts). ``whole2_signoff.txt`` is the
-sign-off output of ``route2``, and ``signoff.csv`` its main figures, written
+``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
+density rules and the metal fill, runs ``whole3`` and ``whole4``).
+``whole4_signoff.txt`` is the sign-off output of the release layout, and
+``cell_counts.txt`` the cells by unit and by kind of ``route2``
+(``make cell-counts``). ``whole2_signoff.txt`` is the
+sign-off output of ``route2`` before the fill, and ``signoff.csv`` its main figures, written
 by ``signoff run --record``. ``lane_timing.txt`` and ``clock_tree.txt`` are
 copies of what ``make lane-timing`` and ``make clock-tree`` wrote for
 ``route2``, and ``final.png`` its picture (``make picture-final``).

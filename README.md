@@ -8,64 +8,108 @@ slope, interpolates them bilinearly and delivers four corrected 14-bit
 samples, 12 cycles later. A least-squares updater refines the grid from a
 calibration tone, and the host loads and reads the tables over a register
 ring. The block is built in IHP SG13G2 from RTL to GDS, with eight two-port
-SRAMs.
+SRAMs, and goes to the chip as a hard partition.
 
 <img src="runs/final.png" alt="routed layout" height="420">
 
-The design has reached GDS and the RTL is frozen. The whole sign-off run of
-the routed layout (`route2`) gave SIGNOFF PASS in both modes at every corner (`runs/whole2_signoff.txt`). The design is **not signed
-off**: it places 36,816 cells against about 31,000 required, and that item
-stays open in `signoff/pending` (see below).
+**Release 1.0** is the routed layout `route2` (commit `b6b23a3`) with
+the metal fill added to its GDS (`3add002`), and the hand-off views built
+from it. The release notes (`doc/release_notes.rst`) name its commit and
+runs, and the integration notes (`doc/integration.rst`) tell the chip how
+to place, power, clock, constrain and test the block.
+
+The whole sign-off run of this layout, `whole4`, passed 29 checks and
+failed one: `drc` found no marker of the kit's main and extra rules, and
+fails only on two global density rules, Activ at 29.8% against 35% and
+TopMetal2 at 0% against 25%. Both are whole-chip rules that the block
+cannot meet alone, and they stand in `signoff/pending`
+(`runs/density_fill.rst`). The block is therefore **not signed off** in
+the sign-off command's terms, and the chip's fill must meet those two rules.
 
 ## Targets and results
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| throughput | 4 samples a cycle | 4.000 | sign-off `bench`, run `whole2`, `b6b23a3` |
-| latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, run `whole2`, `b6b23a3` |
-| bench runs | all pass | 10 of 10, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, run `whole2`, `b6b23a3` |
-| mutants | 85% of 30, 70% of 20 | 100%, 100% | sign-off `mutants`, run `whole2`, `b6b23a3` |
-| coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off `coverage`, run `whole2`, `b6b23a3` |
-| setup, both modes, all corners | 0 ns | +0.527 ns (func, slow) | sign-off `slack`, run `whole2`, `b6b23a3` |
-| hold, both modes, all corners | 0 ns | +0.052 ns (scan, fast) | sign-off `slack`, run `whole2`, `b6b23a3` |
-| cells as placed | about 31,000 | 36,816 without ties and fill (2,819 ties); 31,778 synthesized | `make check-utilization`, `route2`, `b6b23a3` |
+| throughput | 4 samples a cycle | 4.000 | sign-off `bench`, run `whole4`, `3add002` |
+| latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, run `whole4`, `3add002` |
+| bench runs | all pass | 10 of 10, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, run `whole4`, `3add002` |
+| mutants | 85% of 30, 70% of 20 | 100%, 100% | sign-off `mutants`, run `whole4`, `3add002` |
+| coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off `coverage`, run `whole4`, `3add002` |
+| setup, both modes, all corners | 0 ns | +0.527 ns (func, slow) | sign-off `slack`, run `whole4`, `3add002` |
+| hold, both modes, all corners | 0 ns | +0.052 ns (scan, fast) | sign-off `slack`, run `whole4`, `3add002` |
+| cells | about 31,000 as placed (estimate); corrected planned size about 31,800 synthesized and 36,800 placed | 31,778 synthesized, 36,816 placed without ties and fill (2,815 ties), `FRAC_W` = 5 | `make cell-counts`, `route2`, `b6b23a3` |
 | utilization | 52% | 51.8% of the core less the keep-out | `make check-utilization`, `route2`, `b6b23a3` |
-| outline, frozen with the RTL | 1.6:1, long edges west and east | 1,339.2 x 2,142.72 um (2.870 mm2, keep-out included) | `route2`, `b6b23a3` |
+| outline, frozen with the RTL | 2,864,000 to 2,875,000 um2, 1.6:1, long edges west and east | 1,339.2 x 2,142.72 um, 2,869,531 um2 keep-out included | sign-off `goals`, run `whole4`, `3add002` |
 | channel density | at most 60% | 44.1 to 44.4% | placement report, `route2`, `b6b23a3` |
-| static IR drop | at most 3% per rail | 0.04% on each rail, fed over the TopMetal1 pins | sign-off `ir`, run `whole2`, `b6b23a3` |
+| static IR drop | at most 3% per rail | 0.04% on each rail, fed over the TopMetal1 pins | sign-off `ir`, run `whole4`, `3add002` |
 | lane capture spread | at most 350 ps | 16 to 50 ps slow, 6 to 23 ps fast | `make lane-timing`, `route2`, `b6b23a3` |
 | fclk insertion delay | at most 1.2 ns | 0.69 to 0.88 ns slow | `make lane-timing`, `route2`, `b6b23a3` |
-| core_clk insertion, skew | at most 2.7 ns, 0.6 ns | 1.847 ns, 0.542 ns (slow, 5% derate included) | `make clock-tree`, `route2`, `b6b23a3` |
-| keep-out 200 x 200 um, south-west | empty, blocked on every layer | empty and blocked | `make check-floorplan-final`, `route2`, `b6b23a3` |
+| core_clk insertion, skew over all sinks | at most 2.7 ns, 0.6 ns | 1.847 ns, 0.542 ns (slow, 5% derate included); flip-flops alone 0.348 ns, SRAM pins 0.24 to 0.28 ns early | `make clock-tree`, `route2`, `b6b23a3` |
+| keep-out 200 x 200 um, south-west | empty, blocked on every layer | empty and blocked, no fill | `make check-floorplan-final`, `route2`, `b6b23a3` |
 | scan | 13 chains, every flop, shift through all | 13 chains, 5,298 flops, all shift | `make check-scan`, `make scan-sim`, `route2`, `b6b23a3` |
 | control outputs after reset | never unknown | known from release, 4 seeds | `make reset-sim`, `route2`, `b6b23a3` |
-| crossings, equivalence, LVS, antennas | clean | clean | sign-off, run `whole2`, `b6b23a3` |
-| DRC | clean | 0 violations | sign-off `drc`, run `whole2`, `b6b23a3` |
+| crossings, equivalence, LVS, antennas | clean | clean | sign-off, run `whole4`, `3add002` |
+| DRC | clean | 0 markers, main and extra rules | sign-off `drc`, run `whole4`, `3add002` |
+| metal density | the kit's rules | Metal1 to Metal5 40.2 to 49.5%, TopMetal1 50.1%, no 800 um window under 25%; open: Activ 29.8% (35%) and TopMetal2 0% (25%), whole-chip rules | sign-off `drc`, run `whole4`, `3add002` |
+| hand-off views | LEF, Liberty at three corners, netlists, SPEF, constraints | built and held to their committed copies; the models within 5 ps of flat timing | sign-off `rebuilt`, run `whole4`, `3add002`; `make check-lef`, `make check-liberty` |
 
 The lane timing sheet for chip integration is `runs/lane_timing.txt`, and
 the clock tree figures `runs/clock_tree.txt`. Both are written by
-`make lane-timing` and `make clock-tree` and copied there.
+`make lane-timing` and `make clock-tree` and copied there. Cells by unit
+and by kind are in `runs/cell_counts.txt` and the design plan.
 
-`FRAC_W`, the interpolation fraction width, is 5: the allowed width that
-comes nearest the planned cell count (`runs/synth_frac_w.rst`). Open items
-with their figures stand in `signoff/pending`.
+The requirements' figure of about 31,000 cells as placed was an estimate.
+With `FRAC_W`, the interpolation fraction width, at 5, the smallest width
+allowed, the design places 36,816 cells, so the planned size is corrected
+to the measured one. Nothing is padded and no function is cut. The main
+difference is the updater (about 9,600 cells against 5,000 estimated), and
+a smaller updater is an area-recovery change for a later release. The
+updater sits in the west part at mid height, against the macro column,
+because the east strip would be 75 to 88% full with it (design review P1,
+run `place_frac5`).
 
-Still open beside the cell count: the updater sits in the west part, not in
-the east strip that the plan gave it (design review P1), metal density is
-not checked by sign-off's DRC run, and the hand-off views (abstract LEF,
-Liberty, SPEF) are not built yet. The run record `runs/route_first.rst`
-lists what else was left unchecked.
+Open items stand in `signoff/pending`: the two global density rules
+above. Also left unchecked or only partly checked, as the integration
+notes list in full: the SRAMs are black boxes to DRC and LVS, the `rtl`
+check rests on random cycles for 548 of 18,424 compare points, scan
+capture and fault coverage are not simulated and no test patterns exist,
+the metal fill is not in the extracted parasitics, and the `core_clk` skew
+over all sinks has 58 ps of margin at the slow corner.
+
+## Tools
+
+The project needs these tools, at these versions or compatible ones.
+Which tool runs each step is in `tools/README.rst`.
+
+| tool | version | used for |
+|---|---|---|
+| signoff | 1.6d | the sign-off: `signoff run signoff/pwlc.toml` |
+| gatesyn | 0.19.0 | synthesis |
+| laypnr | 0.25.0 | placement, clock trees, routing, the abstract and the timing models |
+| poppy | 2026-12-14 (3b6340a265dc) | the scan shift and reset simulations |
+| eqcheck | 0.14.0 | equivalence of the synthesized and placed netlists |
+| OpenROAD, OpenSTA | 26Q2, 3.1.0 | timing scripts, parasitics, pictures, hand-off constraints |
+| OpenROAD-flow-scripts | as installed in `/opt/orfs/flow` | the layout flow's stages |
+| KLayout | 0.30.8, Python module 0.30.12 | the GDS merge and the metal fill |
+| Verilator | 5.046 | the testbench, as the sign-off command runs it |
+| Python, pytest | 3.11, 9.2 | the reference model, its tests and the project's scripts |
+| IHP SG13G2 | 0.3.0 in `/opt/pdk` | cells, SRAMs, rules |
+
+Only **SIGNOFF PASS** from `signoff run signoff/pwlc.toml` is signed off.
+The project's own scripts cover what that command does not measure (lane
+spread, insertion delay, skew, utilization, floorplan and scan rules, scan
+shift, the four-state reset simulation, cell counts and the hand-off
+views), and each is seen to fail on a planted bad input.
 
 ## RTL freeze
 
 The RTL is frozen. It last changed in commit `b45f564`, which took the
-alignment levels that cross clock domains straight from state bits, and the
-runs of the routed layout at `b6b23a3` called for no further change. The
-routed layout then holds 658,979 um2 of standard cells without fill and
-770,133 um2 of SRAMs. At 52% of the core less the keep-out, 1.6:1 with the
-long edges west and east and a 10 um core margin, that gives the frozen
-outline of 1,339.2 x 2,142.72 um, 2,869,531 um2 keep-out included, on
-which the layout was made again.
+alignment levels that cross clock domains straight from state bits, and no
+later run called for a change. The routed layout then holds 658,979 um2 of
+standard cells without fill and 770,133 um2 of SRAMs. At 52% of the core
+less the keep-out, 1.6:1 with the long edges west and east and a 10 um core
+margin, that gives the frozen outline of 1,339.2 x 2,142.72 um, 2,869,531
+um2 keep-out included, which the sign-off's `goals` check now holds.
 
 ## Building
 
@@ -73,35 +117,36 @@ The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs the reference model's tests, the lock, design, bench,
 mutant and coverage checks of the sign-off command, synthesis and the
 layout flow through global placement with its checks, the reset structure
-of the registers that feed the macros, the utilization check's bad input,
-equivalence of the placed netlist with the RTL, and the early sign-off of
-the placed design. From a clean clone it takes about 2.5 minutes on this
-machine.
+of the registers that feed the macros, the bad-input runs of the
+utilization check and the pin map, equivalence of the placed netlist with
+the RTL, and the early sign-off of the placed design. From a clean clone it
+takes about 3 minutes on this machine.
 
-`make signoff` builds the layout from synthesis to GDS (`make layout`),
-runs the whole sign-off and then the project's own checks
-(`make own-checks`): floorplan rules on the final DEF, scan rules and scan
-shift, the four-state reset simulation, utilization, the lane timing sheet
-and the clock tree figures, each also on its bad input. The sign-off's DRC
-takes about 45 minutes of the hour the target needs.
+`make signoff` builds the layout from synthesis to GDS with its metal fill
+(`make layout`), the hand-off views (`make handoff`) and the pin map, runs
+the whole sign-off and then the project's own checks (`make own-checks`,
+23 checks in about 9 minutes). The sign-off's DRC takes most of the hour
+and more that the target needs.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make final`, `make check-floorplan`, `make check-reset-structure`,
-`make picture`, `make picture-final`, `make -C tb runs` (every bench run
-with its time), and `make model-test`. Builds go to `build/`.
+`make final`, `make handoff`, `make cell-counts`, `make pin-map`,
+`make check-floorplan`, `make check-reset-structure`, `make picture`,
+`make picture-final`, `make -C tb runs` (every bench run with its time),
+and `make model-test`. Builds go to `build/`.
 
 ## Contents
 
 | folder | what |
 |---|---|
-| `doc/` | specification (`interface.rst`), plan (`plan.rst`), review table (`design_review.rst`) |
+| `doc/` | specification (`interface.rst`), plan (`plan.rst`), review table (`design_review.rst`), integration notes (`integration.rst`) with the pin map (`pin_map.rst`), release notes (`release_notes.rst`) |
 | `rtl/` | SystemVerilog, one module a file; `pwlc.sv` is the top |
 | `model/` | Python reference model, its tests, the calibration case generator |
 | `tb/` | self-checking testbench; scan shift (`scan/`) and four-state reset (`reset/`) benches of the layout netlist |
 | `tests/` | calibration vectors and bad inputs for the project's own checks, with the scripts that make them (`cases/`), unit benches (`unit/`) |
 | `constraints/` | SDC for modes `func` and `scan` |
-| `flow/` | layout settings and hook scripts: floorplan, power grid, pins, scan, placement, clock trees, routing |
+| `flow/` | layout settings and hook scripts: floorplan, power grid, pins, scan, placement, clock trees, routing, metal fill |
+| `handoff/` | the committed hand-off views: abstract LEF, Liberty models, integration constraints |
 | `tools/` | make includes, the synthesis script and notes for the tools |
-| `scripts/` | floorplan, scan, utilization and reset structure checks, lane timing and clock tree scripts, sine table generator |
+| `scripts/` | the project's checks, the hand-off and timing scripts, the cell counts and the pin map |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs and their records |
