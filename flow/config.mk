@@ -78,6 +78,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export OR_SEED = 7
 
 # finishing
-# Decap cells break the kit's Metal1 rules next to some cells, so the core
-# is filled with plain fill cells only.
+# The rows are filled with decap cells first and plain fill cells in what is
+# left, then routing mends its Metal1 round them (decap.tcl). The fill
+# stage's own fill cells then find no gap left.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -51,7 +51,7 @@ LAYOUT_KINDS = [
     ("scan_ports", "scan port buffers", "scan_in_buffer_N scan_out_buffer_N", r"scan_(in|out)_buffer_\d+", DRIVER),
     ("antenna", "antenna diodes", "ANTENNA_N", r"ANTENNA_\d+", r"sg13g2_antenna\w*"),
     ("ties", "tie cells", "CELL_N", None, r"sg13g2_tie(hi|lo)"),
-    ("fill", "fill cells", "FILLER_ROW_SITE", r"FILLER_\d+_\d+", r"sg13g2_fill_\d+"),
+    ("fill", "fill and decap cells", "FILLER_ROW_SITE", r"FILLER_\d+_\d+", r"sg13g2_(fill|decap)_\d+"),
     ("taps", "tap cells", "class CORE WELLTAP", None, None),
 ]
 NOT_PLACED = ("ties", "fill", "taps")
