@@ -7,12 +7,13 @@ offset and gain from tables held in eight SRAMs and delivers four 14-bit
 samples every 140 MHz core cycle to the decimation filter at its east edge.
 
 The block goes to the chip as a hard partition. These notes describe the
-release layout: the routed design ``route2`` (commit ``b6b23a3``) with the
-metal fill that the final stage adds to its GDS (commit ``3add002``). Its
-whole sign-off runs are ``whole2`` (before the fill) and ``whole4`` (with
-it, and with the density rules). The database is the same in both, so the
-timing, power and IR figures of the two runs are equal, and every figure
-below names the run it comes from.
+release layout ``route3``: the routed design ``route2`` (commit
+``b6b23a3``) with decap cells filling the gaps in its rows (commit
+``b85e146``) and the metal fill that the final stage adds to its GDS. Its
+whole sign-off run is ``whole5``. The decap cells changed no wire, so the
+timing figures of ``route2`` (runs ``whole2`` and ``whole4``) and of
+``route3`` are equal; power and IR changed a little with the decap cells'
+leakage. Every figure below names the run it comes from.
 
 Outline and layers
 ------------------
@@ -60,7 +61,7 @@ touches the die edge.
 
 The tables below are ``doc/pin_map.rst``, which ``make pin-map`` writes from
 the final DEF (``scripts/pin_map.py``). Its header carries the DEF's
-SHA-256, which is the one that sign-off run ``whole2`` recorded as its
+SHA-256, which is the one that sign-off run ``whole5`` recorded as its
 input. Pins are listed along each edge, west and east from south to north,
 north and south from west to east.
 
@@ -72,7 +73,7 @@ Keep-out
 The square from (0, 0) to (200, 200) um is kept for the converter's
 process and temperature monitor. The block has a placement blockage and a
 routing blockage on every layer from Metal1 to TopMetal2 there, and draws
-nothing in it (``make check-floorplan-final`` on ``route2``). The three
+nothing in it (``make check-floorplan-final`` on ``route3``). The three
 westmost pairs of TopMetal1 straps stop at y = 201.64 um, and no pin lies
 on the keep-out's edges.
 
@@ -98,42 +99,45 @@ cross. The straps can take vias anywhere along their length. Over the
 keep-out there is nothing to land on, because the three western pairs
 start above it.
 
-.. list-table:: Static IR drop (sign-off ``ir``, run ``whole2``)
+.. list-table:: Static IR drop (sign-off ``ir``, run ``whole5``)
    :header-rows: 1
 
    * - rail
      - drop
      - worst point
    * - VDD
-     - 0.445 mV (0.037%)
-     - cell ``_33904_`` at (244.90, 839.33)
+     - 0.962 mV (0.080%)
+     - ``clkbuf_7_22__f_core_clk`` at (656.40, 1270.59)
    * - VSS
-     - 0.518 mV (0.043%)
-     - ``clkbuf_4_2_0_core_clk`` at (1132.56, 1107.15)
+     - 0.595 mV (0.050%)
+     - ``rebuffer15846`` at (289.00, 1077.51)
 
 The drop is static, at the workload's power below, with each rail fed at
 the ideal supply over all 22 of its TopMetal1 pin shapes. The chip's own
 drop down to the pins comes on top of it. The requirements give 3% per rail
 for both levels together, so the chip's grid, including the stretch of
-TopMetal1 between two of its TopMetal2 straps, may drop just under 2.96%.
+TopMetal1 between two of its TopMetal2 straps, may drop just under 2.92%.
+The 92,285 decap cells in the rows (84,681 ``sg13g2_decap_8`` and 7,604
+``sg13g2_decap_4``) add on-die decoupling between VDD and VSS; their
+capacitance was not measured, and no dynamic drop was judged.
 
-.. list-table:: Power (sign-off ``power``, run ``whole2``, mode ``func``, typical corner, 1.2 V, 25 C)
+.. list-table:: Power (sign-off ``power``, run ``whole5``, mode ``func``, typical corner, 1.2 V, 25 C)
    :header-rows: 1
 
    * - part
      - mW
    * - total
-     - 75.71
+     - 75.78
    * - clock network
      - 11.82
    * - registers
      - 30.15
    * - logic
-     - 4.56
+     - 4.63
    * - SRAMs
      - 29.18
    * - leakage (part of the total)
-     - 0.01
+     - 0.08
 
 That is about 63 mA from the supply. The workload is the testbench's
 ``workload`` run, the ``cal_tone`` calibration case (seed 1, 1.48 ms). Its
@@ -560,17 +564,17 @@ What sign-off did not check
 ---------------------------
 
 The sign-off command judged the layout in both modes at all three corners
-(runs ``whole2`` and ``whole4``). These were left unchecked or only partly
-checked:
+(runs ``whole2``, ``whole4`` and, on the release layout, ``whole5``).
+These were left unchecked or only partly checked:
 
 * The SRAMs are black boxes to DRC and LVS, as the kit supplies them. The
   chip's own DRC and LVS see the same.
-* Two of the kit's density rules are global rules over the whole chip that
-  the block cannot meet alone: TopMetal2 at 0% against 25% (the layer
-  belongs to the chip) and Activ at 29.8% against 35% (fill on a device
-  layer may not cover a cell). The chip's fill must bring both up over its
-  whole area. Every other density rule, the 800 um windows included,
-  passes with the block's metal fill (``runs/density_fill.rst``).
+* The kit's global TopMetal2 density rule (``TM2.c``) fails at 0% against
+  25%: the layer belongs to the chip, and the block draws nothing on it.
+  The chip's grid and fill must meet it over the whole chip. Every other
+  density rule, the 800 um windows included, passes with the block's decap
+  cells and metal fill: Activ 37.9%, Metal1 to Metal5 40.2 to 49.5%,
+  TopMetal1 50.1% (``runs/density_fill.rst``).
 * The metal fill is in the GDS alone, as floating metal, so the extracted
   parasitics, the timing and the models do not include its capacitance.
 * The ``rtl`` check rests on 20,000 random cycles for 548 of its 18,424

@@ -244,9 +244,9 @@ synthesized netlist.
    * - tie cells (named after the cell they serve)
      - tie repair in the floorplan
      - 2,815
-   * - fill cells (``FILLER_N_N``)
-     - fill after routing
-     - 330,835
+   * - decap and fill cells (``FILLER_N_N``)
+     - decap cells first, then fill cells, after routing
+     - 111,021
    * - tap cells
      - none, the kit has no tap cell
      - 0
@@ -596,12 +596,22 @@ metal, so the database, the extracted parasitics and the timing do not see
 it. With it the layers reach 40.2% (Metal2) to 50.1% (TopMetal1)
 (``runs/density_fill.rst``).
 
-Two of the kit's density rules remain that the block cannot meet on its
-own. Both are global rules over the whole chip. TopMetal2 needs 25%, and
-the block leaves that layer to the chip. Activ needs 35% and the block has
-29.8%: fill on a device layer may not cover a cell, and the area outside
-the rows and SRAMs is about 0.22 mm2 (7.7% of the die). Fill can cover
-about half of that, which adds under 4%.
+Activ, the kit's active area, needs 35% over the whole layout. With
+plain fill cells in the rows the layout held 29.8%, since a two-site fill
+cell carries under a third of its area in Activ. ``flow/decap.tcl`` fills
+every gap in the rows on the routed database with decap cells first (about
+half their area is Activ) and plain fill cells in what is left: 84,681
+``sg13g2_decap_8``, 7,604 ``sg13g2_decap_4``, 8,856 ``sg13g2_fill_2`` and
+9,880 ``sg13g2_fill_1``. Decap cells set down after routing stand too near
+some of the router's Metal1 pin wires, so detailed routing runs once more
+to mend them; on this layout it found nothing to mend and left every wire
+as it was. Activ reaches 37.9% and GatPoly 24.9%, and Metal1, whose decap
+fingers count too, 43.4% with the fill.
+
+One density rule remains that the block cannot meet: TopMetal2 needs 25%
+over the whole layout, and the requirements leave that layer to the chip.
+It is a global rule, to be met by the chip's grid and fill over the whole
+chip.
 
 Clock trees
 ~~~~~~~~~~~

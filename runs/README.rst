@@ -96,14 +96,29 @@ file.
      - 0 (2 global density rules)
      - 39,631 placed
      - 658,979
+   * - ``route3``: ``route2``'s routing with decap cells in the rows
+       (sign-off run ``whole5``)
+     - ``b85e146``
+     - GDS, whole sign-off: OPEN, 29 passed, ``drc`` open on the global
+       TopMetal2 density rule ``TM2.c`` alone, listed in ``signoff/pending``
+     - +0.527
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0 (1 global density rule)
+     - 39,631 placed, and 111,021 decap and fill cells
+     - 658,979
 
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
-density rules and the metal fill, runs ``whole3`` and ``whole4``).
-``whole4_signoff.txt`` is the sign-off output of the release layout, and
-``cell_counts.txt`` the cells by unit and by kind of ``route2``
-(``make cell-counts``). ``whole2_signoff.txt`` is the
-sign-off output of ``route2`` before the fill, and ``signoff.csv`` its main figures, written
-by ``signoff run --record``. ``lane_timing.txt`` and ``clock_tree.txt`` are
-copies of what ``make lane-timing`` and ``make clock-tree`` wrote for
-``route2``, and ``final.png`` its picture (``make picture-final``).
+density rules, the metal fill and the decap cells, runs ``whole3`` to
+``whole5``). ``whole5_signoff.txt`` is the sign-off output of the release
+layout ``route3``, ``whole4_signoff.txt`` that of ``route2`` with the
+metal fill, and ``whole2_signoff.txt`` that of ``route2`` before the fill.
+``signoff.csv`` holds the main figures of the last run with ``--record``
+(``whole5``). ``cell_counts.txt`` gives the cells by unit and by kind of
+``route3`` (``make cell-counts``). ``lane_timing.txt`` and
+``clock_tree.txt`` are copies of what ``make lane-timing`` and
+``make clock-tree`` wrote for ``route2``; on ``route3`` they wrote the same
+figures. ``final.png`` is the picture of ``route3``
+(``make picture-final``).

@@ -91,15 +91,68 @@ on any layer more than 8 um inside the window's edge.
      - 18.42%
      - 18.42%
 
-With the fill, the deck fails only two rules, both global:
+With the fill, the deck failed only two rules, both global:
 
 .. code-block:: text
 
    Violated rules are : {'AFil.g', 'TM2.c'}
 
-No window rule fails. The two remaining rules are ones the block cannot
-meet by itself. TopMetal2 belongs to the chip, which draws its grid there.
-Activ fill may not cover a cell, and the area outside the rows and macros
-is about 0.22 mm2 (7.7% of the die), so fill there could add under 4%. Both
-are judged again over the whole chip. The fill is in the GDS alone, so
-extraction and timing do not see it.
+Activ (the active area) was first taken for a rule that the block could
+not meet, since fill on a device layer may not cover a cell. Its cause lay
+in the block's own fill settings: the rows were filled with
+``sg13g2_fill_1`` and ``sg13g2_fill_2``, and 1.18 mm2 of fill cells, 41%
+of the die, carried under a third of their area in Activ. A decap cell
+carries about half. The fill stage now fills every gap in the rows with
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` first and fill cells in what is
+left (``flow/decap.tcl``, ``b85e146``), then runs detailed routing once
+more, since decap cells set down after routing can stand too near the
+router's Metal1 pin wires. On this layout that pass found no violation and
+kept every wire (2,605,021 um, as before), and the Liberty models built
+from it came out byte for byte as those of ``route2``. The layout with the decap cells is
+``route3``.
+
+.. list-table:: Kit's density deck on ``route3`` (``run_drc.py --density_only``, 5 minutes)
+   :header-rows: 1
+
+   * - layer
+     - minimum
+     - ``route2`` with fill
+     - ``route3`` with fill
+   * - Activ
+     - 35%
+     - 29.78%
+     - 37.89% (maximum 55%)
+   * - GatPoly
+     - 15%
+     - 18.42%
+     - 24.86%
+   * - Metal1
+     - 35%
+     - 45.10%
+     - 43.40%
+   * - Metal2 to Metal5
+     - 35%
+     - 40.24 to 49.50%
+     - 40.24 to 49.50%
+   * - TopMetal1
+     - 25%
+     - 50.07%
+     - 50.07%
+   * - TopMetal2
+     - 25%
+     - 0.00%
+     - 0.00%
+
+Metal1 without the metal fill rose from 24.5% to 37.9% with the decap
+cells' supply fingers, so the fill adds less there. The deck now fails one
+rule:
+
+.. code-block:: text
+
+   Violated rules are : {'TM2.c'}
+
+The kit's Metal1, Activ, Cont and GatPoly tables (``run_drc.py`` with
+those four tables, 4 minutes) found no marker on ``route3``, the decap
+cells included. TopMetal2 belongs to the chip, which draws its grid there;
+the block draws nothing on it. The rule is a global one, judged again over
+the whole chip.

@@ -9,7 +9,7 @@ pwlc,exceptions,14
 pwlc,hold_slack_ns,0.052454
 pwlc,max_delays_ns,7.1428
 pwlc,period_ns,7.1428
-pwlc,power_mw,75.7061
+pwlc,power_mw,75.7761
 pwlc,setup_slack_ns,0.527399
 pwlc,synth_cells,31778
 pwlc,timed_endpoints,27757
