@@ -108,12 +108,25 @@ file.
      - 0 (1 global density rule)
      - 39,631 placed, and 111,021 decap and fill cells
      - 658,979
+   * - ``route3`` at the release commit (release run ``release2``)
+     - ``db1c950``
+     - ``signoff run --release``: FAIL, 30 passed, ``drc`` failing on
+       ``TM2.c`` alone, as a release allows nothing open; the kit's extra
+       rules left out at a release of over 10,000 cells
+     - +0.527
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0 (1 global density rule)
+     - 39,631 placed, and 111,021 decap and fill cells
+     - 658,979
 
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
 density rules, the metal fill and the decap cells, runs ``whole3`` to
 ``whole5``). ``whole5_signoff.txt`` is the sign-off output of the release
-layout ``route3``, ``whole4_signoff.txt`` that of ``route2`` with the
+layout ``route3``, ``release2_signoff.txt`` the output of its release
+run, ``whole4_signoff.txt`` that of ``route2`` with the
 metal fill, and ``whole2_signoff.txt`` that of ``route2`` before the fill.
 ``signoff.csv`` holds the main figures of the last run with ``--record``
 (``whole5``). ``cell_counts.txt`` gives the cells by unit and by kind of

@@ -1,0 +1,240 @@
+pwlc release notes
+==================
+
+Release 1.0
+-----------
+
+.. list-table::
+   :header-rows: 0
+
+   * - version
+     - 1.0
+   * - commit
+     - ``db1c950``
+   * - layout
+     - ``route3``: the routing of ``route2`` (``b6b23a3``) with decap cells
+       in the rows (``b85e146``) and the metal fill in its GDS
+   * - RTL
+     - frozen since ``b45f564``; ``FRAC_W`` = 5
+   * - whole sign-off run
+     - ``whole5`` (``signoff run signoff/pwlc.toml --record``), on
+       ``b85e146``, whose layout and views ``db1c950`` holds unchanged
+   * - release run
+     - ``release2`` (``signoff run signoff/pwlc.toml --release``), on
+       ``db1c950``
+   * - sign-off command
+     - signoff 1.6d
+
+Verdict
+~~~~~~~
+
+The block is **not signed off**: only SIGNOFF PASS is, and neither run
+ends with it.
+
+* ``whole5`` ended SIGNOFF OPEN: 29 checks passed, and the one that did not,
+  ``drc``, found no marker of the kit's main and extra rules and is open on
+  one item alone, the kit's global TopMetal2 density rule ``TM2.c`` (0%
+  against 25%), which ``signoff/pending`` lists.
+* ``release2`` ended SIGNOFF FAIL: 30 checks passed (``record`` among
+  them, 17 of 17 figures equal to ``runs/signoff.csv``), and ``drc`` failed
+  on the same item alone, since a release run allows nothing open. As the
+  command does at a release of over 10,000 cells, it left the kit's extra
+  rules out; ``whole5`` ran them and found no marker.
+
+The sign-off output of both runs is in ``runs/whole5_signoff.txt`` and
+``runs/release2_signoff.txt``.
+
+What the sign-off command passed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from run ``whole5``; the release run ``release2`` gave the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - limit
+     - result
+   * - ``bench``: throughput, latency
+     - 4 samples a cycle; at most 13 cycles
+     - 4.000; 12 cycles
+   * - ``bench``, ``gatesim``
+     - every run passes
+     - 18 of 18 items; 20 of 20 items (RTL and the routed netlist)
+   * - ``mutants``, ``coverage``
+     - 85% and 70% caught; 90% of lines and branches
+     - 100% and 100%; 99.7% and 99.7%
+   * - ``slack``: setup, both modes, slow and fast corners
+     - 0 ns
+     - +0.527 ns (``func``, slow)
+   * - ``slack``: hold
+     - 0 ns
+     - +0.052 ns (``scan``, fast)
+   * - ``electrical``, ``clocks``, ``constrained``, ``exceptions``, ``sdc``
+     - no violation
+     - 19 of 19, 40 of 40, 19 of 19, 3 of 3, 25 of 25 items
+   * - ``equiv``, ``rtl``
+     - equal
+     - equal; ``rtl`` rests on random cycles for 548 of 18,424 compare
+       points
+   * - ``crossings``
+     - every crossing synchronized
+     - 12 of 12 items
+   * - ``power``
+     - figure only
+     - 75.78 mW at the typical corner on the workload run
+   * - ``ir``
+     - at most 3% a rail
+     - 0.080% VDD, 0.050% VSS
+   * - ``lvs``, ``antenna``, ``routing``, ``grid``, ``placement``
+     - clean
+     - clean
+   * - ``drc``
+     - no marker
+     - no marker of the main and extra rules; density rules pass but
+       ``TM2.c``
+   * - ``goals``: die area, macro area, bench figures
+     - die 2,864,000 to 2,875,000 um2
+     - 2,869,531 um2 (1,339.2 x 2,142.72 um); 5 of 5 goals
+   * - ``rebuilt``
+     - committed views equal to a fresh build
+     - 7 of 7: LEF, two SDC, three Liberty models, pin map
+
+The project's own checks (``make own-checks``) passed 23 of 23 on
+``route3``, each also failing on its planted bad input, in 8 m 44 s: floorplan
+and keep-out rules, nothing on TopMetal2, scan rules and shift through all
+13 chains, the four-state reset simulation, utilization (51.8%), the lane
+timing sheet, the clock tree figures, the cell counts (31,778
+synthesized, 36,816 placed without ties and fill), the LEF against the
+DEF, the hand-off constraints and the Liberty models against flat timing
+(632 figures within 5 ps).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds them into ``build/handoff/``. The LEF, the two
+constraint files and the three Liberty models are also committed in
+``handoff/``, and the pin map in ``doc/pin_map.rst``. Sizes and SHA-256 at
+the release commit, from ``build/handoff/MANIFEST.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - SHA-256
+   * - ``pwlc.gds``
+     - 72,823,934
+     - ``d4eb44de535dce78d0ee4895c676b73d840dbd0b6f4727732ff1f89fc5a15c48``
+   * - ``pwlc.def``
+     - 50,754,674
+     - ``963ece0fb826c4a5173b15f6de37040260304353bea49d42bead87ec82600d5f``
+   * - ``pwlc.lef``
+     - 84,132
+     - ``da471ed7f66a2e7be21839793f8eb7513215c6c4ae27a43f59088c7e88705c38``
+   * - ``pwlc.v``
+     - 4,771,284
+     - ``886c91f1510f95d64df52c89d3261b8a761209012749ff39d7d9bafc526a5e8c``
+   * - ``pwlc.pg.v``
+     - 5,960,728
+     - ``736ec49a8cc95237f3be33a731027b5465f78b44dea8c47aa41a44d72bfbdc61``
+   * - ``pwlc_slow.lib``
+     - 515,968
+     - ``98d1af95052eaac1ca32f250a41b9dea54b0cef6c8b8c79064a670f221316d34``
+   * - ``pwlc_typ.lib``
+     - 521,737
+     - ``d010a3e9028639f835a14aa4621372f37633fc31023255e9cf098e75f4f9e92c``
+   * - ``pwlc_fast.lib``
+     - 530,062
+     - ``16b28be101ce555d8a24869c981e0e158d1343d741b12cfb028e55afef1e1119``
+   * - ``pwlc_func.sdc``
+     - 60,904
+     - ``130f759f399afe1d59f565876d1c450a2f61b51dd29271ab73d6baf5e4b353ff``
+   * - ``pwlc_scan.sdc``
+     - 66,555
+     - ``f5cecf9319f6a700aa137ab13e1d67d1e12a91533240ae89de722e9926982b8f``
+   * - ``spef/pwlc_slow.spef``
+     - 40,853,661
+     - ``299b6bfcf507c30e88eff1c34d190e83a4145c434258b5ff54d79a82dca40c1c``
+   * - ``spef/pwlc_typ.spef``
+     - 40,853,658
+     - ``c41ef86d4006d9c4118272ec2d63bbc916fa684fd3455a87978cc570d8bb57f4``
+   * - ``spef/pwlc_fast.spef``
+     - 40,853,661
+     - ``134a7f57fb01ef8a41ddabf88bf29601c71e23dbe3c9649b4b2c60c692f1a76c``
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The kit's global TopMetal2 density rule ``TM2.c``: 0% against 25%. The
+  requirements leave TopMetal2 to the chip, and the block draws nothing on
+  it. The sign-off command holds the block to this whole-chip minimum and
+  has no setting to leave it to the chip, so the item stands in
+  ``signoff/pending`` as a tool row; the chip's grid and fill must meet it
+  over the whole chip.
+* The SRAMs are black boxes to DRC and LVS, as the kit supplies them.
+* The ``rtl`` check rests on 20,000 random cycles for 548 of its 18,424
+  compare points, in the interpolators' multipliers; ``rtl`` and
+  ``equiv`` compare with ``scan_en`` at 0 and leave ``scan_out`` out.
+* Scan capture and fault coverage are not simulated, and no test patterns
+  exist; ``make scan-sim`` checks shift only.
+* The metal fill is in the GDS alone, so the extracted parasitics, the
+  timing and the models leave out its capacitance.
+* The ``core_clk`` skew over all sinks is 0.542 ns against 0.6 ns (58 ps of
+  margin, slow corner), as the SRAM clock pins are pulled 0.24 to 0.28 ns
+  early on purpose; among flip-flops alone it is 0.348 ns.
+* The Liberty models' recovery check of ``rst_n`` into the lanes differs
+  from flat timing by up to 47 ps, a known difference that the models'
+  check lists; every other boundary figure is within 5 ps.
+* The IR drop is static, with ideal supplies at the pins; no dynamic drop
+  or current density was judged, and the decap cells' capacitance was not
+  measured.
+* The design places 36,816 cells without ties and fill against the
+  requirements' estimate of about 31,000, the updater being the largest
+  part; a smaller updater is an area-recovery change for a later release.
+
+The integration notes (``doc/integration.rst``, section "What sign-off did
+not check") give the full list.
+
+How the release layout came about
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout, commit
+     - result
+   * - ``whole2``
+     - ``route2``, ``b6b23a3``
+     - SIGNOFF PASS, 29 checks, without the density rules
+   * - ``whole3``
+     - ``route2`` with the first metal fill, ``8709467``
+     - stopped in ``drc``: 1,892 markers of the fill's width and space
+       rules
+   * - ``whole4``
+     - ``route2`` with the rectangle metal fill, ``3add002``
+     - 29 passed; ``drc`` failed on Activ (29.8%) and TopMetal2 (0%)
+       density
+   * - ``release1``
+     - the same layout, ``8d8cf28``
+     - SIGNOFF FAIL, 30 passed, ``drc`` on the same two rules
+   * - ``whole5``
+     - ``route3``, ``b85e146``
+     - SIGNOFF OPEN, 29 passed; Activ 37.9% with the decap cells,
+       ``drc`` open on TopMetal2 alone
+   * - ``release2``
+     - ``route3``, ``db1c950``
+     - SIGNOFF FAIL, 30 passed, ``drc`` on TopMetal2 alone
+
+Setup and hold slack were the same in every run from ``whole2`` on
+(+0.527 ns and +0.052 ns), since the routing did not change.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout, ``make layout`` rebuilds the layout (3.5 minutes on
+15 cores) and ``make handoff pin-map`` the views (3.5 minutes); a fresh
+build of ``route3`` on this machine gave the GDS and DEF checksums above.
+``make signoff`` runs both, the whole sign-off and the own checks. The
+test command of the README, ``make ci``, is what ``.ci/run`` calls.

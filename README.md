@@ -12,9 +12,10 @@ SRAMs, and goes to the chip as a hard partition.
 
 <img src="runs/final.png" alt="routed layout" height="420">
 
-**Release 1.0** is the layout `route3`: the routing of `route2` (commit
-`b6b23a3`) with decap cells in the rows (`b85e146`) and the metal fill in
-its GDS, and the hand-off views built from it. The release notes
+**Release 1.0** is commit `db1c950`: the layout `route3`, which is the
+routing of `route2` (commit `b6b23a3`) with decap cells in the rows
+(`b85e146`) and the metal fill in its GDS, and the hand-off views built
+from it. The release notes
 (`doc/release_notes.rst`) name its commit and runs, and the integration
 notes (`doc/integration.rst`) tell the chip how to place, power, clock,
 constrain and test the block.
@@ -26,9 +27,12 @@ requirements leave TopMetal2 to the chip, and the sign-off command holds
 the block to that whole-chip minimum with no setting to leave it to the
 chip. The item stands in `signoff/pending` as a tool row, the block's own
 floorplan check shows nothing drawn on TopMetal2, and the chip's grid and
-fill must meet the rule. The verdict is therefore SIGNOFF OPEN: the block
-is **not signed off** in the sign-off command's terms. Every other density
-rule passes, Activ at 37.9% with the decap cells (`runs/density_fill.rst`).
+fill must meet the rule. The verdict is therefore SIGNOFF OPEN, and the
+release run `release2` on `db1c950`, which allows nothing open, ended
+SIGNOFF FAIL with 30 checks passed and `drc` failing on that item alone:
+the block is **not signed off** in the sign-off command's terms. Every
+other density rule passes, Activ at 37.9% with the decap cells
+(`runs/density_fill.rst`).
 
 ## Targets and results
 
