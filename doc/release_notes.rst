@@ -234,7 +234,13 @@ Rebuilding
 ~~~~~~~~~~
 
 From a clean checkout, ``make layout`` rebuilds the layout (3.5 minutes on
-15 cores) and ``make handoff pin-map`` the views (3.5 minutes); a fresh
-build of ``route3`` on this machine gave the GDS and DEF checksums above.
-``make signoff`` runs both, the whole sign-off and the own checks. The
-test command of the README, ``make ci``, is what ``.ci/run`` calls.
+15 cores) and ``make handoff pin-map`` the views (3.5 minutes).
+``make signoff`` runs both, the whole sign-off and the own checks. Run from
+a fresh clone of the release (``7a20c57``, whose layout and views are those
+of ``db1c950``) with an empty build folder, it took 36 minutes, gave the
+GDS and DEF checksums above, ended SIGNOFF OPEN with the same 29 checks
+passed, the same open item and the same figures as ``whole5`` (``lock``
+had no locked copy to compare with outside the project's workspace and
+printed N/A), and passed 23 of 23 own checks. The test command of the
+README, ``make ci``, is what ``.ci/run`` calls; from a clean clone it
+passed 8 of 8 steps in 3 m 44 s.

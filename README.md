@@ -128,7 +128,7 @@ layout flow through global placement with its checks, the reset structure
 of the registers that feed the macros, the bad-input runs of the
 utilization check and the pin map, equivalence of the placed netlist with
 the RTL, and the early sign-off of the placed design. From a clean clone it
-takes about 3 minutes on this machine.
+took 3 m 44 s on this machine at the release.
 
 `make signoff` builds the layout from synthesis to GDS with its decap
 cells and metal fill (`make layout`, 3.5 minutes), the hand-off views
@@ -137,7 +137,9 @@ cells and metal fill (`make layout`, 3.5 minutes), the hand-off views
 checks (`make own-checks`, 23 checks in 9 minutes). The sign-off
 command's last line is its verdict: SIGNOFF OPEN at the release, for the
 TopMetal2 row above, which the command counts as open and exits 0 on; only
-SIGNOFF PASS is signed off.
+SIGNOFF PASS is signed off. From a fresh clone of the release the whole
+target took 36 minutes and gave the release's GDS and DEF checksums, its
+verdict and figures, and 23 of 23 own checks (release notes, Rebuilding).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make final`, `make handoff`, `make cell-counts`, `make pin-map`,
