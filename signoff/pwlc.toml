@@ -9,9 +9,8 @@ gds = "build/pnr/final/pwlc.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# the kit's density rules, on the GDS with its metal fill
 [decks]
-density = true
+density = false  # the kit's density rules are whole-chip checks (the die is one window, TopMetal2 is the chip's): the chip's sign-off runs them on the merged layout
 
 [[mode]]
 name = "func"
