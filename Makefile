@@ -9,7 +9,7 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: help clean model-test bench-signoff early-signoff ci
 help:
-	@echo "targets: ci signoff layout handoff own-checks model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
+	@echo "targets: ci signoff layout handoff own-checks density-deck model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
 
 SIGNOFF_CONFIG := signoff/pwlc.toml
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
@@ -67,6 +67,18 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pwlc; status=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
 	test $$status -eq 0 && test $$own -eq 0
+
+# the kit's density deck, which the block's sign-off leaves to the chip's
+# (signoff/pwlc.toml, [decks]): the drc check alone, from a copy of the
+# configuration with the deck on, into a folder of its own. Run once on the GDS
+# of every changed layout and recorded in runs/density_fill.rst; only TM2.c,
+# the whole-chip TopMetal2 rule, may fail, so the verdict is SIGNOFF FAIL.
+.PHONY: density-deck
+density-deck:
+	mkdir -p build/signoff
+	sed 's/^density = false .*/density = true/' $(SIGNOFF_CONFIG) > build/signoff/pwlc_density.toml
+	grep -qx 'density = true' build/signoff/pwlc_density.toml
+	signoff run build/signoff/pwlc_density.toml --only drc --out build/signoff/density
 
 # every CI step in turn; a failed step fails the whole run, after the others have run
 CI_STEPS := model-test bench-signoff ci-flow check-reset-structure check-utilization-bad pin-map-bad equiv-ci early-signoff

@@ -610,8 +610,12 @@ fingers count too, 43.4% with the fill.
 
 One density rule remains that the block cannot meet: TopMetal2 needs 25%
 over the whole layout, and the requirements leave that layer to the chip.
-It is a global rule, to be met by the chip's grid and fill over the whole
-chip.
+The deck's global rules take the die as one window, so they are judged in
+the chip's sign-off on the merged chip layout, where the chip's grid and
+fill meet TopMetal2. The block's sign-off therefore leaves the density deck
+off (``signoff/pwlc.toml``), and each changed layout gets one run of the
+deck on its own GDS (``make density-deck``), in which only ``TM2.c`` may
+fail.
 
 Clock trees
 ~~~~~~~~~~~

@@ -120,16 +120,43 @@ file.
      - 0 (1 global density rule)
      - 39,631 placed, and 111,021 decap and fill cells
      - 658,979
+   * - ``route3`` with the density deck left to the chip's sign-off
+       (sign-off run ``whole6``)
+     - ``3f1a145``
+     - GDS, whole sign-off: PASS, 30 passed, ``drc`` with no marker of the
+       kit's main and extra rules; the density deck off
+     - +0.527
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - 39,631 placed, and 111,021 decap and fill cells
+     - 658,979
+   * - ``route3``, the density deck alone (``make density-deck``, run
+       ``density1``, beside ``whole6``)
+     - ``3f1a145`` and the target
+     - ``drc`` alone with the deck on: FAIL on ``TM2.c`` alone, as
+       expected of the block's GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (1 global density rule)
+     - as above
+     - as above
 
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
 density rules, the metal fill and the decap cells, runs ``whole3`` to
-``whole5``). ``whole5_signoff.txt`` is the sign-off output of the release
-layout ``route3``, ``release2_signoff.txt`` the output of its release
-run, ``whole4_signoff.txt`` that of ``route2`` with the
+``whole5`` and ``density1``). ``whole6_signoff.txt`` is the sign-off
+output of the release layout ``route3`` with the density deck left to the
+chip, ``density1_signoff.txt`` that of the deck alone on the same GDS,
+``whole5_signoff.txt`` that of ``route3`` with the deck,
+``release2_signoff.txt`` that of the release run of 1.0,
+``whole4_signoff.txt`` that of ``route2`` with the
 metal fill, and ``whole2_signoff.txt`` that of ``route2`` before the fill.
 ``signoff.csv`` holds the main figures of the last run with ``--record``
-(``whole5``). ``cell_counts.txt`` gives the cells by unit and by kind of
+(``whole6``, the same as ``whole5``). ``cell_counts.txt`` gives the cells by unit and by kind of
 ``route3`` (``make cell-counts``). ``lane_timing.txt`` and
 ``clock_tree.txt`` are copies of what ``make lane-timing`` and
 ``make clock-tree`` wrote for ``route2``; on ``route3`` they wrote the same

@@ -156,3 +156,25 @@ those four tables, 4 minutes) found no marker on ``route3``, the decap
 cells included. TopMetal2 belongs to the chip, which draws its grid there;
 the block draws nothing on it. The rule is a global one, judged again over
 the whole chip.
+
+The deck and the block's sign-off
+---------------------------------
+
+The record of the density deck on the release layout is sign-off run
+``whole5`` (commit ``b85e146``) on the GDS of ``route3``: 72,823,934 bytes,
+SHA-256 ``d4eb44de535dce78d0ee4895c676b73d840dbd0b6f4727732ff1f89fc5a15c48``.
+Every rule of the deck passed but ``TM2.c``. Run ``density1``
+(``make density-deck`` on commit ``3f1a145``, the same GDS and SHA-256)
+gave the same: ``drc`` failed on ``TM2.c`` alone
+(``density1_signoff.txt``).
+
+From commit ``3f1a145`` on, the block's sign-off leaves the deck off
+(``signoff/pwlc.toml``, ``[decks]``). Its global rules take the die as one
+window, and TopMetal2 belongs to the chip, so they are judged where the
+chip's sign-off runs the deck on the merged chip layout, with the block's
+fill counted together with the chip's. Any later change of the layout gets
+one run of the deck on its GDS, ``make density-deck``: the sign-off's
+``drc`` check alone, from a copy of the configuration with the deck on,
+into its own folder ``build/signoff/density/``. That run is recorded here
+with the GDS's SHA-256, and only ``TM2.c``, the whole-chip TopMetal2 rule,
+may fail in it.

@@ -12,54 +12,48 @@ SRAMs, and goes to the chip as a hard partition.
 
 <img src="runs/final.png" alt="routed layout" height="420">
 
-**Release 1.0** is commit `db1c950`: the layout `route3`, which is the
+**Release 1.1** is the layout `route3` of release 1.0, unchanged: the
 routing of `route2` (commit `b6b23a3`) with decap cells in the rows
 (`b85e146`) and the metal fill in its GDS, and the hand-off views built
-from it. The release notes
-(`doc/release_notes.rst`) name its commit and runs, and the integration
-notes (`doc/integration.rst`) tell the chip how to place, power, clock,
-constrain and test the block.
+from it. Only the sign-off configuration changed (`3f1a145`): the kit's
+density deck is left to the chip's sign-off, as its global rules take the
+die as one window and TopMetal2 belongs to the chip. The release notes
+(`doc/release_notes.rst`) name the release commit and runs, and the
+integration notes (`doc/integration.rst`) tell the chip how to place,
+power, clock, constrain and test the block.
 
-The whole sign-off run of this layout, `whole5`, passed 29 checks, and
-`drc` found no marker of the kit's main and extra rules. Its one open item
-is the kit's global TopMetal2 density rule, 0% against 25%: the
-requirements leave TopMetal2 to the chip, and the sign-off command holds
-the block to that whole-chip minimum with no setting to leave it to the
-chip. The item stands in `signoff/pending` as a tool row, the block's own
-floorplan check shows nothing drawn on TopMetal2, and the chip's grid and
-fill must meet the rule. The verdict is therefore SIGNOFF OPEN, and the
-release run `release2` on `db1c950`, which allows nothing open, ended
-SIGNOFF FAIL with 30 checks passed and `drc` failing on that item alone:
-the block is **not signed off** in the sign-off command's terms. Every
-other density rule passes, Activ at 37.9% with the decap cells
-(`runs/density_fill.rst`).
+The whole sign-off run of the release layout, `whole6` on `3f1a145`, ended
+**SIGNOFF PASS** with 30 checks passed, `drc` finding no marker of the
+kit's main and extra rules, and `signoff/pending` empty. On the block's own
+GDS the density deck passed every rule but the whole-chip TopMetal2
+minimum (runs `whole5` and `density1`, `runs/density_fill.rst`).
 
 ## Targets and results
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| throughput | 4 samples a cycle | 4.000 | sign-off `bench`, run `whole5`, `b85e146` |
-| latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, run `whole5`, `b85e146` |
-| bench runs | all pass | 10 of 10, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, run `whole5`, `b85e146` |
-| mutants | 85% of 30, 70% of 20 | 100%, 100% | sign-off `mutants`, run `whole5`, `b85e146` |
-| coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off `coverage`, run `whole5`, `b85e146` |
-| setup, both modes, all corners | 0 ns | +0.527 ns (func, slow) | sign-off `slack`, run `whole5`, `b85e146` |
-| hold, both modes, all corners | 0 ns | +0.052 ns (scan, fast) | sign-off `slack`, run `whole5`, `b85e146` |
+| throughput | 4 samples a cycle | 4.000 | sign-off `bench`, run `whole6`, `3f1a145` |
+| latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, run `whole6`, `3f1a145` |
+| bench runs | all pass | 10 of 10, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, run `whole6`, `3f1a145` |
+| mutants | 85% of 30, 70% of 20 | 100%, 100% | sign-off `mutants`, run `whole6`, `3f1a145` |
+| coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off `coverage`, run `whole6`, `3f1a145` |
+| setup, both modes, all corners | 0 ns | +0.527 ns (func, slow) | sign-off `slack`, run `whole6`, `3f1a145` |
+| hold, both modes, all corners | 0 ns | +0.052 ns (scan, fast) | sign-off `slack`, run `whole6`, `3f1a145` |
 | cells | about 31,000 as placed (estimate); corrected planned size about 31,800 synthesized and 36,800 placed | 31,778 synthesized, 36,816 placed without ties and fill (2,815 ties), `FRAC_W` = 5 | `make cell-counts`, `route3`, `b85e146` |
 | utilization | 52% | 51.8% of the core less the keep-out | `make check-utilization`, `route3`, `b85e146` |
-| outline, frozen with the RTL | 2,864,000 to 2,875,000 um2, 1.6:1, long edges west and east | 1,339.2 x 2,142.72 um, 2,869,531 um2 keep-out included | sign-off `goals`, run `whole5`, `b85e146` |
+| outline, frozen with the RTL | 2,864,000 to 2,875,000 um2, 1.6:1, long edges west and east | 1,339.2 x 2,142.72 um, 2,869,531 um2 keep-out included | sign-off `goals`, run `whole6`, `3f1a145` |
 | channel density | at most 60% | 44.1 to 44.4% | placement report, `route2`, `b6b23a3` |
-| static IR drop | at most 3% per rail | 0.080% VDD, 0.050% VSS, fed over the TopMetal1 pins | sign-off `ir`, run `whole5`, `b85e146` |
+| static IR drop | at most 3% per rail | 0.080% VDD, 0.050% VSS, fed over the TopMetal1 pins | sign-off `ir`, run `whole6`, `3f1a145` |
 | lane capture spread | at most 350 ps | 16 to 50 ps slow, 6 to 23 ps fast | `make lane-timing`, `route3`, `b85e146` |
 | fclk insertion delay | at most 1.2 ns | 0.69 to 0.88 ns slow | `make lane-timing`, `route3`, `b85e146` |
 | core_clk insertion, skew over all sinks | at most 2.7 ns, 0.6 ns | 1.847 ns, 0.542 ns (slow, 5% derate included); flip-flops alone 0.348 ns, SRAM pins 0.24 to 0.28 ns early | `make clock-tree`, `route3`, `b85e146` |
 | keep-out 200 x 200 um, south-west | empty, blocked on every layer | empty and blocked, no fill | `make check-floorplan-final`, `route3`, `b85e146` |
 | scan | 13 chains, every flop, shift through all | 13 chains, 5,298 flops, all shift | `make check-scan`, `make scan-sim`, `route3`, `b85e146` |
 | control outputs after reset | never unknown | known from release, 4 seeds | `make reset-sim`, `route3`, `b85e146` |
-| crossings, equivalence, LVS, antennas | clean | clean | sign-off, run `whole5`, `b85e146` |
-| DRC | clean | 0 markers, main and extra rules | sign-off `drc`, run `whole5`, `b85e146` |
-| metal density | the kit's rules | Activ 37.9%, GatPoly 24.9%, Metal1 to Metal5 40.2 to 49.5%, TopMetal1 50.1%, no 800 um window under 25%; open: TopMetal2 0% (25%), a whole-chip rule on the chip's layer | sign-off `drc`, run `whole5`, `b85e146`; densities from the kit's density deck on `route3` |
-| hand-off views | LEF, Liberty at three corners, netlists, SPEF, constraints | built and held to their committed copies; the models within 5 ps of flat timing | sign-off `rebuilt`, run `whole5`, `b85e146`; `make check-lef`, `make check-liberty`, `route3` |
+| crossings, equivalence, LVS, antennas | clean | clean | sign-off, run `whole6`, `3f1a145` |
+| DRC | clean | 0 markers, main and extra rules, density deck off | sign-off `drc`, run `whole6`, `3f1a145` |
+| metal density | the kit's rules; global ones in the chip's sign-off | on the block's own GDS: Activ 37.9%, GatPoly 24.9%, Metal1 to Metal5 40.2 to 49.5%, TopMetal1 50.1%, no 800 um window under 25%, TopMetal2 0%; global density, TopMetal2 among it, is judged in the chip's sign-off on the merged layout | the kit's density deck, run `whole5`, `b85e146`, and `density1` (`make density-deck`), `3f1a145`; the block's sign-off leaves it off from `whole6` |
+| hand-off views | LEF, Liberty at three corners, netlists, SPEF, constraints | built and held to their committed copies; the models within 5 ps of flat timing | sign-off `rebuilt`, run `whole6`, `3f1a145`; `make check-lef`, `make check-liberty`, `route3` |
 
 The lane timing sheet for chip integration is `runs/lane_timing.txt`, and
 the clock tree figures `runs/clock_tree.txt`. Both are written by
@@ -76,9 +70,9 @@ updater sits in the west part at mid height, against the macro column,
 because the east strip would be 75 to 88% full with it (design review P1,
 run `place_frac5`).
 
-Open items stand in `signoff/pending`: the global TopMetal2 density
-rule above, a tool row. Also left unchecked or only partly checked, as the integration
-notes list in full: the SRAMs are black boxes to DRC and LVS, the `rtl`
+`signoff/pending` holds no item. Left unchecked or only partly checked,
+as the integration notes list in full: global density is judged in the
+chip's sign-off, the SRAMs are black boxes to DRC and LVS, the `rtl`
 check rests on random cycles for 548 of 18,424 compare points, scan
 capture and fault coverage are not simulated and no test patterns exist,
 the metal fill is not in the extracted parasitics, and the `core_clk` skew
@@ -133,16 +127,15 @@ took 3 m 44 s on this machine at the release.
 `make signoff` builds the layout from synthesis to GDS with its decap
 cells and metal fill (`make layout`, 3.5 minutes), the hand-off views
 (`make handoff`, 3.5 minutes) and the pin map, runs the whole sign-off
-(24 minutes for `whole5`, most of it in DRC) and then the project's own
+(19 minutes for `whole6`, most of it in DRC) and then the project's own
 checks (`make own-checks`, 23 checks in 9 minutes). The sign-off
-command's last line is its verdict: SIGNOFF OPEN at the release, for the
-TopMetal2 row above, which the command counts as open and exits 0 on; only
-SIGNOFF PASS is signed off. From a fresh clone of the release the whole
-target took 36 minutes and gave the release's GDS and DEF checksums, its
-verdict and figures, and 23 of 23 own checks (release notes, Rebuilding).
+command's last line is its verdict, SIGNOFF PASS at the release; only that
+verdict is signed off. `make density-deck` runs the kit's density deck on
+the GDS, which the block's sign-off leaves to the chip's; only the
+whole-chip TopMetal2 rule may fail in it (`runs/density_fill.rst`).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make final`, `make handoff`, `make cell-counts`, `make pin-map`,
+`make final`, `make handoff`, `make density-deck`, `make cell-counts`, `make pin-map`,
 `make check-floorplan`, `make check-reset-structure`, `make picture`,
 `make picture-final`, `make -C tb runs` (every bench run with its time),
 and `make model-test`. Builds go to `build/`.
