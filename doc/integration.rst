@@ -637,7 +637,8 @@ The Makefile exports ``FLOW_HOME`` and ``PDK_ROOT`` (``/opt/orfs/flow`` and
    * - ``make signoff``
      - ``make layout``, ``make handoff`` and ``make pin-map``, then the
        whole sign-off run into ``build/signoff/pwlc/``, then
-       ``make own-checks``. It takes over an hour, most of it in DRC.
+       ``make own-checks``. From a fresh clone on 15 cores it took 35
+       minutes, 20 of them in the sign-off run (run ``fresh2``).
    * - ``make density-deck``
      - the sign-off's ``drc`` check alone with the kit's density deck on,
        into ``build/signoff/density/``; on the block's GDS only the

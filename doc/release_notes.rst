@@ -1,6 +1,157 @@
 pwlc release notes
 ==================
 
+Release 1.1
+-----------
+
+.. list-table::
+   :header-rows: 0
+
+   * - version
+     - 1.1
+   * - commit
+     - ``2509261``
+   * - layout
+     - ``route3``, the layout of release 1.0: GDS and DEF byte for byte
+       equal (SHA-256 below)
+   * - RTL
+     - frozen since ``b45f564``; ``FRAC_W`` = 5
+   * - what changed
+     - the sign-off configuration alone (``3f1a145``): the kit's density
+       deck is left to the chip's sign-off, and ``signoff/pending`` holds
+       no item
+   * - whole sign-off run
+     - ``whole6`` (``signoff run signoff/pwlc.toml --record``), on
+       ``3f1a145``, whose layout, views and configuration ``2509261``
+       holds unchanged
+   * - release run
+     - ``release3`` (``signoff run signoff/pwlc.toml --release``), on
+       ``2509261``
+   * - sign-off command
+     - signoff 1.6d
+
+Verdict
+~~~~~~~
+
+The block is **signed off**: both runs end SIGNOFF PASS.
+
+* ``whole6`` ended SIGNOFF PASS with 30 checks passed. ``drc`` ran the
+  kit's main and extra rules (862 rules) and found no marker.
+* ``release3`` ended SIGNOFF PASS with 31 checks passed,
+  ``record`` among them (17 of 17 figures within 2% of
+  ``runs/signoff.csv``). As the command does at a release of over 10,000
+  cells, it left the kit's extra rules out; ``whole6`` ran them clean.
+
+The sign-off output of both runs is in ``runs/whole6_signoff.txt`` and
+``runs/release3_signoff.txt``.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 failed its release run on one item, ``TM2.c``, the kit's
+global minimum of 25% on TopMetal2. The block cannot meet that rule and
+must not, since the requirements give TopMetal2 to the chip. The kit's
+density deck is a whole-chip check: its global rules take the die as one
+window, so they are judged where the chip's sign-off runs the deck on the
+merged chip layout, with the block's fill counted together with the
+chip's. The block's sign-off therefore leaves ``decks.density`` off
+(``signoff/pwlc.toml``), and the ``tool:`` row of ``TM2.c`` left
+``signoff/pending``.
+
+The layout did not change. The decap cells and the metal fill stay, and
+the density deck's record on this GDS stays in ``runs/density_fill.rst``:
+in run ``whole5`` every rule passed but ``TM2.c`` (Activ 37.9%, GatPoly
+24.9%, Metal1 to Metal5 40.2 to 49.5%, TopMetal1 50.1%, TopMetal2 0%), and
+run ``density1`` (``make density-deck`` on the same GDS) gave the same.
+Any later change of the layout gets one such run, recorded there.
+
+Figures
+~~~~~~~
+
+From run ``whole6``; ``release3`` gave the same, and both equal those of
+``whole5`` in the release 1.0 notes below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - result
+   * - throughput, latency
+     - 4 samples a cycle; at most 13 cycles
+     - 4.000; 12 cycles
+   * - setup slack, both modes, slow and fast corners
+     - 0 ns
+     - +0.527 ns (``func``, slow)
+   * - hold slack
+     - 0 ns
+     - +0.052 ns (``scan``, fast)
+   * - die area
+     - 2,864,000 to 2,875,000 um2
+     - 2,869,531 um2 (1,339.2 x 2,142.72 um)
+   * - cells synthesized, standard-cell area
+     - figures only
+     - 31,778; 658,979 um2 without fill
+   * - power
+     - figure only
+     - 75.78 mW at the typical corner on the workload run
+   * - static IR drop
+     - at most 3% a rail
+     - 0.080% VDD, 0.050% VSS
+   * - DRC
+     - no marker
+     - no marker of the main and extra rules
+   * - ``rebuilt``
+     - committed views equal to a fresh build
+     - 7 of 7
+
+The hand-off views are those of release 1.0, with the same sizes and
+SHA-256 (table under release 1.0, Hand-off views): GDS 72,823,934 bytes,
+``d4eb44de535dce78d0ee4895c676b73d840dbd0b6f4727732ff1f89fc5a15c48``, and
+DEF 50,754,674 bytes,
+``963ece0fb826c4a5173b15f6de37040260304353bea49d42bead87ec82600d5f``, as
+``build/handoff/MANIFEST.txt`` gave them at ``2509261``.
+
+What stays only partly checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Global density is judged in the chip's sign-off. The chip must bring
+  TopMetal2 to 25% over the whole chip, and its deck must read the block's
+  GDS with its metal fill.
+* The SRAMs are black boxes to DRC and LVS, as the kit supplies them.
+* The ``rtl`` check rests on 20,000 random cycles for 548 of its 18,424
+  compare points; ``rtl`` and ``equiv`` compare with ``scan_en`` at 0 and
+  leave ``scan_out`` out.
+* Scan capture and fault coverage are not simulated, and no test patterns
+  exist; ``make scan-sim`` checks shift only.
+* The metal fill is not in the extracted parasitics, the timing or the
+  models.
+* The ``core_clk`` skew over all sinks is 0.542 ns against 0.6 ns (58 ps of
+  margin, slow corner).
+* The Liberty models' ``rst_n`` recovery into the lanes differs from flat
+  timing by up to 47 ps, a listed known difference.
+* The IR drop is static; the decap cells' capacitance was not measured.
+* The design places 36,816 cells without ties and fill against the
+  requirements' estimate of about 31,000; a smaller updater is an
+  area-recovery change for a later release.
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` from a fresh clone of ``2509261`` with an empty build
+folder (run ``fresh2``) took 35 minutes on this machine's 15 cores, with
+the layout flow at its default of four threads (``PNR_THREADS``) and the
+release run ``release3`` running beside it for the first 12 minutes. Of
+that, the layout took 3.6 minutes, the hand-off views 3.3, the sign-off
+run 20 and the own checks 7.8. It gave the GDS and DEF checksums above and
+a manifest equal to the release's, ended SIGNOFF PASS with 30 checks
+passed (``record`` 17 of 17; ``lock`` had no locked copy to compare with
+outside the project's workspace and printed N/A) and the figures of
+``whole6``, and passed 23 of 23 own checks. ``make ci``, which ``.ci/run``
+calls, passed 8 of 8 steps from a clean clone of ``2509261`` in 2 m 43 s
+(empty HOME).
+
+
 Release 1.0
 -----------
 

@@ -144,6 +144,30 @@ file.
      - 0 (1 global density rule)
      - as above
      - as above
+   * - ``route3`` at the release commit of 1.1 (release run ``release3``)
+     - ``2509261``
+     - ``signoff run --release``: PASS, 31 passed, ``record`` 17 of 17;
+       the kit's extra rules left out at a release of over 10,000 cells
+     - +0.527
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - 39,631 placed, and 111,021 decap and fill cells
+     - 658,979
+   * - ``fresh2``: ``make signoff`` from a fresh clone with an empty build
+       folder, 35 minutes on 15 cores
+     - ``2509261``
+     - the layout rebuilt (GDS and DEF checksums of the release), the
+       views, whole sign-off: PASS, 30 passed, ``lock`` N/A outside the
+       workspace; own checks 23 of 23
+     - +0.527
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - 39,631 placed, and 111,021 decap and fill cells
+     - 658,979
 
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
@@ -152,6 +176,7 @@ density rules, the metal fill and the decap cells, runs ``whole3`` to
 output of the release layout ``route3`` with the density deck left to the
 chip, ``density1_signoff.txt`` that of the deck alone on the same GDS,
 ``whole5_signoff.txt`` that of ``route3`` with the deck,
+``release3_signoff.txt`` that of the release run of 1.1,
 ``release2_signoff.txt`` that of the release run of 1.0,
 ``whole4_signoff.txt`` that of ``route2`` with the
 metal fill, and ``whole2_signoff.txt`` that of ``route2`` before the fill.

@@ -12,13 +12,15 @@ SRAMs, and goes to the chip as a hard partition.
 
 <img src="runs/final.png" alt="routed layout" height="420">
 
-**Release 1.1** is the layout `route3` of release 1.0, unchanged: the
+**Release 1.1** is commit `2509261`, **signed off**: its release run
+`release3` ended SIGNOFF PASS with 31 checks passed. It holds the layout
+`route3` of release 1.0, unchanged: the
 routing of `route2` (commit `b6b23a3`) with decap cells in the rows
 (`b85e146`) and the metal fill in its GDS, and the hand-off views built
 from it. Only the sign-off configuration changed (`3f1a145`): the kit's
 density deck is left to the chip's sign-off, as its global rules take the
 die as one window and TopMetal2 belongs to the chip. The release notes
-(`doc/release_notes.rst`) name the release commit and runs, and the
+(`doc/release_notes.rst`) give both releases, and the
 integration notes (`doc/integration.rst`) tell the chip how to place,
 power, clock, constrain and test the block.
 
@@ -32,28 +34,28 @@ minimum (runs `whole5` and `density1`, `runs/density_fill.rst`).
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| throughput | 4 samples a cycle | 4.000 | sign-off `bench`, run `whole6`, `3f1a145` |
-| latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, run `whole6`, `3f1a145` |
-| bench runs | all pass | 10 of 10, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, run `whole6`, `3f1a145` |
-| mutants | 85% of 30, 70% of 20 | 100%, 100% | sign-off `mutants`, run `whole6`, `3f1a145` |
-| coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off `coverage`, run `whole6`, `3f1a145` |
-| setup, both modes, all corners | 0 ns | +0.527 ns (func, slow) | sign-off `slack`, run `whole6`, `3f1a145` |
-| hold, both modes, all corners | 0 ns | +0.052 ns (scan, fast) | sign-off `slack`, run `whole6`, `3f1a145` |
-| cells | about 31,000 as placed (estimate); corrected planned size about 31,800 synthesized and 36,800 placed | 31,778 synthesized, 36,816 placed without ties and fill (2,815 ties), `FRAC_W` = 5 | `make cell-counts`, `route3`, `b85e146` |
-| utilization | 52% | 51.8% of the core less the keep-out | `make check-utilization`, `route3`, `b85e146` |
-| outline, frozen with the RTL | 2,864,000 to 2,875,000 um2, 1.6:1, long edges west and east | 1,339.2 x 2,142.72 um, 2,869,531 um2 keep-out included | sign-off `goals`, run `whole6`, `3f1a145` |
+| throughput | 4 samples a cycle | 4.000 | sign-off `bench`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
+| latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
+| bench runs | all pass | 10 of 10, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
+| mutants | 85% of 30, 70% of 20 | 100%, 100% | sign-off `mutants`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
+| coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off `coverage`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
+| setup, both modes, all corners | 0 ns | +0.527 ns (func, slow) | sign-off `slack`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
+| hold, both modes, all corners | 0 ns | +0.052 ns (scan, fast) | sign-off `slack`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
+| cells | about 31,000 as placed (estimate); corrected planned size about 31,800 synthesized and 36,800 placed | 31,778 synthesized, 36,816 placed without ties and fill (2,815 ties), `FRAC_W` = 5 | `make cell-counts`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
+| utilization | 52% | 51.8% of the core less the keep-out | `make check-utilization`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
+| outline, frozen with the RTL | 2,864,000 to 2,875,000 um2, 1.6:1, long edges west and east | 1,339.2 x 2,142.72 um, 2,869,531 um2 keep-out included | sign-off `goals`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
 | channel density | at most 60% | 44.1 to 44.4% | placement report, `route2`, `b6b23a3` |
-| static IR drop | at most 3% per rail | 0.080% VDD, 0.050% VSS, fed over the TopMetal1 pins | sign-off `ir`, run `whole6`, `3f1a145` |
-| lane capture spread | at most 350 ps | 16 to 50 ps slow, 6 to 23 ps fast | `make lane-timing`, `route3`, `b85e146` |
-| fclk insertion delay | at most 1.2 ns | 0.69 to 0.88 ns slow | `make lane-timing`, `route3`, `b85e146` |
-| core_clk insertion, skew over all sinks | at most 2.7 ns, 0.6 ns | 1.847 ns, 0.542 ns (slow, 5% derate included); flip-flops alone 0.348 ns, SRAM pins 0.24 to 0.28 ns early | `make clock-tree`, `route3`, `b85e146` |
-| keep-out 200 x 200 um, south-west | empty, blocked on every layer | empty and blocked, no fill | `make check-floorplan-final`, `route3`, `b85e146` |
-| scan | 13 chains, every flop, shift through all | 13 chains, 5,298 flops, all shift | `make check-scan`, `make scan-sim`, `route3`, `b85e146` |
-| control outputs after reset | never unknown | known from release, 4 seeds | `make reset-sim`, `route3`, `b85e146` |
-| crossings, equivalence, LVS, antennas | clean | clean | sign-off, run `whole6`, `3f1a145` |
-| DRC | clean | 0 markers, main and extra rules, density deck off | sign-off `drc`, run `whole6`, `3f1a145` |
+| static IR drop | at most 3% per rail | 0.080% VDD, 0.050% VSS, fed over the TopMetal1 pins | sign-off `ir`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
+| lane capture spread | at most 350 ps | 16 to 50 ps slow, 6 to 23 ps fast | `make lane-timing`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
+| fclk insertion delay | at most 1.2 ns | 0.69 to 0.88 ns slow | `make lane-timing`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
+| core_clk insertion, skew over all sinks | at most 2.7 ns, 0.6 ns | 1.847 ns, 0.542 ns (slow, 5% derate included); flip-flops alone 0.348 ns, SRAM pins 0.24 to 0.28 ns early | `make clock-tree`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
+| keep-out 200 x 200 um, south-west | empty, blocked on every layer | empty and blocked, no fill | `make check-floorplan-final`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
+| scan | 13 chains, every flop, shift through all | 13 chains, 5,298 flops, all shift | `make check-scan`, `make scan-sim`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
+| control outputs after reset | never unknown | known from release, 4 seeds | `make reset-sim`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
+| crossings, equivalence, LVS, antennas | clean | clean | sign-off, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
+| DRC | clean | 0 markers of the main and extra rules (`whole6`) and of the main rules (`release3`, which leaves the extra rules out), density deck off | sign-off `drc`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
 | metal density | the kit's rules; global ones in the chip's sign-off | on the block's own GDS: Activ 37.9%, GatPoly 24.9%, Metal1 to Metal5 40.2 to 49.5%, TopMetal1 50.1%, no 800 um window under 25%, TopMetal2 0%; global density, TopMetal2 among it, is judged in the chip's sign-off on the merged layout | the kit's density deck, run `whole5`, `b85e146`, and `density1` (`make density-deck`), `3f1a145`; the block's sign-off leaves it off from `whole6` |
-| hand-off views | LEF, Liberty at three corners, netlists, SPEF, constraints | built and held to their committed copies; the models within 5 ps of flat timing | sign-off `rebuilt`, run `whole6`, `3f1a145`; `make check-lef`, `make check-liberty`, `route3` |
+| hand-off views | LEF, Liberty at three corners, netlists, SPEF, constraints | built and held to their committed copies; the models within 5 ps of flat timing | sign-off `rebuilt`, runs `whole6` (`3f1a145`) and `release3` (`2509261`); `make check-lef`, `make check-liberty`, `route3` |
 
 The lane timing sheet for chip integration is `runs/lane_timing.txt`, and
 the clock tree figures `runs/clock_tree.txt`. Both are written by
@@ -122,7 +124,7 @@ layout flow through global placement with its checks, the reset structure
 of the registers that feed the macros, the bad-input runs of the
 utilization check and the pin map, equivalence of the placed netlist with
 the RTL, and the early sign-off of the placed design. From a clean clone it
-took 3 m 44 s on this machine at the release.
+took 2 m 43 s on this machine at release 1.1, with an empty HOME.
 
 `make signoff` builds the layout from synthesis to GDS with its decap
 cells and metal fill (`make layout`, 3.5 minutes), the hand-off views
@@ -133,6 +135,12 @@ command's last line is its verdict, SIGNOFF PASS at the release; only that
 verdict is signed off. `make density-deck` runs the kit's density deck on
 the GDS, which the block's sign-off leaves to the chip's; only the
 whole-chip TopMetal2 rule may fail in it (`runs/density_fill.rst`).
+From a fresh clone of the release commit with an empty build folder, the
+whole target took 35 minutes on this machine's 15 cores, the layout flow
+at its default of four threads, with a release run beside it for 12 of
+those minutes (run `fresh2`). It gave the release's GDS and DEF
+checksums, SIGNOFF PASS with the figures of `whole6`, and 23 of 23 own
+checks (release notes, Release 1.1, Rebuilding).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make final`, `make handoff`, `make density-deck`, `make cell-counts`, `make pin-map`,
