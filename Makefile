@@ -4,6 +4,8 @@
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 CLEAN_TARGETS :=
+ECO_DIR := build/eco
+ECO_DESIGN := $(ECO_DIR)/design
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -79,6 +81,28 @@ density-deck:
 	sed 's/^density = false .*/density = true/' $(SIGNOFF_CONFIG) > build/signoff/pwlc_density.toml
 	grep -qx 'density = true' build/signoff/pwlc_density.toml
 	signoff run build/signoff/pwlc_density.toml --only drc --out build/signoff/density
+
+# The raw-output ECO works on a copy of the frozen RTL, bench and design
+# file, with the patches in eco/ applied; rtl/ and tb/ stay as released. The
+# copy is made in a scratch folder and only changed files are moved in, so
+# that later stages see new dates only where the content changed.
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*/*) $(ECO_PATCHES)
+
+.PHONY: eco-design
+eco-design: $(ECO_DESIGN)/design.json
+
+$(ECO_DESIGN)/design.json: $(ECO_SOURCES)
+	rm -rf $(ECO_DIR)/scratch
+	mkdir -p $(ECO_DIR)/scratch
+	cp -r rtl tb design.json $(ECO_DIR)/scratch/
+	for file in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_DIR)/scratch < $$file || exit 1; done
+	! find $(ECO_DIR)/scratch -name "*.rej" -o -name "*.orig" | grep .
+	sed -i 's#"rtl/#"$(ECO_DESIGN)/rtl/#; s#"tb/#"$(ECO_DESIGN)/tb/#' $(ECO_DIR)/scratch/design.json
+	mkdir -p $(ECO_DESIGN)
+	rsync -rc --delete $(ECO_DIR)/scratch/ $(ECO_DESIGN)/
+	rm -rf $(ECO_DIR)/scratch
+	touch $@
 
 # every CI step in turn; a failed step fails the whole run, after the others have run
 CI_STEPS := model-test bench-signoff ci-flow check-reset-structure check-utilization-bad pin-map-bad equiv-ci early-signoff
