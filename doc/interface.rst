@@ -269,6 +269,54 @@ a handshake and holds still from then until a reset. A ring frame lasts
 longer than those 12 cycles, so a read that follows a read of ``STATUS``
 with ``aligned`` set finds it still.
 
+Raw output
+~~~~~~~~~~
+
+While ``CTRL.raw`` is set, every output word carries ``y = 4x`` on all four
+phases, which is what a table of zeros gives, whatever the tables hold.
+``dec_valid``, the latency of 12 cycles and the rate of four samples a cycle
+stay as they are, and the tables keep their content. Host table accesses,
+``STATUS`` and alignment work as in corrected operation. The firmware uses
+raw operation to read the converter's own samples without reloading the
+tables.
+
+Every output word is wholly raw or wholly corrected, on all four phases.
+The core takes ``CTRL.raw`` through one two-flop synchronizer into
+``core_clk``. For a raw word the interpolated offset and gain are forced to
+zero at edge 10, where they are applied to the sample, and a flag travels
+with the word to the outputs and to the updater.
+
+``CTRL.raw`` takes its new value at the ``ring_clk`` edge that ends the
+write, one ``ring_clk`` cycle after the edge that samples byte 5. Counting
+the ``core_clk`` rising edges after that ring edge as 1, 2, 3 and so on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output word loaded at
+     - follows
+   * - edges 1 to 5
+     - the old value
+   * - edge 6
+     - the new value if the synchronizer's first stage takes it at edge 1,
+       else the old one
+   * - edge 7 and later
+     - the new value
+
+The first stage misses edge 1 only when that edge comes within the
+flip-flop's setup time of the ring edge. From the first stage the value
+needs five more edges: the second stage, the flag loaded with the
+interpolated values (edge 9 of its word), the offset and gain stage (edge
+10), rounding (edge 11) and the output register (edge 12). Clearing ``raw``
+takes effect in the same way.
+
+A datapath reset or ``rst_n`` clears the core's copy of ``raw``, which then
+follows ``CTRL.raw`` again, so after a datapath reset with ``raw`` still set
+the words are raw again from the first ``dec_valid`` on. ``rst_n`` clears
+``CTRL.raw`` itself. A write of ``CTRL`` sets every field at once: to keep
+raw operation, a write that sets ``cal_en``, ``tbl_en`` or ``dp_reset``
+must also set ``raw``.
+
 Table timing
 ~~~~~~~~~~~~
 
@@ -304,6 +352,16 @@ lanes align, sample 0 is phase 0 of output cycle 0, so a whole calibration
 run is repeatable to the cycle. Clearing ``cal_en`` drops every taken
 sample whose request has not yet been issued; a request already issued to a
 bank completes.
+
+A raw output word counts as a word with ``cal_en`` clear. In every output
+cycle whose word is raw the updater takes no sample, its state is cleared,
+every taken sample whose request has not yet been issued is dropped and
+``STATUS.settled`` reads 0; a request already issued completes. Sampling
+starts again at the first output cycle ``n`` with ``n % 4 == 0`` whose word
+is corrected: that sample, of phase ``(n >> 2) % 4``, is ``k = 0``, the
+random generator starts from its seed, and table updates wait ``SETTLE``
+samples again. No state of the updater and no table write depends on a raw
+word.
 
 Tone model
 ~~~~~~~~~~
@@ -432,8 +490,8 @@ Registers
      - ``CTRL``
      - RW
      - 0x0000
-     - bit 0 ``cal_en``, bit 1 ``tbl_en``, bit 2 ``dp_reset``, bits 7:4
-       ``mu_shift``, bits 11:8 ``kp_shift``
+     - bit 0 ``cal_en``, bit 1 ``tbl_en``, bit 2 ``dp_reset``, bit 3
+       ``raw``, bits 7:4 ``mu_shift``, bits 11:8 ``kp_shift``
    * - 0x02
      - ``STATUS``
      - R
@@ -542,6 +600,16 @@ Where requests meet
      - refused
    * - write of ``CTRL`` and any access in one frame
      - one frame carries one access, so the order is that of the frames
+   * - ``CTRL.raw`` changed during traffic
+     - no word mixes raw and corrected phases; the change reaches the
+       outputs at the sixth or seventh ``core_clk`` edge after the write
+       (Raw output)
+   * - ``CTRL.raw`` and ``cal_en`` both set
+     - the updater stays cleared while raw words pass and starts again,
+       ``SETTLE`` included, from the first corrected word
+   * - host table access while ``raw`` is set
+     - served as in corrected operation; the corrected words after ``raw``
+       is cleared use the table as written
 
 Resets
 ------
@@ -562,8 +630,9 @@ Resets
    * - datapath reset
      - ``CTRL.dp_reset``
      - the core and lane domains: alignment, FIFOs, data path, updater
-       state, core status bits
-     - ring registers, tables, the table handshake
+       state, core status bits, the core's copy of ``CTRL.raw``
+     - ring registers (``CTRL.raw`` among them), tables, the table
+       handshake
      - set by one frame and cleared by a later one
 
 ``rst_n`` is released in each domain through its own synchronizer. The core

@@ -652,6 +652,88 @@ Timing budgets (slow corner)
    * - ring
      - 20 ns of the 40 ns period each way
 
+Raw output, an ECO on release 1.1
+---------------------------------
+
+Release 1.2 adds ``CTRL.raw``, with which the firmware reads the
+converter's uncorrected samples (``y = 4x``) without reloading the tables.
+Its behaviour is given in the interface specification (Raw output, Updater,
+Resets). The change is small and late, so it is made as an ECO on the routed
+database of release 1.1 rather than by a new layout.
+
+The design change is the least that gives whole raw words. ``CTRL.raw``
+crosses into ``core_clk`` through one two-flop synchronizer. Each
+interpolator loads a copy of it with its interpolated offset and gain (edge
+9), and that copy forces both to zero where edge 10 applies them to the
+sample, so rounding and saturation give exactly ``4x`` and no sample
+register is added. The copies load the same synchronizer output at the same
+edge, so the four phases of a word agree. Phase 0 carries the flag on
+through edges 10 to 12 to the updater, which takes a raw word as a word
+with ``cal_en`` clear. The synchronizer has no reset, like the other
+synchronizers into the core, and the core's reset clears the copies after
+it.
+
+The frozen RTL and layout scripts stay as released, so ``make`` still
+rebuilds release 1.1. The RTL and bench changes are patches in ``eco/``
+that ``make eco-design`` applies to a copy under ``build/eco/design``. That
+copy is synthesized by the release's script (``make eco-synth``), and its
+netlist is the independent reference against which the edited layout is
+proved.
+
+The ECO is a gate-level edit of the routed database (``flow/eco_raw.tcl``).
+It adds the new cells and cuts them into named nets: every existing cell
+keeps its place and every existing cone stays as it was. Copying the fan-in
+cones of the changed registers from the new netlist was ruled out, because
+the cones of the edge-10 registers hold the multipliers and those of the
+updater's state most of the updater. The script
+
+1. finds each object by name: the registers that the RTL names, their
+   output nets, and the nets that feed the registers of the same stage,
+2. adds the new flip-flops under the names that synthesis gives them, and
+   gates, and cuts the gates into the output nets of the edge-9 offset and
+   gain registers and of the ``cal_en`` synchronizer (the scan input of the
+   next flop on the chain stays on the register itself),
+3. places each new cell beside the pins it connects, with every existing
+   cell fixed, and removes decap and filler cells only where the new cells
+   need the sites,
+4. joins each new flip-flop to the nearest scan chain of its own clock
+   domain, the synchronizer's two stages together, and to the nearest clock
+   leaf with room under the fanout limit of 8, adding a leaf buffer where
+   none has room,
+5. routes the changed nets incrementally, repairs the new paths, puts decap
+   and filler cells back and writes the database, GDS, DEF and netlist.
+
+.. list-table:: Cells added, estimate
+   :header-rows: 1
+
+   * - where
+     - cells
+   * - ring: ``CTRL.raw``, its write select, address decode and read term
+     - 12
+   * - synchronizer
+     - 2
+   * - interpolators: flag with its reset gate, 26 gates on the offset and
+       gain, 4 buffers for the flag's fanout of 26, in each of four
+     - 128
+   * - flag through edges 10 to 12 with reset gates, gate on the updater's
+       enable
+     - 7
+   * - leaf clock buffers, repair buffers
+     - up to 51
+   * - total, at most
+     - 200
+
+Each gate on an offset or gain bit adds about 0.1 ns to the paths from edge
+9 into the multipliers of edge 10. Release 1.1 met setup by 0.53 ns at the
+slow corner, and these paths had more, so the ECO is expected to close
+without moving existing cells. Sign-off of the ECO layout uses
+``signoff/pwlc_raw.toml``, with the same limits as ``pwlc``. Its
+``[frozen]`` table starts from the release's DEF and keeps ports, pins,
+pin order, outline, placement and the clock tree; the removed decap and
+filler cells, the added flip-flops and any added leaf buffers are its only
+exceptions. Its own goals are no start cell moved and at most 200 cells
+added.
+
 Verification
 ------------
 
