@@ -275,10 +275,11 @@ Raw output
 While ``CTRL.raw`` is set, every output word carries ``y = 4x`` on all four
 phases, which is what a table of zeros gives, whatever the tables hold.
 ``dec_valid``, the latency of 12 cycles and the rate of four samples a cycle
-stay as they are, and the tables keep their content. Host table accesses,
-``STATUS`` and alignment work as in corrected operation. The firmware uses
-raw operation to read the converter's own samples without reloading the
-tables.
+stay as they are. Raw operation itself writes nothing into the tables: an
+update that a bank has already accepted completes, and host accesses,
+``STATUS`` and alignment work as in corrected operation (a fill is still
+refused while ``cal_en`` is set). The firmware uses raw operation to read
+the converter's own samples without reloading the tables.
 
 Every output word is wholly raw or wholly corrected, on all four phases.
 The core takes ``CTRL.raw`` through one two-flop synchronizer into
@@ -288,7 +289,8 @@ with the word to the outputs and to the updater.
 
 ``CTRL.raw`` takes its new value at the ``ring_clk`` edge that ends the
 write, one ``ring_clk`` cycle after the edge that samples byte 5. Counting
-the ``core_clk`` rising edges after that ring edge as 1, 2, 3 and so on:
+the ``core_clk`` rising edges at the flip-flops after that ring edge as 1,
+2, 3 and so on:
 
 .. list-table::
    :header-rows: 1
@@ -303,19 +305,31 @@ the ``core_clk`` rising edges after that ring edge as 1, 2, 3 and so on:
    * - edge 7 and later
      - the new value
 
-The first stage misses edge 1 only when that edge comes within the
-flip-flop's setup time of the ring edge. From the first stage the value
-needs five more edges: the second stage, the flag loaded with the
-interpolated values (edge 9 of its word), the offset and gain stage (edge
-10), rounding (edge 11) and the output register (edge 12). Clearing ``raw``
-takes effect in the same way.
+The first stage misses edge 1 when the new value, after the register's
+clock-to-output and wire delay, does not reach it a setup time before that
+edge. From the first stage the value needs five more edges: the second
+stage, the flag loaded with the interpolated values (edge 9 of its word),
+the offset and gain stage (edge 10), rounding (edge 11) and the output
+register (edge 12). Clearing ``raw`` takes effect in the same way, and the
+switch happens once, on all four phases together. Counted at the pins, the
+two clocks' insertion delays differ and the crossing path may take up to
+one core period, so the first word of the new value is loaded at the fifth
+to eighth ``core_clk`` edge after the ``ring_clk`` pin edge. In an RTL
+simulation, with ideal clocks, it is the sixth unless the two edges
+coincide.
 
 A datapath reset or ``rst_n`` clears the core's copy of ``raw``, which then
 follows ``CTRL.raw`` again, so after a datapath reset with ``raw`` still set
 the words are raw again from the first ``dec_valid`` on. ``rst_n`` clears
-``CTRL.raw`` itself. A write of ``CTRL`` sets every field at once: to keep
-raw operation, a write that sets ``cal_en``, ``tbl_en`` or ``dp_reset``
-must also set ``raw``.
+``CTRL.raw`` itself. A write of ``CTRL`` writes every field, ``raw``
+included: to keep raw operation, every write of ``CTRL`` must carry bit 3
+set, also the one that clears ``dp_reset`` after a datapath reset.
+
+Raw operation does not hold back table accesses. A word that follows the
+clearing of ``raw`` uses the table as it stands when it is read (Table
+timing), so a host that wants the first corrected word to see a whole
+access, a fill for example, clears ``raw`` only once ``STATUS.tbl_busy``
+reads 0.
 
 Table timing
 ~~~~~~~~~~~~
@@ -354,14 +368,18 @@ sample whose request has not yet been issued; a request already issued to a
 bank completes.
 
 A raw output word counts as a word with ``cal_en`` clear. In every output
-cycle whose word is raw the updater takes no sample, its state is cleared,
-every taken sample whose request has not yet been issued is dropped and
-``STATUS.settled`` reads 0; a request already issued completes. Sampling
-starts again at the first output cycle ``n`` with ``n % 4 == 0`` whose word
-is corrected: that sample, of phase ``(n >> 2) % 4``, is ``k = 0``, the
-random generator starts from its seed, and table updates wait ``SETTLE``
-samples again. No state of the updater and no table write depends on a raw
-word.
+cycle whose word is raw the updater takes no sample, its state is cleared
+and every taken sample whose request has not yet been issued is dropped. A
+request is issued at edge ``m + 11`` for a sample taken at output edge
+``m``, so it is dropped exactly when a raw word is loaded at one of the
+edges ``m + 1`` to ``m + 10`` (the same holds for ``cal_en`` cleared); a
+request issued goes to its bank, waits there behind a host access if need
+be, and completes. Sampling starts again at the first output cycle ``n``
+with ``n % 4 == 0`` whose word is corrected: that sample, of phase ``(n >>
+2) % 4``, is ``k = 0``, the random generator starts from its seed, and
+table updates wait ``SETTLE`` samples again. The rule above that sample 0
+is phase 0 of output cycle 0 holds only when no raw word comes first. No
+state of the updater and no table write depends on a raw word.
 
 Tone model
 ~~~~~~~~~~
@@ -401,7 +419,11 @@ Table updates
 
 Table updates are made for sample ``k`` when ``CTRL.tbl_en`` is set and
 ``k >= SETTLE``, so that the phase loop has settled before the tables learn.
-``STATUS.settled`` shows ``k >= SETTLE``. With ``W = 2^F``:
+``STATUS.settled`` is set in a cycle whose output word is corrected, with
+``cal_en`` set, once ``k >= SETTLE``. It is 0 while ``cal_en`` is clear
+and while raw words pass, also with ``SETTLE`` at 0. It reaches ``STATUS``
+through a two-flop synchronizer, so a read of ``STATUS`` shows it three
+``ring_clk`` cycles late at most. With ``W = 2^F``:
 
 .. code-block:: text
 
