@@ -202,3 +202,126 @@ covers it. Bench runs are named by their ``+test=`` argument.
        product, is an area-recovery change for a later release.
      - ``runs/synth_frac_w.rst``, ``runs/place_banks.rst``; per-unit counts
        from ``make cell-counts`` on ``route2`` (plan, Size)
+
+Raw output (release 1.2)
+------------------------
+
+The plan's change for raw output was reviewed once from the requirements and
+the plan alone, which found E1 to E3 in the ECO flow. The specification of
+the change was then reviewed once more, from the requirements, the plan and
+the specification alone, which found E4 to E12. The runs named below are the
+bench runs of the patched design and the ECO layout's runs in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Copying the changed registers' fan-in cones from the new netlist
+       copies far too much: gating the edge-9 offset and gain changes the
+       next state of every edge-10 register, whose cone is a multiplier,
+       and a raw word clearing the updater changes every updater state
+       register. Thousands of cells against an estimate of 100 to 200.
+     - high
+     - The ECO is a gate-level edit that adds only new cells and cuts them
+       into named nets; every existing cone stays in place.
+     - ``runs/eco_raw.rst`` (cells added by kind, 155 against 200);
+       sign-off ``frozen`` and ``goals`` (no cell moved or removed) and
+       ``slack`` on ``signoff/pwlc_raw.toml``
+   * - E2
+     - A filled, routed database has no free site, and a new flop on a
+       full clock leaf passes the fanout limit of 8.
+     - medium
+     - Fill is lifted only while the new cells are legalized and put back
+       where no new cell stands; each new flop takes the nearest leaf with
+       room, and a leaf buffer would be added where none has room (none
+       was needed). The frozen table names the added flops.
+     - sign-off ``frozen``, ``electrical`` and ``clocks`` on the ECO;
+       ``make eco-clock-tree``
+   * - E3
+     - Proving the layout against a netlist that the edit was copied from
+       proves only the copy.
+     - low
+     - The edit is proved against an independent synthesis of the patched
+       RTL by the release's script, and against the patched RTL.
+     - sign-off ``equiv`` and ``rtl`` on the ECO; ``make eqcheck-eco``
+   * - E4
+     - Counted at the pins, the switch of raw can fall on the fifth or the
+       eighth core edge, not the sixth or seventh: the clocks' insertion
+       delays differ and the crossing may take up to a core period.
+     - medium
+     - The specification counts edges at the flip-flops (sixth or seventh)
+       and gives the fifth to eighth at the pins; the crossing is bounded
+       by the ring-to-core maximum delay of one core period.
+     - ``raw`` (switch edge in RTL simulation); sign-off ``constrained``
+       and ``slack``
+   * - E5
+     - A CTRL write that clears ``dp_reset`` without bit 3 ends raw
+       operation, which "a write that sets cal_en, tbl_en or dp_reset must
+       carry raw" did not say.
+     - low
+     - Every write of ``CTRL`` writes ``raw``; to keep raw operation every
+       write carries bit 3.
+     - ``raw_resets``
+   * - E6
+     - A fill started during raw operation runs for 256 cycles, so the first
+       corrected words after ``raw`` is cleared can read a partly filled
+       table, against "use the table as written".
+     - medium
+     - Words use the table as it stands when read; a host that wants a
+       whole access seen clears ``raw`` after ``tbl_busy`` reads 0.
+     - specification only (Raw output); ``raw`` reads the table back after
+       raw operation
+   * - E7
+     - Whether an update request is dropped when the first raw word is
+       loaded at edge m + 11 or m + 12 was left open by "not yet issued".
+     - medium
+     - The request is issued at edge m + 11 and dropped exactly when a raw
+       word is loaded at one of the edges m + 1 to m + 10.
+     - ``raw`` (table contents against the reference after raw stretches
+       during calibration)
+   * - E8
+     - With ``SETTLE`` at 0, "settled shows k >= SETTLE" gives 1 while raw
+       words pass, against "settled reads 0".
+     - medium
+     - ``settled`` is set only in cycles with a corrected word and
+       ``cal_en`` set, once k >= SETTLE.
+     - ``raw`` (``STATUS.settled`` during and after raw)
+   * - E9
+     - "The tables keep their content" is false while an update accepted
+       before the first raw word completes.
+     - low
+     - Raw operation writes nothing itself; accepted updates and host
+       accesses complete.
+     - ``raw``
+   * - E10
+     - The new flops lengthen the chains they join and need the scan
+       enable, whose nets are held to a fanout of 8.
+     - low
+     - Each new flop joins the nearest chain of its domain and takes the
+       nearest scan-enable copy with room; the chain lengths of the ECO
+       layout are recorded by the scan check.
+     - ``make eco-own-checks`` (scan structure and shift through every
+       chain)
+   * - E11
+     - A new leaf buffer hung from a loaded parent, or a new sink far from
+       its leaf, can take the 58 ps of skew margin.
+     - medium
+     - No leaf buffer was added; each new flop sits on the nearest leaf
+       with room.
+     - sign-off ``clocks``; ``make eco-clock-tree`` against the 0.6 ns
+       limit
+   * - E12
+     - Decap placed after routing stands too near Metal1 pin wires, and the
+       ECO had no routing pass after fill.
+     - low
+     - The fill is put back before the ECO's detailed routing, which then
+       routes around it; the ECO's GDS gets metal fill and one density deck
+       run.
+     - sign-off ``routing`` and ``drc`` on the ECO; ``runs/density_fill.rst``
+

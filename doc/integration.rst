@@ -451,6 +451,38 @@ and ``STATUS.refused``, so the host simply sends the frame again. Host
 accesses during calibration are served ahead of the updater, but the run
 then no longer follows the reference model to the bit.
 
+Raw output
+~~~~~~~~~~
+
+From release 1.2, ``CTRL.raw`` (bit 3) lets the firmware read the
+converter's uncorrected samples without reloading the tables, for example
+to characterise the converter or to compare corrected with uncorrected data.
+While it is set, every output word is ``y = 4x`` on all four phases, which is
+what a table of zeros gives. ``dec_valid``, the latency of 12 cycles and the
+rate of four samples a cycle do not change, and the tables keep their
+content.
+
+#. Write ``CTRL`` with bit 3 set and every other field as it should stay
+   (for example 0x0B, ``cal_en``, ``tbl_en`` and ``raw``, with the shifts).
+   A write of ``CTRL`` writes all its fields, so every later write must
+   carry bit 3 for as long as raw output is wanted, also the write that
+   clears ``dp_reset`` after a datapath reset.
+#. The change reaches the outputs at the sixth or seventh core edge after
+   the ring edge that ends the frame, counted at the flip-flops, or the
+   fifth to eighth counted at the pins. No word mixes raw and corrected
+   phases, but the outputs carry no mark of raw words, so the filter's
+   data should be taken from a few cycles after the frame on.
+#. While raw words pass, calibration is held: the updater learns nothing,
+   requests not yet issued are dropped and ``STATUS.settled`` reads 0.
+   Host table accesses are served as usual.
+#. Write ``CTRL`` without bit 3 to return. Calibration, if enabled, starts
+   again and waits ``SETTLE`` samples before the tables learn. A table
+   access started during raw operation should end (``tbl_busy`` 0) before
+   ``raw`` is cleared if the first corrected words are to see all of it.
+
+``rst_n`` clears ``raw``; a datapath reset does not, and the words after
+realignment are raw again if bit 3 is still set.
+
 Views
 -----
 

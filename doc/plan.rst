@@ -687,21 +687,30 @@ cones of the changed registers from the new netlist was ruled out, because
 the cones of the edge-10 registers hold the multipliers and those of the
 updater's state most of the updater. The script
 
-1. finds each object by name: the registers that the RTL names, their
-   output nets, and the nets that feed the registers of the same stage,
+1. finds each object by name: the registers that the RTL names and their
+   output nets, and by tracing buffers the copies of the datapath reset,
+   the scan enable, the ring reset and the tie cells,
 2. adds the new flip-flops under the names that synthesis gives them, and
-   gates, and cuts the gates into the output nets of the edge-9 offset and
-   gain registers and of the ``cal_en`` synchronizer (the scan input of the
-   next flop on the chain stays on the register itself),
-3. places each new cell beside the pins it connects, with every existing
-   cell fixed, and removes decap and filler cells only where the new cells
-   need the sites,
-4. joins each new flip-flop to the nearest scan chain of its own clock
-   domain, the synchronizer's two stages together, and to the nearest clock
-   leaf with room under the fanout limit of 8, adding a leaf buffer where
-   none has room,
-5. routes the changed nets incrementally, repairs the new paths, puts decap
-   and filler cells back and writes the database, GDS, DEF and netlist.
+   the gates, and cuts the gates into the output nets of the edge-9 offset
+   and gain registers and of the ``cal_en`` synchronizer (the scan input
+   of the next flop on the chain stays on the register itself),
+3. joins each new flip-flop to the nearest scan chain of its own clock
+   domain, the synchronizer's two stages together, and takes its clock,
+   scan enable and reset from the nearest existing net with room under the
+   fanout limit of 8 (a leaf buffer would be added where no leaf has room),
+4. repairs slew, load and timing of the new nets with every cell and net of
+   the release held, so that only new cells are sized or added,
+5. lifts the decap and filler cells, legalizes the new cells with every
+   other cell fixed, and puts back each decap and filler cell that no new
+   cell overlaps, under its own name and in its own place, filling the
+   rest of the freed sites anew,
+6. routes the changed nets incrementally and writes the fill stage's
+   database, from which the flow's final report, the GDS merge and the
+   metal fill follow as for the release.
+
+Placing the fill back before routing lets the router keep the Metal1 pin
+wires clear of the decap cells, which after the release's routing needed a
+routing pass of its own.
 
 .. list-table:: Cells added, estimate
    :header-rows: 1
@@ -723,10 +732,18 @@ updater's state most of the updater. The script
    * - total, at most
      - 200
 
+The first ECO layout added 155 cells, with no leaf buffer (``runs/eco_raw.rst``).
+
 Each gate on an offset or gain bit adds about 0.1 ns to the paths from edge
-9 into the multipliers of edge 10. Release 1.1 met setup by 0.53 ns at the
-slow corner, and these paths had more, so the ECO is expected to close
-without moving existing cells. Sign-off of the ECO layout uses
+9 into the multipliers of edge 10. In release 1.1 (sign-off run ``whole6``)
+those paths had at least 1.14 ns of setup slack at the slow corner, against
+0.53 ns for the block, so the ECO can close without moving existing cells.
+The long new nets (``CTRL.raw`` to the synchronizer in the east strip, its
+output to the four interpolators, and the flag from phase 0 to the updater)
+each get a full core cycle, or the ring-to-core bound of one core period,
+and are buffered by the repair. The flag is registered three times on its
+way to the updater, in stripe 0's channel, west of the macro column and
+beside the enable's gates. Sign-off of the ECO layout uses
 ``signoff/pwlc_raw.toml``, with the same limits as ``pwlc``. Its
 ``[frozen]`` table starts from the release's DEF and keeps ports, pins,
 pin order, outline, placement and the clock tree; the removed decap and

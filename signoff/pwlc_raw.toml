@@ -92,3 +92,17 @@ except = ["u_ring.ctrl_raw$_DFFE_PP0P_", "u_ring.u_raw_sync.meta$_DFF_P_", "u_ri
   "u_interp0.raw_9$_DFF_P_", "u_interp1.raw_9$_DFF_P_", "u_interp2.raw_9$_DFF_P_", "u_interp3.raw_9$_DFF_P_",
   "u_interp0.raw_10$_DFF_P_", "u_interp0.raw_11$_DFF_P_", "u_interp0.y_raw$_DFF_P_"]
 reason = "the ten flip-flops of raw output (CTRL.raw, its synchronizer, the flag of each interpolator and the flag down edges 10 to 12) are new sinks of the clock trees, each on an existing leaf with room under the fanout limit of 8, so no leaf buffer was added; the decap and filler cells that gave their sites to new cells are not start cells of the placement check"
+
+# the ECO's own targets: at most the plan's estimate of added cells, and no
+# cell of the release moved or removed
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
