@@ -18,6 +18,11 @@ MASK32 = 0xFFFFFFFF
 READ_EDGE = 3
 LATENCY = 12
 REQUEST_DELAY = 12
+# The updater issues the request of a sample taken at output edge m at edge
+# m + 11, and the bank accepts it at m + 12.  A word with the updater
+# inactive (raw, or cal_en clear) among the next ISSUE_CYCLES output cycles
+# drops the sample.
+ISSUE_CYCLES = 10
 
 
 def signed(value: int, bits: int) -> int:
@@ -342,7 +347,8 @@ class Pwlc:
 
     Edge 1 loads cycle 0 from the FIFOs.  At every edge the port B writes
     latched there are applied before the data path read latched there, which
-    is the bank's bypass.  With bypass off the read comes first, a broken
+    is the bank's bypass.  Raw words (CTRL.raw) and the updater's treatment
+    of them follow the interface specification (Raw output, Updater).  With bypass off the read comes first, a broken
     bank that the generator uses to show which outputs depend on it.
     """
 
@@ -357,6 +363,9 @@ class Pwlc:
         self.edge = 0
         self.bank_free = [0, 0, 0, 0]
         self.samples: list[Sample] = []
+        self.dropped: list[Sample] = []
+        self.raw_words: list[bool] = []
+        self.settled: list[bool] = []
         self.writes: list[tuple[int, int, int, int, int]] = []
 
     def schedule(self, edge: int, event) -> None:
@@ -386,30 +395,68 @@ class Pwlc:
         macro, address = macro_address(row, word_col)
         self.writes.append((self.edge, phase, macro, address, word))
 
-    def run(self, cycles: list[tuple[int, int, int, int]]) -> list[tuple[int, int, int, int]]:
-        """Outputs of the aligned cycles; updates only from samples taken among them."""
+    def run(self, cycles: list[tuple[int, int, int, int]], raw=None, cal_en=None) -> list[tuple[int, int, int, int]]:
+        """Outputs of the aligned cycles; updates only from samples taken among them.
+
+        raw and cal_en, when given, hold one flag per output cycle: raw as
+        the word carries it (CTRL.raw as the data path saw it), cal_en as the
+        updater sees it in that cycle.  By default every word is corrected and
+        cal_en is that of the settings.
+
+        A raw word carries y = 4x on all four phases.  In an output cycle
+        whose word is raw, or with cal_en clear, the updater takes no sample
+        and its state is cleared; a taken sample whose request is not yet
+        issued (within ISSUE_CYCLES cycles after it) is dropped.  Samples
+        taken in the last cycles are issued, as if corrected words with
+        cal_en set followed.
+        """
+        raw = [False] * len(cycles) if raw is None else [bool(flag) for flag in raw]
+        cal = [self.settings.cal_en] * len(cycles) if cal_en is None else [bool(flag) for flag in cal_en]
+        assert len(raw) == len(cycles) and len(cal) == len(cycles), "one raw and cal_en flag per cycle"
         outputs = []
         previous = 0
+        pending: list[Sample] = []
         for n, cycle in enumerate(cycles):
             read_edge = n + READ_EDGE
             self.advance(read_edge if self.bypass else read_edge - 1)
 
             indices = [index(cycle[p], cycle[p - 1] if p else previous, self.frac) for p in range(4)]
-            out = tuple(
-                correct(idx, self.table.corners(phase, idx.row, idx.col), self.frac)
-                for phase, idx in enumerate(indices)
-            )
+            if raw[n]:
+                out = tuple(4 * idx.x for idx in indices)
+            else:
+                out = tuple(
+                    correct(idx, self.table.corners(phase, idx.row, idx.col), self.frac)
+                    for phase, idx in enumerate(indices)
+                )
             outputs.append(out)
+            self.raw_words.append(raw[n])
             previous = cycle[3]
             self.advance(read_edge)
 
-            if self.settings.cal_en and n % 4 == 0:
+            if not cal[n] or raw[n]:
+                # a word with cal_en clear or a raw word: state cleared, requests not yet issued dropped
+                self.updater.clear()
+                self.dropped.extend(pending)
+                pending = []
+                self.settled.append(False)
+                continue
+
+            for sample in [s for s in pending if s.n + ISSUE_CYCLES <= n]:
+                pending.remove(sample)
+                self.issue(sample)
+            if n % 4 == 0:
                 phase = (n >> 2) % 4
                 sample = self.updater.take(n, phase, indices[phase], out[phase])
                 self.samples.append(sample)
-                if sample.deltas is not None:
-                    self.request(n + LATENCY + REQUEST_DELAY, phase, sample.idx, sample.deltas)
+                pending.append(sample)
+            self.settled.append(self.updater.count >= self.settings.settle)
+        for sample in pending:
+            self.issue(sample)
         return outputs
+
+    def issue(self, sample: Sample) -> None:
+        if sample.deltas is not None:
+            self.request(sample.n + LATENCY + REQUEST_DELAY, sample.phase, sample.idx, sample.deltas)
 
     def drain(self) -> None:
         while self.events:

@@ -492,3 +492,190 @@ def test_phase_loop_not_absorbed_by_tables():
 def test_phase_check_fails_without_quadrature_removal():
     # The updater that the review found faulty splits the phase error between the loop and the tables.
     assert not phase_settled(*phase_run(quadrature=False))
+
+
+# raw output (CTRL.raw), the ECO of release 1.2
+
+def raw_settings(settle=0, tbl_en=True):
+    return model.Settings(freq=0x0B05_1EB8, ampl=4400, settle=settle, cal_en=True, tbl_en=tbl_en, mu_shift=1,
+                          kp_shift=9)
+
+
+def random_cycles(rng, count):
+    return [tuple(rng.randint(-2048, 2047) for _ in range(4)) for _ in range(count)]
+
+
+def raw_flags(count, start, end):
+    return [start <= n < end for n in range(count)]
+
+
+def test_raw_words_are_four_x_whatever_the_table():
+    rng = random.Random(41)
+    cycles = random_cycles(rng, 600) + [(-2048, 2047, -2048, 2047), (2047, -2048, 2047, -2048)]
+    raw = [True] * len(cycles)
+    for table in (random_table(rng), model.Table(model.pack_point(-128, 127)), model.Table(model.pack_point(127, -128))):
+        outputs = model.Pwlc(model.Settings(), table).run(cycles, raw=raw)
+        assert outputs == [tuple(4 * x for x in cycle) for cycle in cycles]
+    # the table gives other words when corrected
+    corrected = model.Pwlc(model.Settings(), random_table(random.Random(41))).run(cycles)
+    assert sum(1 for out, cycle in zip(corrected, cycles) if out != tuple(4 * x for x in cycle)) > len(cycles) // 2
+
+
+def test_raw_stretch_leaves_corrected_words_and_table():
+    # without calibration, raw words change nothing but themselves
+    rng = random.Random(42)
+    table = random_table(rng)
+    cycles = random_cycles(rng, 400)
+    raw = raw_flags(len(cycles), 150, 230)
+    plain = model.Pwlc(model.Settings(), table).run(cycles)
+    core = model.Pwlc(model.Settings(), table)
+    mixed = core.run(cycles, raw=raw)
+    for n, cycle in enumerate(cycles):
+        assert mixed[n] == (tuple(4 * x for x in cycle) if raw[n] else plain[n])
+    assert core.raw_words == raw and not core.writes
+
+
+def test_default_run_equals_explicit_flags():
+    rng = random.Random(43)
+    cycles = random_cycles(rng, 300)
+    runs = []
+    for flags in ({}, {"raw": [False] * 300}, {"raw": [False] * 300, "cal_en": [True] * 300}):
+        core = model.Pwlc(raw_settings(settle=4), random_table(random.Random(7)))
+        outputs = core.run(cycles, **flags)
+        core.drain()
+        runs.append((outputs, core.writes, core.table.words(), [(s.n, s.k, s.et) for s in core.samples]))
+    assert runs[0] == runs[1] == runs[2]
+
+
+def test_raw_words_clear_the_updater():
+    rng = random.Random(44)
+    cycles = random_cycles(rng, 700)
+    start, end = 203, 330
+    core = model.Pwlc(raw_settings(settle=5), random_table(rng))
+    core.run(cycles, raw=raw_flags(len(cycles), start, end))
+    core.drain()
+
+    # no sample from a raw word, and the samples not yet issued when raw words start are dropped
+    taken = [s.n for s in core.samples]
+    assert taken == [n for n in range(0, len(cycles), 4) if not start <= n < end]
+    assert [s.n for s in core.dropped] == [n for n in range(start - model.ISSUE_CYCLES, start) if n % 4 == 0]
+
+    # sampling restarts at the first corrected cycle n with n % 4 == 0: k = 0, seed, loops from zero
+    first = next(s for s in core.samples if s.n >= end)
+    assert first.n == 332 and first.k == 0 and first.phase == (332 >> 2) % 4
+    assert first.random == model.xorshift32(model.SEED)
+    fresh = model.Updater(core.settings).take(first.n, first.phase, first.idx, first.y)
+    assert (fresh.mi, fresh.mq, fresh.e, fresh.et, fresh.phi, fresh.chat) == \
+        (first.mi, first.mq, first.e, first.et, first.phi, first.chat)
+    after = [s for s in core.samples if s.n >= end]
+    assert [s.k for s in after] == list(range(len(after)))
+    assert [s.deltas is not None for s in after] == [k >= 5 for k in range(len(after))]
+
+    # settled reads 0 on raw words and again until SETTLE samples have been taken
+    assert not any(core.settled[start:end])
+    assert core.settled[start - 1]
+    settled_again = next(n for n in range(end, len(cycles)) if core.settled[n])
+    assert settled_again == after[4].n
+
+    # writes come only from issued samples: none from a sample taken after the issue limit before the raw
+    # words, and the first after them from sample k = SETTLE
+    issued = {s.n for s in core.samples if s.deltas is not None} - {s.n for s in core.dropped}
+    last_before = max(n for n in issued if n < start)
+    assert last_before == max(n for n in range(0, start - model.ISSUE_CYCLES) if n % 4 == 0)
+    write_edges = sorted({w[0] for w in core.writes})
+    quiet = [e for e in write_edges if last_before + 31 < e < after[5].n + 29]
+    assert not quiet
+    assert after[5].n + 29 in write_edges
+
+
+@pytest.mark.parametrize("gap, issued", [(model.ISSUE_CYCLES, False), (model.ISSUE_CYCLES + 1, True)])
+def test_raw_word_drops_only_unissued_requests(gap, issued):
+    # a sample at n is issued at output edge m + 11: a raw word at n + 10 drops it, one at n + 11 does not
+    rng = random.Random(45)
+    cycles = random_cycles(rng, 160)
+    n = 64
+    core = model.Pwlc(raw_settings(), random_table(rng))
+    core.run(cycles, raw=raw_flags(len(cycles), n + gap, n + gap + 30))
+    core.drain()
+    sample = next(s for s in core.samples if s.n == n)
+    assert sample.deltas is not None
+    assert (sample not in core.dropped) == issued
+    # with SETTLE 0 settled reads 1 on every corrected word and 0 on every raw one
+    assert core.settled == [not n + gap <= j < n + gap + 30 for j in range(len(cycles))]
+    accept = n + model.LATENCY + model.REQUEST_DELAY
+    assert any(edge in (accept + 5, accept + 6, accept + 7) and phase == sample.phase
+               for edge, phase, *_ in core.writes) == issued
+
+
+def test_raw_equals_clearing_cal_en_over_the_same_cycles():
+    rng = random.Random(46)
+    cycles = random_cycles(rng, 900)
+    flags = [False] * len(cycles)
+    for start, end in ((121, 190), (402, 407), (613, 700)):
+        for n in range(start, end):
+            flags[n] = True
+
+    raw_core = model.Pwlc(raw_settings(settle=3), random_table(random.Random(6)))
+    raw_out = raw_core.run(cycles, raw=flags)
+    raw_core.drain()
+    cal_core = model.Pwlc(raw_settings(settle=3), random_table(random.Random(6)))
+    cal_out = cal_core.run(cycles, cal_en=[not flag for flag in flags])
+    cal_core.drain()
+
+    def summary(core):
+        return [(s.n, s.k, s.phase, s.y, s.e, s.et, s.phi, s.chat, s.random, s.deltas) for s in core.samples]
+
+    assert summary(raw_core) == summary(cal_core)
+    assert [s.n for s in raw_core.dropped] == [s.n for s in cal_core.dropped]
+    assert raw_core.writes == cal_core.writes
+    assert raw_core.table.words() == cal_core.table.words()
+    assert raw_core.settled == cal_core.settled
+    for n, cycle in enumerate(cycles):
+        assert raw_out[n] == (tuple(4 * x for x in cycle) if flags[n] else cal_out[n])
+    assert raw_core.writes and raw_core.dropped
+
+
+def test_no_updater_state_depends_on_a_raw_word():
+    # other samples during the raw words, the last raw phase 3 kept as the next word's previous sample
+    rng = random.Random(47)
+    cycles = random_cycles(rng, 500)
+    start, end = 180, 260
+    other = list(cycles)
+    for n in range(start, end):
+        other[n] = tuple(rng.randint(-2048, 2047) for _ in range(3)) + ((cycles[n][3],) if n == end - 1 else
+                                                                         (rng.randint(-2048, 2047),))
+    runs = []
+    for data in (cycles, other):
+        core = model.Pwlc(raw_settings(settle=2), random_table(random.Random(8)))
+        outputs = core.run(data, raw=raw_flags(len(data), start, end))
+        core.drain()
+        runs.append((outputs[:start] + outputs[end:], core.writes, core.table.words(),
+                     [(s.n, s.k, s.et, s.phi, s.chat) for s in core.samples]))
+    assert runs[0] == runs[1]
+
+
+def test_raw_leaves_the_table_for_the_corrected_words_after():
+    # the corrected words after raw use the table as the updates issued before the raw words left it
+    rng = random.Random(48)
+    cycles = random_cycles(rng, 400)
+    start, end = 100, 200
+    core = model.Pwlc(raw_settings(), random_table(random.Random(9)))
+    outputs = core.run(cycles, raw=raw_flags(len(cycles), start, end))
+    core.drain()
+    # the last write before the raw words lands while they pass, the next after them
+    edges = sorted(w[0] for w in core.writes)
+    assert not [e for e in edges if start + 31 < e <= end + model.READ_EDGE]
+
+    # replay: cycle n sees every write latched at edges up to n + 3
+    table = random_table(random.Random(9))
+    pending = sorted(core.writes)
+    previous = 0
+    for n, cycle in enumerate(cycles):
+        while pending and pending[0][0] <= n + model.READ_EDGE:
+            _, phase, macro, address, word = pending.pop(0)
+            table.macros[2 * phase + macro][address] = word
+        for phase in range(4):
+            idx = model.index(cycle[phase], cycle[phase - 1] if phase else previous)
+            expected = 4 * idx.x if start <= n < end else model.correct(idx, table.corners(phase, idx.row, idx.col))
+            assert outputs[n][phase] == expected
+        previous = cycle[3]
