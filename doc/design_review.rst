@@ -325,3 +325,14 @@ bench runs of the patched design and the ECO layout's runs in ``runs/``.
        run.
      - sign-off ``routing`` and ``drc`` on the ECO; ``runs/density_fill.rst``
 
+
+The raw runs leave three cases open. A datapath reset cannot be started
+within the seven core edges of a ``raw`` transfer, because the core's reset
+begins nine or more core edges after its own frame and frames are at least
+39 core edges apart: ``raw_resets`` covers a reset set by the same frame as
+``raw``, one cleared by the frame that sets ``raw`` and one with raw words
+passing, and ``rst_n`` at each of edges 1 to 7. The clear of the flag at
+edge 9 (``raw_9``) acts only while ``dec_valid`` is low, where the
+specification defines no output, so a flag that lost its clear would pass
+the bench. The zero-delay simulations always switch at the sixth edge, so
+the seventh is allowed but never seen.
