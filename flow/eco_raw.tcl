@@ -187,6 +187,31 @@ proc cut_after { net out_iterm new_name } {
   }
   $out_iterm connect $cut
   lappend ::touched $net $cut
+
+  # A scan input that a moved buffer drove must not see the gate either: it
+  # gets a buffer of its own from the register.
+  set count 0
+  foreach entry [copies $cut] {
+    lassign $entry copy parity
+    foreach iterm [$copy getITerms] {
+      if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] != "SCD" } {
+        continue
+      }
+      if { $parity } {
+        utl::error FLW 963 "[[$iterm getInst] getName]/SCD sees [$net getName] inverted."
+      }
+      set buffer [new_cell sg13g2_buf_1 "${new_name}_scan_buffer$count"]
+      set scan [new_net "${new_name}_scan$count"]
+      $iterm disconnect
+      $iterm connect $scan
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $scan
+      lassign [centre [$iterm getInst]] x y
+      place_at $buffer $x $y
+      lappend ::touched $copy $scan
+      incr count
+    }
+  }
   return $cut
 }
 
