@@ -7,7 +7,14 @@ COUNTS_NETLIST ?= build/syn/pwlc.v
 COUNTS_DEF ?= build/pnr/final/pwlc.def
 COUNTS_PLACED ?= 36816
 COUNTS_RUN ?=
-CELL_COUNTS = $(PYTHON) scripts/cell_counts.py $(foreach lef,$(PNR_LEFS),--lef $(lef))
+COUNTS_TARGET := cell-counts
+
+# An ECO layout is counted against its source synthesis, with the patched
+# synthesis naming the ECO's flip-flops and a pattern its other cells.
+COUNTS_ECO_NETLIST :=
+COUNTS_ECO_NAMES :=
+CELL_COUNTS = $(PYTHON) scripts/cell_counts.py $(foreach lef,$(PNR_LEFS),--lef $(lef)) \
+  $(if $(COUNTS_ECO_NETLIST),--eco-netlist $(COUNTS_ECO_NETLIST) --eco-names '$(COUNTS_ECO_NAMES)')
 
 .PHONY: cell-counts cell-counts-commit cell-counts-bad clean-counts
 
@@ -15,14 +22,17 @@ cell-counts:
 	test -s $(COUNTS_NETLIST)
 	test -s $(COUNTS_DEF)
 	mkdir -p $(COUNTS_DIR)
-	$(CELL_COUNTS) --netlist $(COUNTS_NETLIST) --def $(COUNTS_DEF) --expect-placed $(COUNTS_PLACED) \
-	  $(if $(COUNTS_RUN),--run "$(COUNTS_RUN)") --out $(COUNTS_DIR)/cell_counts.txt > $(COUNTS_DIR)/cell_counts.out \
+	$(CELL_COUNTS) --netlist $(COUNTS_NETLIST) --def $(COUNTS_DEF) $(if $(COUNTS_PLACED),--expect-placed $(COUNTS_PLACED)) \
+	  $(if $(COUNTS_RUN),--run "$(COUNTS_RUN)") --target $(COUNTS_TARGET) --out $(COUNTS_DIR)/cell_counts.txt \
+	  > $(COUNTS_DIR)/cell_counts.out \
 	  || { cat $(COUNTS_DIR)/cell_counts.out; exit 1; }
 	cat $(COUNTS_DIR)/cell_counts.txt
 
 # the record in runs/, named after its layout: make cell-counts-commit COUNTS_RUN="route2, commit b6b23a3"
+COUNTS_RECORD := runs/cell_counts.txt
 cell-counts-commit: cell-counts
-	cp $(COUNTS_DIR)/cell_counts.txt runs/cell_counts.txt
+	mkdir -p $(dir $(COUNTS_RECORD))
+	cp $(COUNTS_DIR)/cell_counts.txt $(COUNTS_RECORD)
 
 # The counts must fail on a layout with a cell of no known kind, and on a
 # netlist with a register of no unit.

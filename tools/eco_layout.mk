@@ -16,7 +16,6 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO_PNR_INPUTS = flow/eco_raw.tcl $(PNR_FINAL)/pwlc.odb $(PNR_FINAL)/pwlc.sdc
 
 .PHONY: eco-layout eco-route
-eco-layout: $(ECO_LAYOUT)/pwlc.gds
 
 # The script runs again only when the release database or the script
 # changes in content.
@@ -34,8 +33,9 @@ eco-route:
 	mv $(ECO_PNR_WORK)/inputs.sha256.new $(ECO_PNR_WORK)/inputs.sha256
 	grep "FLW-095" $(ECO_PNR_LOGS)/eco_raw.out
 
-# final report, GDS merge, final DEF and metal fill
-$(ECO_LAYOUT)/pwlc.gds: eco-route
+# final report, GDS merge, final DEF and metal fill; the files in
+# build/eco/layout change only where their content does
+eco-layout: eco-route
 	$(ECO_ORFS) -o $(ECO_PNR_RESULTS)/6_1_fill.odb -o $(ECO_PNR_RESULTS)/6_1_fill.sdc do-6_report do-gds \
 	  > $(ECO_PNR_LOGS)/finish.out 2>&1 || { tail -n 40 $(ECO_PNR_LOGS)/finish.out; exit 1; }
 	mkdir -p $(ECO_LAYOUT)

@@ -8,9 +8,17 @@ HANDOFF_THREADS ?= 2
 
 # laypnr is given real paths, as in tools/pnr.mk. Targets keep the link.
 HANDOFF_BUILD := $(if $(realpath build),$(realpath build),$(CURDIR)/build)
+handoff_real = $(if $(filter build/%,$(1)),$(HANDOFF_BUILD)/$(patsubst build/%,%,$(1)),$(abspath $(1)))
+
+# Another layout gets its own views with HANDOFF_LAYOUT, HANDOFF_DIR and
+# HANDOFF_COMMIT_DIR on the command line (tools/eco.mk). HANDOFF_LAYOUT_RULE
+# is the target that writes a missing layout file. If it is empty, a missing
+# file stops the build.
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LAYOUT := build/pnr/final
+HANDOFF_LAYOUT_RULE := final
+HANDOFF_COMMIT_DIR := handoff
 HANDOFF_MODES := func scan
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -46,20 +54,20 @@ handoff-copies: $(HANDOFF_DIR)/pwlc.gds $(HANDOFF_DIR)/pwlc.def
 
 # the committed text views
 handoff-commit: $(HANDOFF_COMMITTED:%=$(HANDOFF_DIR)/%)
-	mkdir -p handoff
-	cp $^ handoff/
+	mkdir -p $(HANDOFF_COMMIT_DIR)
+	cp $^ $(HANDOFF_COMMIT_DIR)/
 
 # final layout
 # Only a missing file calls the layout flow. Its stages are tracked by date,
 # so calling it on every hand-off could redo the layout after a checkout.
 $(HANDOFF_LAYOUT)/%.odb $(HANDOFF_LAYOUT)/%.def $(HANDOFF_LAYOUT)/%.sdc $(HANDOFF_LAYOUT)/%.gds:
-	$(MAKE) --no-print-directory final
+	$(if $(HANDOFF_LAYOUT_RULE),$(MAKE) --no-print-directory $(HANDOFF_LAYOUT_RULE),@echo "no layout file $@"; exit 1)
 
 # abstract and netlists
 $(HANDOFF_WORK)/raw.lef $(HANDOFF_DIR)/pwlc.v $(HANDOFF_DIR)/pwlc.pg.v &: $(HANDOFF_LAYOUT)/pwlc.odb scripts/handoff_layout.tcl
 	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_ODB=$(realpath $(HANDOFF_LAYOUT)/pwlc.odb) HANDOFF_RAW_LEF=$(HANDOFF_BUILD)/handoff/work/raw.lef \
-	  HANDOFF_NETLIST=$(HANDOFF_BUILD)/handoff/work/pwlc.v HANDOFF_PG_NETLIST=$(HANDOFF_BUILD)/handoff/work/pwlc.pg.v \
+	HANDOFF_ODB=$(realpath $(HANDOFF_LAYOUT)/pwlc.odb) HANDOFF_RAW_LEF=$(call handoff_real,$(HANDOFF_WORK))/raw.lef \
+	  HANDOFF_NETLIST=$(call handoff_real,$(HANDOFF_WORK))/pwlc.v HANDOFF_PG_NETLIST=$(call handoff_real,$(HANDOFF_WORK))/pwlc.pg.v \
 	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/layout.log; exit 1; }
 	grep "^HANDOFF" $(HANDOFF_WORK)/layout.log
@@ -85,7 +93,7 @@ $(HANDOFF_PARASITICS) &: $(HANDOFF_LAYOUT)/pwlc.def scripts/handoff_parasitics.t
 
 $(HANDOFF_DIR)/pwlc_%.sdc: constraints/pwlc_%.sdc $(HANDOFF_PARASITICS) $(HANDOFF_LAYOUT)/pwlc.def scripts/handoff_sdc.tcl
 	HANDOFF_DEF=$(HANDOFF_LAYOUT)/pwlc.def HANDOFF_SPEF_DIR=$(HANDOFF_WORK)/parasitics HANDOFF_MODE=$* \
-	  HANDOFF_SDC_IN=$< HANDOFF_SDC_OUT=$(CURDIR)/$@.new HANDOFF_ROOT=$(CURDIR) \
+	  HANDOFF_SDC_IN=$< HANDOFF_SDC_OUT=$(abspath $@).new HANDOFF_ROOT=$(CURDIR) \
 	  $(OPENROAD) -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	grep "^HANDOFF" $(HANDOFF_WORK)/sdc_$*.log

@@ -7,7 +7,11 @@ LIBERTY_THREADS ?= 4
 
 # laypnr and openroad are given real paths, as in tools/pnr.mk. Targets keep the link.
 LIBERTY_BUILD := $(if $(realpath build),$(realpath build),$(CURDIR)/build)
+liberty_real = $(if $(filter build/%,$(1)),$(LIBERTY_BUILD)/$(patsubst build/%,%,$(1)),$(abspath $(1)))
+
+# Another layout's views follow LIBERTY_DIR, LIBERTY_DEF and LIBERTY_COMMIT_DIR (tools/eco.mk).
 LIBERTY_DIR := build/handoff
+LIBERTY_COMMIT_DIR := handoff
 LIBERTY_WORK := $(LIBERTY_DIR)/liberty
 LIBERTY_SPEF_DIR := $(LIBERTY_DIR)/spef
 LIBERTY_DEF ?= build/pnr/final/pwlc.def
@@ -19,22 +23,22 @@ LIBERTY_SDC := $(LIBERTY_WORK)/pwlc_view.sdc
 LIBERTY_SESSION := scripts/liberty_session.tcl
 
 # one session's inputs: $(1) corner
-liberty_env = VIEW_CORNER=$(1) VIEW_DEF=$(realpath $(LIBERTY_DEF)) VIEW_SPEF=$(LIBERTY_BUILD)/handoff/spef/pwlc_$(1).spef \
-  VIEW_SDC=$(LIBERTY_BUILD)/handoff/liberty/pwlc_view.sdc
+liberty_env = VIEW_CORNER=$(1) VIEW_DEF=$(realpath $(LIBERTY_DEF)) VIEW_SPEF=$(call liberty_real,$(LIBERTY_SPEF_DIR))/pwlc_$(1).spef \
+  VIEW_SDC=$(call liberty_real,$(LIBERTY_SDC))
 
 .PHONY: handoff-liberty handoff-liberty-commit check-liberty check-liberty-bad clean-liberty
 
 handoff-liberty: $(LIBERTY_LIBS)
 
 handoff-liberty-commit: $(LIBERTY_LIBS)
-	mkdir -p handoff
-	cp $^ handoff/
+	mkdir -p $(LIBERTY_COMMIT_DIR)
+	cp $^ $(LIBERTY_COMMIT_DIR)/
 
 # parasitics
 # One extraction with the kit's rules and sign-off's via resistances serves all three corners.
 $(LIBERTY_SPEFS) &: $(LIBERTY_DEF) scripts/liberty_extract.tcl
 	mkdir -p $(LIBERTY_SPEF_DIR) $(LIBERTY_WORK)
-	VIEW_DEF=$(realpath $(LIBERTY_DEF)) VIEW_RULES=$(LIBERTY_RULES) VIEW_SPEF_DIR=$(LIBERTY_BUILD)/handoff/spef \
+	VIEW_DEF=$(realpath $(LIBERTY_DEF)) VIEW_RULES=$(LIBERTY_RULES) VIEW_SPEF_DIR=$(call liberty_real,$(LIBERTY_SPEF_DIR)) \
 	  $(OPENROAD) -no_init -no_splash -threads $(LIBERTY_THREADS) -exit scripts/liberty_extract.tcl \
 	  > $(LIBERTY_WORK)/extract.log 2>&1 || { tail -n 20 $(LIBERTY_WORK)/extract.log; exit 1; }
 	grep "^VIEW" $(LIBERTY_WORK)/extract.log
@@ -49,7 +53,7 @@ $(LIBERTY_SDC): constraints/pwlc_func.sdc scripts/liberty_view_sdc.py
 $(LIBERTY_DIR)/pwlc_%.lib: $(LIBERTY_SPEF_DIR)/pwlc_%.spef $(LIBERTY_SDC) $(LIBERTY_DEF) scripts/liberty_model.tcl \
   $(LIBERTY_SESSION) scripts/liberty_finish.py
 	rm -f $(LIBERTY_WORK)/pwlc_$*.raw.lib
-	$(call liberty_env,$*) VIEW_LIB=$(LIBERTY_BUILD)/handoff/liberty/pwlc_$*.raw.lib \
+	$(call liberty_env,$*) VIEW_LIB=$(call liberty_real,$(LIBERTY_WORK))/pwlc_$*.raw.lib \
 	  $(LAYPNR) -threads $(LIBERTY_THREADS) -exit scripts/liberty_model.tcl > $(LIBERTY_WORK)/model_$*.log 2>&1 \
 	  || { tail -n 20 $(LIBERTY_WORK)/model_$*.log; exit 1; }
 	grep "^VIEW\|WARNING" $(LIBERTY_WORK)/model_$*.log
@@ -59,7 +63,7 @@ $(LIBERTY_DIR)/pwlc_%.lib: $(LIBERTY_SPEF_DIR)/pwlc_%.spef $(LIBERTY_SDC) $(LIBE
 # flat timing
 $(LIBERTY_WORK)/flat_%.csv: $(LIBERTY_SPEF_DIR)/pwlc_%.spef $(LIBERTY_SDC) $(LIBERTY_DEF) scripts/liberty_flat.tcl \
   $(LIBERTY_SESSION)
-	$(call liberty_env,$*) VIEW_RECORD=$(LIBERTY_BUILD)/handoff/liberty/flat_$*.csv \
+	$(call liberty_env,$*) VIEW_RECORD=$(call liberty_real,$(LIBERTY_WORK))/flat_$*.csv \
 	  $(OPENROAD) -no_init -no_splash -threads $(LIBERTY_THREADS) -exit scripts/liberty_flat.tcl \
 	  > $(LIBERTY_WORK)/flat_$*.log 2>&1 || { tail -n 20 $(LIBERTY_WORK)/flat_$*.log; exit 1; }
 	grep "^VIEW" $(LIBERTY_WORK)/flat_$*.log

@@ -10,7 +10,10 @@ RESET_DIR := build/reset_sim
 RESET_SEEDS ?= 1 2 3 4
 RESET_TIMEOUT_S ?= 300
 RESET_THREADS ?= 4
-RESET_REGISTERS := tb/reset/control_registers.txt
+# the bench, its register list and table writer; the ECO runs its own copy (tools/eco.mk)
+RESET_BENCH_DIR := tb/reset
+RESET_REGISTERS = $(RESET_BENCH_DIR)/control_registers.txt
+RESET_REGISTER_CHECKS = $(PYTHON) $(RESET_BENCH_DIR)/register_checks.py
 RESET_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RESET_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -21,7 +24,7 @@ define reset_files
 	  $(RESET_CELL_MODELS)/sg13g2_udp.v $(RESET_CELL_MODELS)/sg13g2_stdcell.v \
 	  $(RESET_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(RESET_SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-	  $(2) tb/reset/reset_tb.sv > $(1)/files.f
+	  $(2) $(RESET_BENCH_DIR)/reset_tb.sv > $(1)/files.f
 endef
 
 # one run: $(1) folder, $(2) seed, $(3) log
@@ -38,7 +41,7 @@ reset-sim:
 	test -s $(NETLIST)
 	rm -rf $(RESET_DIR)/good
 	mkdir -p $(RESET_DIR)/good
-	$(PYTHON) tb/reset/register_checks.py $(NETLIST) $(RESET_REGISTERS) $(RESET_DIR)/good/register_checks.svh
+	$(RESET_REGISTER_CHECKS) $(NETLIST) $(RESET_REGISTERS) $(RESET_DIR)/good/register_checks.svh
 	$(call reset_files,$(RESET_DIR)/good,$(NETLIST))
 	@failed=0; first=1; \
 	for seed in $(RESET_SEEDS); do \
@@ -64,7 +67,7 @@ reset-sim-bad:
 	rm -rf $(RESET_DIR)/bad
 	mkdir -p $(RESET_DIR)/bad
 	$(PYTHON) tests/cases/reset_tied_off.py $(NETLIST) $(RESET_DIR)/bad/pwlc.v
-	$(PYTHON) tb/reset/register_checks.py $(RESET_DIR)/bad/pwlc.v $(RESET_REGISTERS) $(RESET_DIR)/bad/register_checks.svh
+	$(RESET_REGISTER_CHECKS) $(RESET_DIR)/bad/pwlc.v $(RESET_REGISTERS) $(RESET_DIR)/bad/register_checks.svh
 	$(call reset_files,$(RESET_DIR)/bad,$(RESET_DIR)/bad/pwlc.v)
 	! $(call reset_run,$(RESET_DIR)/bad,1,$(RESET_DIR)/bad/reset_sim.log)
 	grep -v "^ok " $(RESET_DIR)/bad/reset_sim.log | head -30

@@ -13,6 +13,11 @@ SCAN_LIBS := --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
   --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
+# The ECO runs its own copy of the bench and passes extra rule options
+# (tools/eco.mk).
+SCAN_BENCH := tb/scan/scan_tb.sv
+SCAN_RULES :=
+
 # flop pins the bench watches: the CTRL dp_reset bit, the core's datapath
 # reset state and the reset inputs of the lane reset synchronizers
 SCAN_PROBES := --probe dp_reset=u_ring.ctrl_dp_reset --probe resetting=u_reset.resetting \
@@ -22,7 +27,7 @@ SCAN_PROBES := --probe dp_reset=u_ring.ctrl_dp_reset --probe resetting=u_reset.r
 # broken rule, exit 2 an input it could not read
 # $(1) folder, $(2) netlist
 define scan_check
-	$(PYTHON) scripts/check_scan.py $(2) $(SCAN_LIBS) --include $(1)/chains.svh $(SCAN_PROBES) > $(1)/check.txt
+	$(PYTHON) scripts/check_scan.py $(2) $(SCAN_LIBS) $(SCAN_RULES) --include $(1)/chains.svh $(SCAN_PROBES) > $(1)/check.txt
 endef
 
 # The netlist starts from X with the kit's cell models, and -nospecify ties
@@ -33,7 +38,7 @@ define scan_files
 	  $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	  $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-	  $(2) tb/scan/scan_tb.sv > $(1)/files.f
+	  $(2) $(SCAN_BENCH) > $(1)/files.f
 endef
 
 # $(1) folder, $(2) log, $(3) plusargs
