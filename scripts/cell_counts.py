@@ -56,6 +56,24 @@ LAYOUT_KINDS = [
 ]
 NOT_PLACED = ("ties", "fill", "taps")
 TIE_NAME = re.compile(r"(.+)_\d+$")
+ECO_CELL = r"sg13g2_(?!tie|fill|decap|antenna)\w+"
+ECO_FILL = ("fill", "fill and decap cells", "FILLER_ROW_SITE ECO_FILLER_ROW_SITE", r"(ECO_)?FILLER_\d+_\d+",
+            r"sg13g2_(fill|decap)_\d+")
+
+
+def kind_table(eco_flops, eco_names):
+    """The layout kinds, with the ECO's two among the placed ones when an ECO is counted. The ECO fills the
+    sites it freed under a prefix of its own."""
+    if eco_flops is None:
+        return LAYOUT_KINDS
+    flops = "|".join(re.escape(name) for name in sorted(eco_flops)) or r"(?!)"
+    added = [
+        ("eco_flops", "flip-flops added by the ECO", "registers of the patched synthesis", flops, r"sg13g2_s?df\w+"),
+        ("eco_cells", "gates and buffers added by the ECO", eco_names, eco_names, ECO_CELL),
+    ]
+    table = [ECO_FILL if kind[0] == "fill" else kind for kind in LAYOUT_KINDS]
+    split = [key for key, *_ in table].index("ties")
+    return table[:split] + added + table[split:]
 
 
 def unit_of(name):
@@ -408,9 +426,9 @@ def read_layout(path):
     return {"components": components, "connections": connections, "pins": pins, "rows": rows}
 
 
-def layout_kinds(layout, netlist_names, masters):
+def layout_kinds(layout, netlist_names, masters, table):
     patterns = [(key, re.compile(name) if name else None, re.compile(master) if master else None)
-                for key, _, _, name, master in LAYOUT_KINDS]
+                for key, _, _, name, master in table]
     components = layout["components"]
     kinds = {}
     faults = []
@@ -582,10 +600,11 @@ def unit_section(netlist, units, faults):
     return lines, standard + macros, macros
 
 
-def growth_section(netlist, layout, masters, directions, args, faults):
+def growth_section(netlist, layout, masters, directions, args, faults, eco_flops):
     instances = netlist["instances"]
     components = layout["components"]
-    kinds, kind_faults = layout_kinds(layout, set(instances), masters)
+    table_kinds = kind_table(eco_flops, args.eco_names)
+    kinds, kind_faults = layout_kinds(layout, set(instances), masters, table_kinds)
     faults += kind_faults
     faults += [f"master {master} is in no LEF"
                for master in sorted({component["master"] for component in components.values()} - set(masters))]
@@ -632,15 +651,15 @@ def growth_section(netlist, layout, masters, directions, args, faults):
         ["  scan twin of the same size", "", str(twins), ""],
         ["  resized", "", str(resized), ""],
     ]
-    for key, label, named, _, _ in LAYOUT_KINDS[1:]:
+    for key, label, named, _, _ in table_kinds[1:]:
         if key in NOT_PLACED:
             continue
         rows.append([label, named, "", f"+{counts[key]}"])
         if key == "clock":
             rows += [[f"  {clock}", "", str(clocks[clock]), ""] for clock in ("core_clk", "fclk0 to fclk3", "ring_clk")]
-    placed = (len(kept) - kept_macros) + sum(counts[key] for key, *_ in LAYOUT_KINDS[1:] if key not in NOT_PLACED)
+    placed = (len(kept) - kept_macros) + sum(counts[key] for key, *_ in table_kinds[1:] if key not in NOT_PLACED)
     rows.append(["placed without ties and fill", "", "", str(placed)])
-    for key, label, named, _, _ in LAYOUT_KINDS:
+    for key, label, named, _, _ in table_kinds:
         if key in NOT_PLACED:
             rows.append([label, named, "", str(counts[key])])
     rows.append(["SRAM macros", "", "", str(kept_macros)])
@@ -653,6 +672,9 @@ def growth_section(netlist, layout, masters, directions, args, faults):
     lines += table(["kind", "named", "", "cells"], rows, [-64, -44, 7, 8])
     if sum(counts.values()) != len(components):
         faults.append(f"components in no kind: {len(components) - sum(counts.values())}")
+    for name in sorted(eco_flops or []):
+        if name not in components:
+            faults.append(f"flip-flop {name} of the patched synthesis is not in the layout")
 
     # the count of make check-utilization, with the same rule for what a cell is
     by_class = Counter(kind_of(component["master"], masters) for component in components.values()
@@ -728,9 +750,15 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF, repeated")
     parser.add_argument("--expect-placed", type=int, help="placed cells without ties and fill, as the documents state")
     parser.add_argument("--run", default="", help="layout run and commit, for the title line")
+    parser.add_argument("--target", default="cell-counts", help="make target, for the title line")
+    parser.add_argument("--eco-netlist", help="patched synthesis of an ECO layout; its flip-flops that the "
+                        "synthesized netlist lacks are counted as the ECO's")
+    parser.add_argument("--eco-names", help="name pattern of the ECO's gates and buffers, with --eco-netlist")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    if bool(args.eco_netlist) != bool(args.eco_names):
+        parser.error("--eco-netlist and --eco-names go together")
     if os.path.exists(args.out):
         os.remove(args.out)
     faults = []
@@ -740,17 +768,25 @@ def main():
         netlist = read_netlist(args.netlist, directions)
         units = assign_units(netlist)
         layout = read_layout(args.def_path)
+        eco_flops = None
+        if args.eco_netlist:
+            patched = read_netlist(args.eco_netlist, directions)["instances"]
+            eco_flops = {name for name, cell in patched.items()
+                         if classify(cell["master"]) == "flops" and name not in netlist["instances"]}
     except ParseError as error:
         print(f"FAIL {error}")
         return 1
 
     on = f" on {args.run}" if args.run else ""
-    lines = [f"generated by make cell-counts (scripts/cell_counts.py){on}; not edited by hand",
-             f"netlist {args.netlist} (sha256 {digest(args.netlist)})",
-             f"layout  {args.def_path} (sha256 {digest(args.def_path)})", ""]
+    lines = [f"generated by make {args.target} (scripts/cell_counts.py){on}; not edited by hand",
+             f"netlist {args.netlist} (sha256 {digest(args.netlist)})"]
+    if args.eco_netlist:
+        lines.append(f"patched {args.eco_netlist} (sha256 {digest(args.eco_netlist)}), "
+                     f"{len(eco_flops)} flip-flops more")
+    lines += [f"layout  {args.def_path} (sha256 {digest(args.def_path)})", ""]
     section, _, _ = unit_section(netlist, units, faults)
     lines += section + [""]
-    section, kept = growth_section(netlist, layout, masters, directions, args, faults)
+    section, kept = growth_section(netlist, layout, masters, directions, args, faults, eco_flops)
     lines += section + [""]
     lines += place_section(netlist, units, layout, masters, sites, kept, faults)
     lines.append("")

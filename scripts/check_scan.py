@@ -568,6 +568,8 @@ def main():
     parser.add_argument("--include", help="write chain lengths and probes for the testbench")
     parser.add_argument("--probe", action="append", default=[],
                         help="LABEL=FLOP[:PIN], a flop pin the testbench watches")
+    parser.add_argument("--core-spread", type=int, default=1,
+                        help="most flops by which the core chains may differ in length")
     args = parser.parse_args()
 
     try:
@@ -666,8 +668,9 @@ def main():
     incomplete = [chain for chain in CORE_CHAINS if chains[chain][2]]
     if incomplete:
         problems.append(f"chain {', '.join(map(str, incomplete))} not complete")
-    elif max(lengths) - min(lengths) > 1:
-        problems.append(f"core chains hold {min(lengths)} to {max(lengths)} flops")
+    elif max(lengths) - min(lengths) > args.core_spread:
+        problems.append(f"core chains hold {min(lengths)} to {max(lengths)} flops, "
+                        f"more than {args.core_spread} apart")
     report.rule("core lengths", problems, f"chains 5 to 12 hold {min(lengths)} to {max(lengths)} flops")
 
     # scan enable tree
