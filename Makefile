@@ -11,9 +11,10 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: help clean model-test bench-signoff early-signoff ci
 help:
-	@echo "targets: ci signoff layout handoff own-checks density-deck model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
+	@echo "targets: ci signoff layout handoff own-checks density-deck eco-design eco-synth eco-layout eco-handoff eco-own-checks eqcheck-eco eco-density-deck model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
 
 SIGNOFF_CONFIG := signoff/pwlc.toml
+SIGNOFF_RAW_CONFIG := signoff/pwlc_raw.toml
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 # reference model's own tests
@@ -23,6 +24,11 @@ model-test:
 # the lock, design, bench, mutant and coverage checks of the sign-off command
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/ci_function
+
+# the same checks of the raw-output ECO, on the patched copy
+.PHONY: bench-signoff-raw
+bench-signoff-raw: eco-design
+	signoff run $(SIGNOFF_RAW_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/ci_function_raw
 
 # constraints and taps on the database placed by ci-flow
 early-signoff:
@@ -60,15 +66,21 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# every sign-off check and the project's own scripts; the verdict is the
-# sign-off command's last line and the own checks' count. The hand-off views
+# every sign-off check and the project's own scripts, for release 1.1 and
+# then for the raw-output ECO built on it; the verdict is each sign-off
+# run's last line and the own checks' counts. The hand-off views
 # and the pin map are built first, since sign-off holds the committed copies
 # to them.
 signoff: layout
 	$(MAKE) --no-print-directory handoff pin-map
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pwlc; status=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
-	test $$status -eq 0 && test $$own -eq 0
+	$(MAKE) --no-print-directory eco-synth eco-layout eco-handoff; eco=$$?; \
+	$(MAKE) --no-print-directory eqcheck-eco; proof=$$?; \
+	signoff run $(SIGNOFF_RAW_CONFIG) --out build/signoff/pwlc_raw; raw=$$?; \
+	$(MAKE) --no-print-directory eco-own-checks; raw_own=$$?; \
+	echo "release 1.1: sign-off $$status, own checks $$own; ECO: build $$eco, eqcheck $$proof, sign-off $$raw, own checks $$raw_own"; \
+	test $$status -eq 0 && test $$own -eq 0 && test $$eco -eq 0 && test $$proof -eq 0 && test $$raw -eq 0 && test $$raw_own -eq 0
 
 # the kit's density deck, which the block's sign-off leaves to the chip's
 # (signoff/pwlc.toml, [decks]): the drc check alone, from a copy of the
@@ -81,6 +93,14 @@ density-deck:
 	sed 's/^density = false .*/density = true/' $(SIGNOFF_CONFIG) > build/signoff/pwlc_density.toml
 	grep -qx 'density = true' build/signoff/pwlc_density.toml
 	signoff run build/signoff/pwlc_density.toml --only drc --out build/signoff/density
+
+# the same deck on the ECO layout's GDS
+.PHONY: eco-density-deck
+eco-density-deck:
+	mkdir -p build/signoff
+	sed 's/^density = false .*/density = true/' $(SIGNOFF_RAW_CONFIG) > build/signoff/pwlc_raw_density.toml
+	grep -qx 'density = true' build/signoff/pwlc_raw_density.toml
+	signoff run build/signoff/pwlc_raw_density.toml --only drc --out build/signoff/raw_density
 
 # The raw-output ECO works on a copy of the frozen RTL, bench and design
 # file, with the patches in eco/ applied; rtl/ and tb/ stay as released. The
@@ -105,7 +125,8 @@ $(ECO_DESIGN)/design.json: $(ECO_SOURCES)
 	touch $@
 
 # every CI step in turn; a failed step fails the whole run, after the others have run
-CI_STEPS := model-test bench-signoff ci-flow check-reset-structure check-utilization-bad pin-map-bad equiv-ci early-signoff
+CI_STEPS := model-test bench-signoff bench-signoff-raw ci-flow check-reset-structure check-utilization-bad pin-map-bad equiv-ci \
+  early-signoff
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
