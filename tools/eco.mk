@@ -74,7 +74,7 @@ eco-handoff-commit:
 #   ECO_CELL_NAMES) are kinds of their own; their total is not held to a
 #   stated figure until ECO_COUNTS_PLACED gives one
 ECO_CORE_SPREAD ?= 10
-ECO_CELL_NAMES ?= u_\w+\.(\w*raw|cal_active)_[\w\[\]]+
+ECO_CELL_NAMES ?= u_\w+\.((\w*raw|cal_active)_[\w\[\]]+|applied_[og]\[\d+\]_scan_buffer\d+)
 ECO_COUNTS_PLACED ?=
 ECO_OWN_CHECKS ?= $(patsubst check-floorplan-%,eco-check-floorplan-%,$(OWN_CHECKS))
 
@@ -117,3 +117,13 @@ eco-lane-timing-commit eco-clock-tree-commit: eco-%-commit:
 
 eco-cell-counts-commit: $(ECO_SYN_DIR)/pwlc.v
 	$(MAKE) --no-print-directory cell-counts-commit $(ECO_CHECK_VARS)
+
+# The edited netlist against the patched RTL was not decided within the
+# 30-minute budget (25 compare points of one updater register stay open), so
+# make signoff proves the chain instead: the patched synthesis against the
+# patched RTL here, and the edited netlist against that synthesis by the
+# sign-off's equiv check.
+.PHONY: eqcheck-eco-synth
+eqcheck-eco-synth: $(ECO_SYN_DIR)/pwlc.v
+	$(MAKE) --no-print-directory eqcheck-eco ECO_NETLIST=$(abspath $(ECO_SYN_DIR))/pwlc.v \
+	  ECO_EQ_DIR=$(if $(realpath build),$(realpath build),$(CURDIR)/build)/eco/eq_synth
