@@ -76,7 +76,7 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pwlc; status=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
 	$(MAKE) --no-print-directory eco-synth eco-layout eco-handoff; eco=$$?; \
-	$(MAKE) --no-print-directory eqcheck-eco; proof=$$?; \
+	$(MAKE) --no-print-directory eqcheck-eco-synth; proof=$$?; \
 	signoff run $(SIGNOFF_RAW_CONFIG) --out build/signoff/pwlc_raw; raw=$$?; \
 	$(MAKE) --no-print-directory eco-own-checks; raw_own=$$?; \
 	echo "release 1.1: sign-off $$status, own checks $$own; ECO: build $$eco, eqcheck $$proof, sign-off $$raw, own checks $$raw_own"; \
