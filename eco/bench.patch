@@ -741,3 +741,26 @@ diff -ruN a/tb/pwlc_tb_tests.sv b/tb/pwlc_tb_tests.sv
          default: fail($sformatf("unknown test %s", test_name));
        endcase
      endtask
+diff -ruN a/tb/reset/control_registers.txt b/tb/reset/control_registers.txt
+--- a/tb/reset/control_registers.txt
++++ b/tb/reset/control_registers.txt
+@@ -52,6 +52,7 @@
+ u_ring.ctrl_cal_en
+ u_ring.ctrl_tbl_en
+ u_ring.ctrl_dp_reset
++u_ring.ctrl_raw
+ u_ring.refused
+ u_ring.dp_req
+ u_ring.u_status_sync.meta
+@@ -90,3 +91,11 @@
+ u_bank{0..3}.pin_men
+ u_bank{0..3}.pin_wen
+ u_bank{0..3}.host_ack
++
++# raw output: synchronizer and the flags behind it
++u_ring.u_raw_sync.meta
++u_ring.u_raw_sync.q
++u_interp{0..3}.raw_9
++u_interp0.raw_10
++u_interp0.raw_11
++u_interp0.y_raw
