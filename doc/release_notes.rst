@@ -1,6 +1,178 @@
 pwlc release notes
 ==================
 
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 0
+
+   * - version
+     - 1.2
+   * - commit
+     - the commit that adds these notes (the README names it)
+   * - layout
+     - ``eco_raw``: ``route3`` of release 1.1 edited by the ECO script
+       ``flow/eco_raw.tcl`` (``make eco-layout``)
+   * - RTL
+     - release 1.1's RTL (``rtl/``, unchanged) with ``eco/rtl.patch``
+       applied to a copy (``make eco-design``); ``FRAC_W`` = 5
+   * - what changed
+     - ``CTRL.raw`` (bit 3): uncorrected output words (``y = 4x``) on
+       request, without reloading the tables
+   * - whole sign-off run
+     - ``raw_whole3`` (``signoff run signoff/pwlc_raw.toml --record``)
+   * - release runs
+     - ``release4`` (``signoff/pwlc_raw.toml --release``) and ``release5``
+       (``signoff/pwlc.toml --release``, release 1.1 kept buildable), on
+       the commit that adds these notes (the README names it)
+   * - sign-off command
+     - signoff 1.6d
+
+Verdict
+~~~~~~~
+
+The ECO layout is **signed off** by its whole run: ``raw_whole3`` ended
+SIGNOFF PASS with 31 checks passed (``lock``, ``rebuilt`` 6 of 6, ``frozen``
+7 of 7 with the ten new flip-flops as the only exceptions, ``goals`` 8 of 8,
+DRC with no marker of the main and extra rules, LVS). The release runs
+``release4`` (``signoff/pwlc_raw.toml --release``) and ``release5``
+(``signoff/pwlc.toml --release``) on the release commit are recorded in
+``runs/README.rst`` with their verdicts; release 1.2 counts as released
+only where both end SIGNOFF PASS. The sign-off output is in
+``runs/raw_whole3_signoff.txt``.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+The firmware must read the converter's uncorrected samples, to
+characterise it and to compare corrected with uncorrected data, without
+reloading the 4,096 table words each time. ``CTRL.raw`` does that: while it
+is set every output word carries ``y = 4x`` on all four phases, with
+``dec_valid``, the latency of 12 cycles and four samples a cycle unchanged,
+and the updater learns nothing from raw words. The interface specification
+(Raw output, Updater, Resets) gives the behaviour, and the integration notes
+(Register ring programming, Raw output) tell the firmware how to use it.
+
+The change is an ECO on the routed database of release 1.1. The release's
+RTL and layout scripts are unchanged, so ``make`` still rebuilds release
+1.1, and ``signoff/pwlc.toml`` still signs it off. The RTL and bench changes
+are patches in ``eco/`` applied to a copy. The ECO script adds 156 cells
+(estimate at most 200), moves and removes none of the release's, takes
+the sites of 283 of its 111,021 decap and filler cells and reroutes 356
+nets (sign-off ``frozen``, ``goals``). Its run record is
+``runs/eco_raw.rst``. The specification was reviewed once more for the
+change, and its findings E4 to E12 with E1 to E3 of the plan's review are
+in the design review.
+
+Figures
+~~~~~~~
+
+From run ``raw_whole3``; release 1.1's from ``whole6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.1
+     - release 1.2
+   * - throughput, latency
+     - 4 samples a cycle; at most 13 cycles
+     - 4.000; 12
+     - 4.000; 12, raw and corrected
+   * - bench runs
+     - all pass
+     - 10 of 10
+     - 12 of 12 (``raw``, ``raw_resets`` added), 19.9 s
+   * - mutants; coverage
+     - 85% and 70%; 90%
+     - 100%, 100%; 99.7%, 99.7%
+     - 30 of 30, 20 of 20; 99.7%, 99.7%
+   * - setup slack (func, slow)
+     - 0 ns
+     - +0.527 ns
+     - +0.521 ns
+   * - hold slack (scan, fast)
+     - 0 ns
+     - +0.052 ns
+     - +0.052 ns
+   * - cells added; moved or removed
+     - at most 200; 0
+     -
+     - 156; 0
+   * - standard-cell area without fill
+     - figure only
+     - 658,979 um2
+     - 661,040 um2
+   * - power on the workload
+     - figure only
+     - 75.78 mW
+     - 75.86 mW
+   * - static IR drop
+     - at most 3% a rail
+     - 0.080%
+     - 0.080%
+   * - core_clk insertion, skew
+     - 2.7 ns, 0.6 ns
+     - 1.847 ns, 0.542 ns
+     - 1.847 ns, 0.542 ns (``make eco-clock-tree``)
+   * - lane capture spread, fclk insertion
+     - 350 ps, 1.2 ns
+     - 16 to 50 ps, 0.69 to 0.88 ns
+     - the same (``make eco-lane-timing``)
+   * - scan
+     - every flop on a chain, shift through all
+     - 5,298 flops
+     - 5,308 flops, core chains 576 to 580, all shift
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views are built from the ECO layout by ``make eco-handoff`` into
+``build/eco/handoff/``, and the text views are committed in
+``handoff/raw/``, which ``rebuilt`` holds to a fresh build. The LEF is
+equal to release 1.1's: pins, outline and obstructions did not change.
+The lane timing sheet and the clock tree figures of the ECO layout are in
+``runs/raw/``.
+
+The GDS of the ECO layout is 72,990,920 bytes, SHA-256 starting
+``ebd389ab`` before the scan buffers; ``build/eco/handoff/MANIFEST.txt``
+gives the sizes and checksums of the released views.
+
+What stays only partly checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* eqcheck did not decide the edited netlist against the patched RTL within
+  its 30-minute budget (25 compare points of one updater register). The
+  patched synthesis is proved equal to the patched RTL by eqcheck, and the
+  edited netlist equal to that synthesis by the sign-off's ``equiv``; the
+  sign-off's ``rtl`` check compares the edited netlist with the patched RTL
+  and rests on random cycles for 545 of 18,454 compare points.
+* The bench cannot start a datapath reset within the seven core edges of a
+  ``raw`` transfer through ring frames, the clear of the edge-9 flag acts
+  only while ``dec_valid`` is low, and the zero-delay simulations always
+  switch at the sixth edge (design review, after E12).
+* Everything listed for release 1.1 below still holds: global density in
+  the chip's sign-off (the deck on the ECO's GDS failed ``TM2.c`` alone,
+  run ``raw_density1``), SRAM black boxes, no scan capture or patterns,
+  metal fill not in the parasitics, the ``core_clk`` skew margin, the
+  ``rst_n`` recovery difference in the models, static IR only.
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` rebuilds release 1.1, signs it off with
+``signoff/pwlc.toml`` and runs its own checks, then builds the ECO
+(``make eco-synth eco-layout eco-handoff``), runs ``make
+eqcheck-eco-synth``, signs the ECO off with ``signoff/pwlc_raw.toml`` and
+runs ``make eco-own-checks``. A whole run of it from a fresh clone of this
+release was not made: release 1.1's part took 35 minutes (``fresh2``), and
+the ECO's parts were run one by one on this machine (layout under a minute
+on 4 threads, hand-off views 4 minutes, sign-off 27 minutes, own checks 23
+of 23 apart, eqcheck of the patched synthesis 15 s).
+
+
 Release 1.1
 -----------
 

@@ -169,6 +169,49 @@ file.
      - 39,631 placed, and 111,021 decap and fill cells
      - 658,979
 
+   * - ``eco_raw``, ECO layout of release 1.2, whole run ``raw_whole1``
+       (before the bench patch and views)
+     - ``4c2c5b4``
+     - GDS; sign-off FAIL only on ``rebuilt`` and ``record``, 30 passed
+     - +0.524
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - 155 added, 39,786 placed
+     - 661,098
+   * - ``eco_raw``, density deck alone (``raw_density1``)
+     - ``4c2c5b4``
+     - ``drc`` fails ``TM2.c`` alone
+     - not run
+     - not run
+     - not run
+     - none
+     - 0 (1 global density rule)
+     - as above
+     - as above
+   * - ``eco_raw``, whole run ``raw_whole2`` (``--record``)
+     - ``4c2c5b4`` with the bench patch
+     - PASS, 31 passed; own scan check then found chains 11 and 12 broken
+     - +0.524
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - 155 added
+     - 661,098
+   * - ``eco_raw`` with scan buffers, whole run ``raw_whole3``
+       (``--record``)
+     - ``5104de9``
+     - PASS, 31 passed
+     - +0.521
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - 156 added, none moved
+     - 661,040
+
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
 density rules, the metal fill and the decap cells, runs ``whole3`` to
@@ -180,8 +223,12 @@ chip, ``density1_signoff.txt`` that of the deck alone on the same GDS,
 ``release2_signoff.txt`` that of the release run of 1.0,
 ``whole4_signoff.txt`` that of ``route2`` with the
 metal fill, and ``whole2_signoff.txt`` that of ``route2`` before the fill.
-``signoff.csv`` holds the main figures of the last run with ``--record``
-(``whole6``, the same as ``whole5``). ``cell_counts.txt`` gives the cells by unit and by kind of
+``signoff.csv`` holds the main figures of the last run with ``--record``:
+``whole6`` for ``pwlc`` and ``raw_whole3`` for ``pwlc_raw``. ``eco_raw.rst``
+is the record of the ECO, and ``raw_whole1_signoff.txt`` to
+``raw_whole3_signoff.txt`` and ``raw_density1_signoff.txt`` its sign-off
+output; ``raw/`` holds its lane timing sheet, clock tree figures and cell
+counts. ``cell_counts.txt`` gives the cells by unit and by kind of
 ``route3`` (``make cell-counts``). ``lane_timing.txt`` and
 ``clock_tree.txt`` are copies of what ``make lane-timing`` and
 ``make clock-tree`` wrote for ``route2``; on ``route3`` they wrote the same

@@ -39,12 +39,12 @@ Cells added
        enable
      - 7
      - 7
-   * - repair buffers on the new nets, leaf clock buffers
+   * - repair buffers on the new nets, leaf clock buffers, scan buffers
      - up to 51
-     - 9, no leaf buffer
+     - 10 (8 repair, 2 scan), no leaf buffer
    * - total
      - at most 200
-     - 155
+     - 156
 
 By kind: 10 scan flip-flops (6 ``sdfrbpq_1``, 4 ``sdfrbpq_2`` after
 repair), 109 ``nor2b`` (89 of size 1, 20 of size 2), 3 ``and2``, 2 ``and3``,
@@ -131,3 +131,16 @@ faults in it.
   repair makes room for its cells in the rows. The script now lifts the
   fill before the repair and checks every release cell's place at the end,
   and stops if one has moved.
+
+* The own scan check of the first recorded layout found chains 11 and 12
+  broken at ``value_g_9[3]`` of phases 1 and 2. There the next flop's scan
+  input hung on a fanout buffer of the register's output, and the cut had
+  moved that buffer behind the new gate. The script now gives such a scan
+  input a buffer of its own from the register. The layout then added 156
+  cells, took 283 fill sites and rerouted 356 nets, and its record run
+  ``raw_whole3`` ended SIGNOFF PASS with 31 checks (setup +0.521 ns, hold
+  +0.052 ns). The figures above the list are those of ``raw_whole1``.
+
+Not run: a whole ``make signoff`` from a fresh clone; the direct eqcheck
+proof of the edited netlist, which stayed undecided in 30 minutes (the chain
+through the patched synthesis is proved instead).

@@ -16,7 +16,7 @@ pwlc,timed_endpoints,27757
 pwlc,wire_length_um,2.60502e+06
 pwlc_raw,bench_latency_cycles,12
 pwlc_raw,bench_samples_per_cycle,4
-pwlc_raw,cell_area_um2,661098
+pwlc_raw,cell_area_um2,661039
 pwlc_raw,core_area_um2,2.79713e+06
 pwlc_raw,die_area_um2,2.86953e+06
 pwlc_raw,excepted_endpoints,2875
@@ -24,8 +24,8 @@ pwlc_raw,exceptions,14
 pwlc_raw,hold_slack_ns,0.052454
 pwlc_raw,max_delays_ns,7.1428
 pwlc_raw,period_ns,7.1428
-pwlc_raw,power_mw,75.8577
-pwlc_raw,setup_slack_ns,0.524149
+pwlc_raw,power_mw,75.8573
+pwlc_raw,setup_slack_ns,0.520585
 pwlc_raw,synth_cells,32593
 pwlc_raw,timed_endpoints,27808
-pwlc_raw,wire_length_um,2.62065e+06
+pwlc_raw,wire_length_um,2.62071e+06

@@ -12,28 +12,40 @@ SRAMs, and goes to the chip as a hard partition.
 
 <img src="runs/final.png" alt="routed layout" height="420">
 
-**Release 1.1** is commit `2509261`, **signed off**: its release run
-`release3` ended SIGNOFF PASS with 31 checks passed. It holds the layout
-`route3` of release 1.0, unchanged: the
-routing of `route2` (commit `b6b23a3`) with decap cells in the rows
-(`b85e146`) and the metal fill in its GDS, and the hand-off views built
-from it. Only the sign-off configuration changed (`3f1a145`): the kit's
-density deck is left to the chip's sign-off, as its global rules take the
-die as one window and TopMetal2 belongs to the chip. The release notes
-(`doc/release_notes.rst`) give both releases, and the
-integration notes (`doc/integration.rst`) tell the chip how to place,
-power, clock, constrain and test the block.
+**Release 1.2** adds `CTRL.raw` (bit 3): while it is set every output word
+is the uncorrected `y = 4x`, so the firmware can read the converter's own
+samples without reloading the tables. It is an ECO on the routed database
+of release 1.1: the release's RTL and scripts are unchanged, the RTL and
+bench changes are patches in `eco/`, and `flow/eco_raw.tcl` edits the
+routed layout (`make eco-layout`), adding 156 cells and moving none. Its
+whole sign-off run `raw_whole3` (`signoff/pwlc_raw.toml --record`) ended
+**SIGNOFF PASS** with 31 checks passed; the release runs `release4`
+(`signoff/pwlc_raw.toml --release`) and `release5` (`signoff/pwlc.toml
+--release`, release 1.1 kept buildable) are in `runs/README.rst`. The run
+record is `runs/eco_raw.rst`, the release notes (`doc/release_notes.rst`)
+give every release, and the integration notes (`doc/integration.rst`) tell
+the chip how to place, power, clock, constrain and test the block and the
+firmware how to use `CTRL.raw`. The hand-off views of 1.2 are in
+`handoff/raw/`, those of 1.1 in `handoff/`.
 
-The whole sign-off run of the release layout, `whole6` on `3f1a145`, ended
-**SIGNOFF PASS** with 30 checks passed, `drc` finding no marker of the
-kit's main and extra rules, and `signoff/pending` empty. On the block's own
-GDS the density deck passed every rule but the whole-chip TopMetal2
-minimum (runs `whole5` and `density1`, `runs/density_fill.rst`).
+**Release 1.1** is commit `2509261`, signed off by its release run
+`release3` (SIGNOFF PASS, 31 checks passed), with the layout `route3`.
+Its whole run `whole6` ended SIGNOFF PASS with 30 checks passed. On the
+block's own GDS the density deck passed every rule but the whole-chip
+TopMetal2 minimum, on release 1.1 and on the ECO alike (runs `whole5`,
+`density1` and `raw_density1`, `runs/density_fill.rst`).
+
+The table below gives release 1.1's figures; those of release 1.2, where
+they differ, are in the release notes (setup +0.521 ns, 5,308 scan flops,
+661,040 um2 of cells, 75.86 mW, 12 bench runs).
 
 ## Targets and results
 
 | target | limit | result | run, commit |
 |---|---|---|---|
+| raw output (1.2) | `y = 4x` on all four phases, whole words, latency and rate unchanged | 12 of 12 bench runs checked word by word, switch at the sixth core edge in RTL | sign-off `bench`, run `raw_whole3` (`5104de9`) |
+| ECO cells (1.2) | at most 200 added, none moved or removed | 156 added, 0 moved, 0 removed, 356 nets rerouted | sign-off `frozen`, `goals`, run `raw_whole3` |
+| ECO timing and checks (1.2) | as release 1.1 | setup +0.521 ns, hold +0.052 ns; 31 checks passed | `raw_whole3` |
 | throughput | 4 samples a cycle | 4.000 | sign-off `bench`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
 | latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
 | bench runs | all pass | 10 of 10, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
