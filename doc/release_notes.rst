@@ -10,7 +10,7 @@ Release 1.2
    * - version
      - 1.2
    * - commit
-     - the commit that adds these notes (the README names it)
+     - ``36604f1``
    * - layout
      - ``eco_raw``: ``route3`` of release 1.1 edited by the ECO script
        ``flow/eco_raw.tcl`` (``make eco-layout``)
@@ -23,24 +23,27 @@ Release 1.2
    * - whole sign-off run
      - ``raw_whole3`` (``signoff run signoff/pwlc_raw.toml --record``)
    * - release runs
-     - ``release4`` (``signoff/pwlc_raw.toml --release``) and ``release5``
+     - ``release6`` (``signoff/pwlc_raw.toml --release``) and ``release5``
        (``signoff/pwlc.toml --release``, release 1.1 kept buildable), on
-       the commit that adds these notes (the README names it)
+       ``36604f1``
    * - sign-off command
      - signoff 1.6d
 
 Verdict
 ~~~~~~~
 
-The ECO layout is **signed off** by its whole run: ``raw_whole3`` ended
-SIGNOFF PASS with 31 checks passed (``lock``, ``rebuilt`` 6 of 6, ``frozen``
-7 of 7 with the ten new flip-flops as the only exceptions, ``goals`` 8 of 8,
-DRC with no marker of the main and extra rules, LVS). The release runs
-``release4`` (``signoff/pwlc_raw.toml --release``) and ``release5``
-(``signoff/pwlc.toml --release``) on the release commit are recorded in
-``runs/README.rst`` with their verdicts; release 1.2 counts as released
-only where both end SIGNOFF PASS. The sign-off output is in
-``runs/raw_whole3_signoff.txt``.
+Release 1.2 is **signed off**: on its release commit ``36604f1``,
+``release6`` (``signoff/pwlc_raw.toml --release``) ended SIGNOFF PASS with
+32 checks passed, ``record`` 17 of 17 among them, and ``release5``
+(``signoff/pwlc.toml --release``) ended SIGNOFF PASS with 31 checks passed,
+so release 1.1 still signs off. The whole run ``raw_whole3`` ended SIGNOFF
+PASS with 31 checks, DRC with no marker of the main and extra rules.
+
+A first release run of the ECO, ``release4``, ran beside ``release5`` and a
+CI run on a fully loaded machine and failed ``equiv`` alone: 93 registers'
+next states were left undecided by the time-out (881 s, against 452 s in
+``release6`` and 423 s in ``raw_whole3``). Nothing was changed between the
+two runs. The output of all four runs is in ``runs/``.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~

@@ -212,6 +212,19 @@ file.
      - 156 added, none moved
      - 661,040
 
+   * - release runs of 1.2: ``release4``, ``release5``, ``release6``
+     - ``36604f1``
+     - ``pwlc_raw --release``: ``release4`` FAIL on ``equiv`` alone (time-out
+       under load), ``release6`` PASS, 32 passed; ``pwlc --release``:
+       ``release5`` PASS, 31 passed
+     - +0.521 and +0.527
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - as above
+     - as above
+
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
 density rules, the metal fill and the decap cells, runs ``whole3`` to
@@ -227,7 +240,8 @@ metal fill, and ``whole2_signoff.txt`` that of ``route2`` before the fill.
 ``whole6`` for ``pwlc`` and ``raw_whole3`` for ``pwlc_raw``. ``eco_raw.rst``
 is the record of the ECO, and ``raw_whole1_signoff.txt`` to
 ``raw_whole3_signoff.txt`` and ``raw_density1_signoff.txt`` its sign-off
-output; ``raw/`` holds its lane timing sheet, clock tree figures and cell
+output, and ``release4_signoff.txt`` to ``release6_signoff.txt`` those of the
+release runs of 1.2; ``raw/`` holds its lane timing sheet, clock tree figures and cell
 counts. ``cell_counts.txt`` gives the cells by unit and by kind of
 ``route3`` (``make cell-counts``). ``lane_timing.txt`` and
 ``clock_tree.txt`` are copies of what ``make lane-timing`` and

@@ -17,11 +17,14 @@ is the uncorrected `y = 4x`, so the firmware can read the converter's own
 samples without reloading the tables. It is an ECO on the routed database
 of release 1.1: the release's RTL and scripts are unchanged, the RTL and
 bench changes are patches in `eco/`, and `flow/eco_raw.tcl` edits the
-routed layout (`make eco-layout`), adding 156 cells and moving none. Its
-whole sign-off run `raw_whole3` (`signoff/pwlc_raw.toml --record`) ended
-**SIGNOFF PASS** with 31 checks passed; the release runs `release4`
-(`signoff/pwlc_raw.toml --release`) and `release5` (`signoff/pwlc.toml
---release`, release 1.1 kept buildable) are in `runs/README.rst`. The run
+routed layout (`make eco-layout`), adding 156 cells and moving none. Release 1.2 is commit `36604f1`, **signed off**: its release run `release6`
+(`signoff/pwlc_raw.toml --release`) ended **SIGNOFF PASS** with 32 checks
+passed, and `release5` (`signoff/pwlc.toml --release`) ended SIGNOFF PASS
+with 31, so release 1.1 still signs off. A first try, `release4`, timed out
+on `equiv` on a fully loaded machine. The whole run `raw_whole3` ended
+SIGNOFF PASS with 31 checks. CI (`.ci/run`, now with `pwlc_raw`) passed 9
+of 9 from a clean clone with an empty HOME in about 13 minutes beside two
+sign-off runs. A whole `make signoff` from a fresh clone was not run. The run
 record is `runs/eco_raw.rst`, the release notes (`doc/release_notes.rst`)
 give every release, and the integration notes (`doc/integration.rst`) tell
 the chip how to place, power, clock, constrain and test the block and the
