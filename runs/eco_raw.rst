@@ -6,8 +6,11 @@ release 1.1, edited by ``flow/eco_raw.tcl`` (``make eco-layout``) to add
 ``CTRL.raw``. The script runs in under ten seconds on four threads, and the
 whole stage with the final report, GDS merge and metal fill in under a
 minute. Its netlist was proved equal to an independent synthesis of the
-patched RTL by the release's script (sign-off ``equiv``), and to the patched
-RTL (``rtl``).
+patched RTL by the release's script (sign-off ``equiv``). Sign-off ``rtl``
+compared it with the patched RTL as well, but that is a proof for only part
+of the points: in ``raw_whole3``, 545 of 18,454 compare points (in the
+interpolators' amplitude products, such as ``u_interp0.amp_g_hi_8``) rest on
+20,000 random cycles.
 
 Cells added
 -----------
@@ -47,16 +50,16 @@ Cells added
      - 156
 
 By kind: 10 scan flip-flops (6 ``sdfrbpq_1``, 4 ``sdfrbpq_2`` after
-repair), 109 ``nor2b`` (89 of size 1, 20 of size 2), 3 ``and2``, 2 ``and3``,
+repair), 109 ``nor2b`` (95 of size 1, 14 of size 2), 3 ``and2``, 2 ``and3``,
 2 ``and4``, 2 ``nor3``, 1 ``nor4``, 1 ``mux2``, 1 ``or2``, 6 inverters and
-18 buffers. The repair sized the new cells and replaced four of the
+19 buffers (counted from the DEF of ``raw_whole3`` against ``route3``). The repair sized the new cells and replaced four of the
 script's sixteen flag buffers with larger ones on fewer nets.
 
-Sign-off ``frozen`` (run ``raw_whole1``) counted 155 cells added, none
-removed, resized or moved, and 353 nets rerouted. The new cells took the
-sites of 287 of the 111,021 decap and filler cells. Every other decap and
-filler cell went back under its own name and place, and 299 new ones fill
-what the new cells left of the freed sites. Each new flip-flop went onto an
+Sign-off ``frozen`` on the final ECO layout (run ``raw_whole3``) counted
+156 cells added, none removed, resized or moved, and 356 nets rerouted. The
+new cells took the sites of 283 of the 111,021 decap and filler cells. Every
+other decap and filler cell went back under its own name and place, and 300
+new ones fill what the new cells left of the freed sites. Each new flip-flop went onto an
 existing clock leaf with room under the fanout limit of 8, so the only
 exceptions of ``frozen`` are the ten flip-flops as new clock sinks.
 
@@ -68,19 +71,19 @@ Timing and checks
 
    * - figure
      - ``route3`` (``whole6``)
-     - ``eco_raw`` (``raw_whole1``)
+     - ``eco_raw`` (``raw_whole3``)
    * - setup slack, func, slow
      - +0.5274 ns
-     - +0.52415 ns
+     - +0.52058 ns
    * - hold slack, scan, fast
      - +0.052454 ns
      - +0.052454 ns
    * - power on the workload
      - 75.776 mW
-     - 75.858 mW
+     - 75.857 mW
    * - cell area without fill
      - 658,979 um2
-     - 661,098 um2
+     - 661,039 um2
    * - synthesized cells (``make synth``, ``make eco-synth``)
      - 31,786
      - 32,601, the patched RTL by the release's script
@@ -139,8 +142,11 @@ faults in it.
   input a buffer of its own from the register. The layout then added 156
   cells, took 283 fill sites and rerouted 356 nets, and its record run
   ``raw_whole3`` ended SIGNOFF PASS with 31 checks (setup +0.521 ns, hold
-  +0.052 ns). The figures above the list are those of ``raw_whole1``.
+  +0.052 ns). The figures in the tables above are those of ``raw_whole3``,
+  and the cells by kind those of the same layout.
 
-Not run: a whole ``make signoff`` from a fresh clone; the direct eqcheck
-proof of the edited netlist, which stayed undecided in 30 minutes (the chain
-through the patched synthesis is proved instead).
+Not run with release 1.2 itself: a whole ``make signoff`` from a fresh
+clone (run later, as ``fresh3``, and recorded in ``runs/README.rst``). Not
+decided: the direct eqcheck proof of the edited netlist, which stayed
+undecided in 30 minutes (the chain through the patched synthesis is proved
+instead).
