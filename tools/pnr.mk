@@ -4,6 +4,8 @@ LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 PYTHON ?= python3
 PNR_THREADS ?= 4
+PNR_CONFIG ?= flow/config.mk
+PNR_CONFIG_FILES ?= flow/config.mk
 
 # laypnr mishandles some paths through the build link, so the flow is given
 # real paths. In a fresh clone build/ is a plain folder made by synthesis.
@@ -24,7 +26,7 @@ PNR_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 # and only when their content changes, and the flow is told that its first
 # synthesis step is done.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(PNR_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/$(PNR_CONFIG) WORK_HOME=$(PNR_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/post_route.tcl \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_FLOW_SDC) PWLC_FLOW_SDC=$(PNR_FLOW_SDC) \
   -o $(PNR_RESULTS)/1_1_yosys_canonicalize.rtlil
@@ -35,10 +37,10 @@ PNR_INPUTS := $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_SETT
 # The flow tracks its stages by date alone, so a change of the layout
 # settings' content clears the stages they feed. Each group of stages has
 # its own digest, and a change clears that group and every later one.
-PNR_PLACE_FILES := flow/config.mk $(filter-out flow/capture_clock.tcl flow/post_cts.tcl flow/fastroute.tcl \
+PNR_PLACE_FILES := $(PNR_CONFIG_FILES) $(filter-out flow/capture_clock.tcl flow/post_cts.tcl flow/fastroute.tcl \
   flow/picture.tcl flow/ci_checks.tcl flow/final_def.tcl flow/decap.tcl flow/eco_raw.tcl,$(wildcard flow/*.tcl))
-PNR_CTS_FILES := flow/capture_clock.tcl flow/post_cts.tcl
-PNR_ROUTE_FILES := flow/fastroute.tcl flow/decap.tcl tools/post_route.tcl
+PNR_CTS_FILES := flow/capture_clock.tcl flow/post_cts.tcl $(PNR_CTS_EXTRA)
+PNR_ROUTE_FILES := flow/fastroute.tcl flow/decap.tcl tools/post_route.tcl $(PNR_ROUTE_EXTRA)
 
 $(PNR_SETTINGS): pnr-always
 	mkdir -p $(@D)
@@ -152,7 +154,7 @@ ci-checks-bad:
 	grep "CHECK FAIL .* is on no supply net" $(PNR_LOGS)/ci_checks_bad.out
 	@echo "ci-checks failed on the bad constraints and the broken layout, as it must"
 
-$(PNR_REPORTS)/flow_settings.txt: flow/config.mk
+$(PNR_REPORTS)/flow_settings.txt: $(PNR_CONFIG_FILES)
 	mkdir -p $(@D)
 	$(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-IO_PLACER_H print-IO_PLACER_V \
 	  | grep "_LAYER:\|IO_PLACER_.:" > $@
