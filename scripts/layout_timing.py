@@ -5,6 +5,7 @@ import argparse
 import csv
 import math
 import os
+import re
 import subprocess
 import sys
 import time
@@ -19,6 +20,13 @@ CAPTURE_SPREAD = 0.350
 LANE_INSERTION = 1.2
 CORE_INSERTION = 2.7
 CORE_SKEW = 0.6
+
+# SRAM macros and their own port A and port B output registers
+BANKS = 4
+SIDES = ("even", "odd")
+READ_PORTS = ("4", "word")
+WORD_BITS = 32
+OUTPUT_REGISTER = re.compile(r"(u_bank\d+)\.read_(4|word)\[([01])\]\[(\d+)\]\$_\w+/\w+")
 
 
 class Unreadable(Exception):
@@ -191,7 +199,51 @@ def sram_offset(corner, pins):
             "offset_min": mean - max(srams), "offset_max": mean - min(srams)}
 
 
-def tree_figures(records, folder, name):
+def macro_leads(corner, pins):
+    """Each macro's clock lead over its own output registers: the registers' earliest early arrival less the later
+    late arrival of the macro's A_CLK and B_CLK, the derate included as in the skew."""
+    expected = [f"u_bank{bank}.u_{side}.u_macro" for bank in range(BANKS) for side in SIDES]
+    clocks = {macro: {} for macro in expected}
+    registers = {macro: {} for macro in expected}
+    for pin, macro, early, late in pins:
+        if macro:
+            instance, _, port = pin.rpartition("/")
+            if instance not in clocks:
+                raise Unreadable(f"{corner}: core_clk reaches {pin} of a macro outside the banks")
+            clocks[instance][port] = (pin, early, late)
+            continue
+        match = OUTPUT_REGISTER.fullmatch(pin)
+        if match:
+            bank, port, side, bit = match.groups()
+            owner = f"{bank}.u_{SIDES[int(side)]}.u_macro"
+            if owner not in registers:
+                raise Unreadable(f"{corner}: output register {pin} of no known macro")
+            registers[owner].setdefault((port, int(bit)), []).append((pin, early, late))
+
+    bits = {(port, bit) for port in READ_PORTS for bit in range(WORD_BITS)}
+    rows = []
+    for macro in expected:
+        missing = [port for port in ("A_CLK", "B_CLK") if port not in clocks[macro]]
+        if missing:
+            raise Unreadable(f"{corner}: no core_clk arrival at {macro} {' and '.join(missing)}")
+        found = [item for items in registers[macro].values() for item in items]
+        if len(found) != len(bits) or set(registers[macro]) != bits:
+            missing = sorted(bits - set(registers[macro]))
+            first = f", none at read_{missing[0][0]} bit {missing[0][1]}" if missing else ""
+            raise Unreadable(f"{corner}: {macro} has {len(found)} core_clk output registers, expected "
+                             f"read_4 and read_word bits 0 to {WORD_BITS - 1}, {len(bits)} in all{first}")
+        latest = max(clocks[macro].values(), key=lambda item: item[2])
+        earliest = min(found, key=lambda item: item[1])
+        clock_middle = max((early + late) / 2 for _, early, late in clocks[macro].values())
+        register_middle = min((early + late) / 2 for _, early, late in found)
+        rows.append({"macro": macro, "corner": corner, "clock": latest[2], "clock_pin": latest[0],
+                     "register_min": earliest[1], "register": earliest[0],
+                     "register_max": max(late for _, _, late in found),
+                     "lead": earliest[1] - latest[2], "mid_lead": register_middle - clock_middle})
+    return rows
+
+
+def tree_figures(records, folder, name, lead_limit=None):
     figure_rows = []
     sink_rows = []
     lines = []
@@ -200,6 +252,7 @@ def tree_figures(records, folder, name):
                  f"{'min ns':>9}{'max ns':>9}{'skew ns':>9}{'mid skew':>10}  result")
     counts = {}
     split_rows = []
+    lead_rows = []
     for corner in CORNERS:
         macros = records[corner].get("macros", [])
         if len(macros) != 1:
@@ -245,6 +298,7 @@ def tree_figures(records, folder, name):
                          f"{early[first]:>9.3f}{insertion:>9.3f}{skew:>9.3f}{middle_skew:>10.3f}  {result}")
             if clock == "core_clk":
                 split_rows.append(sram_offset(corner, pins))
+                lead_rows.extend(macro_leads(corner, pins))
             figure_rows.append([clock, corner, count, macro_pins, buffers, gates, shallow, deep,
                                 f"{early[first]:.4f}", first, f"{insertion:.4f}", last, f"{skew:.4f}",
                                 f"{middle_skew:.4f}"])
@@ -267,12 +321,43 @@ def tree_figures(records, folder, name):
                      f"{row['offset_min']:>8.3f}-{row['offset_max']:.3f}")
     lines.append("early: mean flip-flop midpoint arrival less each SRAM pin's midpoint arrival")
 
+    # The limit holds at the slow corner on the lead between midpoints. The plan's read budget counts the
+    # derate on the clock paths apart, so the derated lead is shown beside it but not held to the limit.
+    lines.append("")
+    if lead_limit is None:
+        lines.append("SRAM macro clock pins ahead of the macro's own port A and port B output registers (report only)")
+    else:
+        lines.append(f"SRAM macro clock pins ahead of the macro's own port A and port B output registers, "
+                     f"limit {lead_limit} ns at the slow corner")
+    lines.append(f"{'macro':<24}{'corner':<7}{'clock ns':>10}{'registers ns':>16}{'lead ns':>9}{'mid lead':>10}  result")
+    for row in lead_rows:
+        result = "report only"
+        if lead_limit is not None and row["corner"] == "slow":
+            lead_ok = row["mid_lead"] >= lead_limit
+            result = "holds" if lead_ok else "BROKEN"
+            verdicts.append((lead_ok, f"{row['macro']} slow: clock lead {row['mid_lead']:.3f} ns between "
+                                      f"midpoints ({row['lead']:.3f} ns with the derate), earliest register "
+                                      f"{row['register']}, latest macro pin {row['clock_pin']}, "
+                                      f"limit {lead_limit} ns"))
+        lines.append(f"{row['macro']:<24}{row['corner']:<7}{row['clock']:>10.3f}"
+                     f"{row['register_min']:>10.3f}-{row['register_max']:.3f}"
+                     f"{row['lead']:>9.3f}{row['mid_lead']:>10.3f}  {result}")
+    lines.append("lead: earliest early arrival at the macro's 64 read_4 and read_word registers less the later late "
+                 "arrival of its A_CLK and B_CLK, derate included as in the skew; mid lead the same between midpoints, "
+                 "which the limit holds")
+
     write_csv(folder / f"{name}.csv",
               ["clock", "corner", "sinks", "macro_pins", "buffers", "gates", "depth_min", "depth_max",
                "min_arrival_ns", "earliest_sink", "max_arrival_ns", "latest_sink", "skew_ns", "mid_skew_ns"],
               figure_rows)
     write_csv(folder / f"{name}_sinks.csv",
               ["clock", "corner", "pin", "macro", "early_ns", "late_ns"], sink_rows)
+    write_csv(folder / f"{name}_lead.csv",
+              ["macro", "corner", "clock_late_ns", "latest_clock_pin", "register_early_ns", "earliest_register",
+               "register_late_max_ns", "lead_ns", "mid_lead_ns"],
+              [[row["macro"], row["corner"], f"{row['clock']:.4f}", row["clock_pin"], f"{row['register_min']:.4f}",
+                row["register"], f"{row['register_max']:.4f}", f"{row['lead']:.4f}", f"{row['mid_lead']:.4f}"]
+               for row in lead_rows])
     return lines, verdicts
 
 
@@ -289,7 +374,12 @@ def main():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=2, help="threads of each corner run")
     parser.add_argument("--timeout", type=float, default=1800, help="seconds for both corner runs")
+    parser.add_argument("--macro-lead", type=float, metavar="NS",
+                        help="tree: least lead of each SRAM macro's clock pins over its output registers at the "
+                             "slow corner; without it the lead is reported only")
     options = parser.parse_args()
+    if options.macro_lead is not None and options.kind != "tree":
+        parser.error("--macro-lead is a limit of the tree kind")
 
     name = options.name or {"lane": "lane_timing", "tree": "clock_tree"}[options.kind]
     title = {"lane": "lane timing", "tree": "clock tree"}[options.kind]
@@ -297,7 +387,7 @@ def main():
     runs = folder / f"{name}_runs"
     runs.mkdir(parents=True, exist_ok=True)
     sheet = folder / f"{name}.txt"
-    for stale in (sheet, folder / f"{name}.csv", folder / f"{name}_sinks.csv"):
+    for stale in (sheet, folder / f"{name}.csv", folder / f"{name}_sinks.csv", folder / f"{name}_lead.csv"):
         stale.unlink(missing_ok=True)
 
     try:
@@ -310,7 +400,7 @@ def main():
         if options.kind == "lane":
             lines, verdicts = lane_sheet(records, folder, name)
         else:
-            lines, verdicts = tree_figures(records, folder, name)
+            lines, verdicts = tree_figures(records, folder, name, options.macro_lead)
         if not verdicts:
             raise Unreadable("no figure to check")
     except (Unreadable, ValueError) as problem:
