@@ -33,4 +33,47 @@ foreach clock {core_clk fclk0 fclk1 fclk2 fclk3 ring_clk} {
   utl::info FLW 945 "Clock pin $clock drove [llength $loads] loads; $groups buffers now drive them."
 }
 
+# SRAM read lead
+# The read path from a macro to its port A and B output registers holds no
+# logic, so at 6.25 ns it closes only if the macro's clock leads those
+# registers' clocks by 0.2 ns at the slow corner. The tree builder balances
+# them instead (leads of 0.08 to 0.19 ns in run g160_route2), so each group
+# of early output registers on one leaf net gets a buffer of its own, and
+# a second one where the first is not enough. Hold repair follows.
+set ::clock_tree_built 1
+read_sdc $::env(PWLC_FLOW_SDC)
+estimate_parasitics -placement
+set lead 0.27
+set inserted 0
+foreach macro [get_cells -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist" *] {
+  if { ![regexp {^(u_bank[0-9]+)\.u_(even|odd)\.u_macro$} [get_full_name $macro] -> bank side] } {
+    utl::error FLW 946 "Macro [get_full_name $macro] is not a bank macro."
+  }
+  set index [expr { $side eq "even" ? 0 : 1 }]
+  set macro_time 0.0
+  foreach port {A_CLK B_CLK} {
+    set macro_time [expr { max($macro_time, [get_property [get_pins [get_full_name $macro]/$port] arrival_max_rise]) }]
+  }
+
+  for { set round 0 } { $round < 2 } { incr round } {
+    set early {}
+    foreach port {4 word} {
+      foreach pin [get_pins "${bank}.read_${port}\\\[${index}\\\]*/CLK"] {
+        if { [get_property $pin arrival_max_rise] < $macro_time + $lead } {
+          dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+      }
+    }
+    set group 0
+    dict for {net pins} $early {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+        -buffer_name ${bank}_${side}_read_lead${round}_$group -net_name ${bank}_${side}_read_lead${round}_net$group
+      incr group
+      incr inserted
+    }
+    estimate_parasitics -placement
+  }
+}
+utl::info FLW 947 "Inserted $inserted buffers ahead of early SRAM output registers."
+
 source [file join [file dirname [info script]] .. post_cts.tcl]
