@@ -193,13 +193,14 @@ picture: place
 	  PICTURE_DEF=$(PNR_RESULTS)/3_place.def PICTURE_FILE=$(CURDIR)/runs/place.png RUN_LOG_NAME_STEM=picture
 	test -s runs/place.png
 
+PICTURE_FINAL ?= runs/final.png
 picture-final:
 	test -s $(PNR_FINAL)/pwlc.def
-	mkdir -p runs
-	rm -f runs/final.png
+	mkdir -p $(dir $(PICTURE_FINAL))
+	rm -f $(PICTURE_FINAL)
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
-	  PICTURE_DEF=$(PNR_FINAL)/pwlc.def PICTURE_FILE=$(CURDIR)/runs/final.png RUN_LOG_NAME_STEM=picture_final
-	test -s runs/final.png
+	  PICTURE_DEF=$(PNR_FINAL)/pwlc.def PICTURE_FILE=$(CURDIR)/$(PICTURE_FINAL) RUN_LOG_NAME_STEM=picture_final
+	test -s $(PICTURE_FINAL)
 
 # a script of one's own in the flow's setting: make pnr-run PNR_SCRIPT=file.tcl
 pnr-run:
