@@ -1,6 +1,9 @@
 include = "signoff/pwlc_160.limits.toml"
 design = "build/g160/design/design.json"
 
+# time limits doubled, as for the ECO: make signoff runs this beside other jobs
+patience = 2
+
 # the grade's own layout (make g160-layout) and its synthesis at 6.25 ns
 # (make g160-synth)
 [files]

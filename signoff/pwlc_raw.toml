@@ -1,6 +1,13 @@
 include = "signoff/pwlc_raw.limits.toml"
 design = "build/eco/design/design.json"
 
+# The equivalence of the ECO's edited netlist was left undecided by its time
+# limit twice on a loaded machine (93 registers of u_interp0.gain_hi_10 and
+# others, runs release4 and fresh3), and proved in 452 s in release6. Every
+# tool's time limit is doubled, since a whole make signoff runs it beside
+# other jobs.
+patience = 2
+
 # the ECO layout of release 1.2 (make eco-layout) and the patched copy's
 # synthesis by the release's script (make eco-synth)
 [files]
