@@ -45,8 +45,9 @@ LAYOUT_KINDS = [
     ("rules", "slew, capacitance and fanout repair", "load_slewN max_capN fanoutN",
      r"(load_slew|max_cap|fanout)\d+", DRIVER),
     ("hold", "hold buffers", "holdN", r"hold\d+", DRIVER),
-    ("clock", "clock tree buffers", "clkbuf_* laneN_capture_* CLOCK_pin_buffer",
-     r"clkbuf_\w+|lane[0-3]_capture_(root|leaf[01])|(core_clk|fclk[0-3]|ring_clk)_pin_buffer", DRIVER),
+    ("clock", "clock tree buffers", "clkbuf_* laneN_capture_* CLOCK_pin_buffer CLOCK_pin_split u_bankN_SIDE_read_lead*",
+     r"clkbuf_\w+|lane[0-3]_capture_(root|leaf[01])|(core_clk|fclk[0-3]|ring_clk)_pin_(buffer|split)\d*"
+     r"|u_bank[0-3]_(even|odd)_read_lead\d+_\d+", DRIVER),
     ("ports", "port buffers", "inputN outputN", r"(input|output)\d+", DRIVER),
     ("scan_ports", "scan port buffers", "scan_in_buffer_N scan_out_buffer_N", r"scan_(in|out)_buffer_\d+", DRIVER),
     ("antenna", "antenna diodes", "ANTENNA_N", r"ANTENNA_\d+", r"sg13g2_antenna\w*"),
