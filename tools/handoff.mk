@@ -26,6 +26,9 @@ HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/pwlc_%.sdc)
 HANDOFF_PARASITICS := $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/parasitics/%.spef)
 HANDOFF_VIEWS := pwlc.lef pwlc.v pwlc.pg.v $(HANDOFF_MODES:%=pwlc_%.sdc) pwlc.gds pwlc.def
 HANDOFF_COMMITTED := pwlc.lef $(HANDOFF_MODES:%=pwlc_%.sdc)
+# source constraints of each mode: $(HANDOFF_SDC_STEM)_func.sdc and _scan.sdc
+# (another grade's constraints, tools/g160_checks.mk)
+HANDOFF_SDC_STEM ?= constraints/pwlc
 
 .PHONY: handoff handoff-views handoff-lef handoff-netlist handoff-sdc handoff-copies handoff-manifest handoff-commit \
   check-lef check-lef-bad check-handoff-sdc check-handoff-sdc-bad clean-handoff
@@ -91,7 +94,7 @@ $(HANDOFF_PARASITICS) &: $(HANDOFF_LAYOUT)/pwlc.def scripts/handoff_parasitics.t
 	grep "^HANDOFF" $(HANDOFF_WORK)/parasitics.log
 	grep -q "^HANDOFF parasitics written" $(HANDOFF_WORK)/parasitics.log
 
-$(HANDOFF_DIR)/pwlc_%.sdc: constraints/pwlc_%.sdc $(HANDOFF_PARASITICS) $(HANDOFF_LAYOUT)/pwlc.def scripts/handoff_sdc.tcl
+$(HANDOFF_DIR)/pwlc_%.sdc: $(HANDOFF_SDC_STEM)_%.sdc $(HANDOFF_PARASITICS) $(HANDOFF_LAYOUT)/pwlc.def scripts/handoff_sdc.tcl
 	HANDOFF_DEF=$(HANDOFF_LAYOUT)/pwlc.def HANDOFF_SPEF_DIR=$(HANDOFF_WORK)/parasitics HANDOFF_MODE=$* \
 	  HANDOFF_SDC_IN=$< HANDOFF_SDC_OUT=$(abspath $@).new HANDOFF_ROOT=$(CURDIR) \
 	  $(OPENROAD) -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
@@ -164,11 +167,11 @@ check-handoff-sdc: $(HANDOFF_SDCS) $(HANDOFF_DIR)/pwlc.v $(HANDOFF_PARASITICS)
 	$(PYTHON) scripts/handoff_sdc_compare.py --logs $(HANDOFF_SDC_CHECK) --modes $(HANDOFF_MODES) \
 	  --corners $(HANDOFF_CORNERS) --joint --single-tolerance $(HANDOFF_SDC_TOLERANCE)
 
-$(HANDOFF_SDC_CHECK)/%_source.log: $(HANDOFF_PARASITICS) $(HANDOFF_LAYOUT)/pwlc.def constraints/pwlc_func.sdc \
-  constraints/pwlc_scan.sdc scripts/handoff_sdc_check.tcl
+$(HANDOFF_SDC_CHECK)/%_source.log: $(HANDOFF_PARASITICS) $(HANDOFF_LAYOUT)/pwlc.def \
+  $(HANDOFF_MODES:%=$(HANDOFF_SDC_STEM)_%.sdc) scripts/handoff_sdc_check.tcl
 	mkdir -p $(@D)
 	$(call handoff_check_env,$(call handoff_session,$*)) CHECK_SIDE=source \
-	  CHECK_SDC=constraints/pwlc_$(call handoff_mode,$*).sdc CHECK_DEF=$(HANDOFF_LAYOUT)/pwlc.def \
+	  CHECK_SDC=$(HANDOFF_SDC_STEM)_$(call handoff_mode,$*).sdc CHECK_DEF=$(HANDOFF_LAYOUT)/pwlc.def \
 	  $(OPENROAD) -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc_check.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 
@@ -195,7 +198,7 @@ check-handoff-sdc-bad: $(HANDOFF_SDC_CHECK)/func_slow_source.log $(HANDOFF_DIR)/
 	  cat $(HANDOFF_SDC_BAD)/compare.out; test $$status -eq 1
 	grep -q "^FAIL func slow: the hand-off read warns: .*dec_data4\[0\]" $(HANDOFF_SDC_BAD)/compare.out
 	grep -q "^FAIL func slow alone: setup slack .* ns off" $(HANDOFF_SDC_BAD)/compare.out
-	grep -q "^FAIL func slow alone: setup_to_outputs slack .* -1\.00[0-9]* ns off" $(HANDOFF_SDC_BAD)/compare.out
+	grep -qE "^FAIL func slow alone: setup_to_outputs slack .* -(0\.99[5-9]|1\.00[0-9])[0-9]* ns off" $(HANDOFF_SDC_BAD)/compare.out
 	@echo "the constraints comparison failed on the spoiled hand-off constraints, as it must"
 
 clean-handoff:

@@ -21,6 +21,8 @@ LIBERTY_SPEFS := $(LIBERTY_CORNERS:%=$(LIBERTY_SPEF_DIR)/pwlc_%.spef)
 LIBERTY_LIBS := $(LIBERTY_CORNERS:%=$(LIBERTY_DIR)/pwlc_%.lib)
 LIBERTY_SDC := $(LIBERTY_WORK)/pwlc_view.sdc
 LIBERTY_SESSION := scripts/liberty_session.tcl
+# the view constraints come from $(HANDOFF_SDC_STEM)_func.sdc, as in tools/handoff.mk
+HANDOFF_SDC_STEM ?= constraints/pwlc
 
 # one session's inputs: $(1) corner
 liberty_env = VIEW_CORNER=$(1) VIEW_DEF=$(realpath $(LIBERTY_DEF)) VIEW_SPEF=$(call liberty_real,$(LIBERTY_SPEF_DIR))/pwlc_$(1).spef \
@@ -45,7 +47,7 @@ $(LIBERTY_SPEFS) &: $(LIBERTY_DEF) scripts/liberty_extract.tcl
 	grep -q "^VIEW parasitics written" $(LIBERTY_WORK)/extract.log
 
 # view constraints: no driving cell on the clock ports, scan_en free
-$(LIBERTY_SDC): constraints/pwlc_func.sdc scripts/liberty_view_sdc.py
+$(LIBERTY_SDC): $(HANDOFF_SDC_STEM)_func.sdc scripts/liberty_view_sdc.py
 	$(PYTHON) scripts/liberty_view_sdc.py $< $@
 
 # One corner a session. With several corners loaded, every view takes the

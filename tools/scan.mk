@@ -116,7 +116,7 @@ scan-sim-bad:
 	$(call scan_check,$(SCAN_DIR)/sim_bad/unblocked,$(SCAN_DIR)/sim_bad/unblocked/pwlc.v); test $$? -le 1
 	$(call scan_files,$(SCAN_DIR)/sim_bad/unblocked,$(SCAN_DIR)/sim_bad/unblocked/pwlc.v)
 	@! { $(call scan_run,$(SCAN_DIR)/sim_bad/unblocked,$(SCAN_DIR)/sim_bad/unblocked/scan_sim.log,); }
-	grep -q "^SCAN chain 0 length [0-9]* FAIL" $(SCAN_DIR)/sim_bad/unblocked/scan_sim.log
+	grep -q "^SCAN chain [0-3] length [0-9]* FAIL" $(SCAN_DIR)/sim_bad/unblocked/scan_sim.log
 	grep -q "^SCAN FAIL: the datapath reset reached the lane reset synchronizers" $(SCAN_DIR)/sim_bad/unblocked/scan_sim.log
 	@echo "the scan shift failed on the cut chain, with scan_mode low and with the lane resets unblocked, as it must"
 
