@@ -11,10 +11,11 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: help clean model-test bench-signoff early-signoff ci
 help:
-	@echo "targets: ci signoff layout handoff own-checks density-deck eco-design eco-synth eco-layout eco-handoff eco-own-checks eqcheck-eco eco-density-deck model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
+	@echo "targets: ci signoff layout handoff own-checks density-deck eco-design eco-synth eco-layout eco-handoff eco-own-checks eqcheck-eco eco-density-deck g160-design g160-synth g160-layout g160-handoff g160-own-checks eqcheck-g160 g160-ci-flow model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
 
 SIGNOFF_CONFIG := signoff/pwlc.toml
 SIGNOFF_RAW_CONFIG := signoff/pwlc_raw.toml
+SIGNOFF_160_CONFIG := signoff/pwlc_160.toml
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 # reference model's own tests
@@ -29,6 +30,15 @@ bench-signoff:
 .PHONY: bench-signoff-raw
 bench-signoff-raw: eco-design
 	signoff run $(SIGNOFF_RAW_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/ci_function_raw
+
+# the lock and design checks of the 160 MHz grade. Its bench, mutants and
+# coverage are those of release 1.2 as long as the grade's RTL is the patched
+# copy's, so they run only where the two differ.
+.PHONY: bench-signoff-160
+bench-signoff-160: eco-design g160-design
+	if diff -r -q $(ECO_DESIGN)/rtl $(G160_DESIGN)/rtl; then only=lock,design; else only=$(SIGNOFF_ONLY); fi; \
+	  echo "grade checks: $$only"; \
+	  signoff run $(SIGNOFF_160_CONFIG) --only $$only --out build/signoff/ci_function_160
 
 # constraints and taps on the database placed by ci-flow
 early-signoff:
@@ -55,7 +65,7 @@ layout: synth
 OWN_CHECKS := check-floorplan-final check-scan scan-sim reset-sim check-utilization lane-timing clock-tree \
   cell-counts check-lef check-handoff-sdc check-liberty \
   check-floorplan-bad check-scan-bad scan-sim-bad reset-sim-bad check-utilization-bad lane-timing-bad clock-tree-bad \
-  cell-counts-bad check-lef-bad check-handoff-sdc-bad check-liberty-bad pin-map-bad
+  cell-counts-bad check-lef-bad check-handoff-sdc-bad check-liberty-bad pin-map-bad clock-tree-lead-bad
 own-checks:
 	@passed=0; failed=0; \
 	for step in $(OWN_CHECKS); do \
@@ -66,11 +76,11 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# every sign-off check and the project's own scripts, for release 1.1 and
-# then for the raw-output ECO built on it; the verdict is each sign-off
-# run's last line and the own checks' counts. The hand-off views
-# and the pin map are built first, since sign-off holds the committed copies
-# to them.
+# every sign-off check and the project's own scripts, for release 1.1, the
+# raw-output ECO built on it (release 1.2) and the 160 MHz grade (release
+# 1.3); the verdict is each sign-off run's last line and the own checks'
+# counts. The hand-off views and the pin map are built first, since sign-off
+# holds the committed copies to them.
 signoff: layout
 	$(MAKE) --no-print-directory handoff pin-map
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pwlc; status=$$?; \
@@ -79,8 +89,14 @@ signoff: layout
 	$(MAKE) --no-print-directory eqcheck-eco-synth; proof=$$?; \
 	signoff run $(SIGNOFF_RAW_CONFIG) --out build/signoff/pwlc_raw; raw=$$?; \
 	$(MAKE) --no-print-directory eco-own-checks; raw_own=$$?; \
-	echo "release 1.1: sign-off $$status, own checks $$own; ECO: build $$eco, eqcheck $$proof, sign-off $$raw, own checks $$raw_own"; \
-	test $$status -eq 0 && test $$own -eq 0 && test $$eco -eq 0 && test $$proof -eq 0 && test $$raw -eq 0 && test $$raw_own -eq 0
+	$(MAKE) --no-print-directory g160-layout g160-handoff; grade=$$?; \
+	$(MAKE) --no-print-directory eqcheck-g160 G160_NETLIST=$(G160_SYN_DIR)/pwlc.v; grade_proof=$$?; \
+	signoff run $(SIGNOFF_160_CONFIG) --out build/signoff/pwlc_160; grade_signoff=$$?; \
+	$(MAKE) --no-print-directory g160-own-checks; grade_own=$$?; \
+	echo "release 1.1: sign-off $$status, own checks $$own; ECO: build $$eco, eqcheck $$proof, sign-off $$raw, own checks $$raw_own;" \
+	  "160 MHz grade: build $$grade, eqcheck $$grade_proof, sign-off $$grade_signoff, own checks $$grade_own"; \
+	test $$status -eq 0 && test $$own -eq 0 && test $$eco -eq 0 && test $$proof -eq 0 && test $$raw -eq 0 && test $$raw_own -eq 0 \
+	  && test $$grade -eq 0 && test $$grade_proof -eq 0 && test $$grade_signoff -eq 0 && test $$grade_own -eq 0
 
 # the kit's density deck, which the block's sign-off leaves to the chip's
 # (signoff/pwlc.toml, [decks]): the drc check alone, from a copy of the
@@ -101,6 +117,23 @@ eco-density-deck:
 	sed 's/^density = false .*/density = true/' $(SIGNOFF_RAW_CONFIG) > build/signoff/pwlc_raw_density.toml
 	grep -qx 'density = true' build/signoff/pwlc_raw_density.toml
 	signoff run build/signoff/pwlc_raw_density.toml --only drc --out build/signoff/raw_density
+
+# The grade must drop into release 1.2's place on the chip, so its abstract
+# must have 1.2's outline, pins and pin shapes. The check must fail on 1.2's
+# abstract with the core_clk pin moved by one track.
+.PHONY: g160-compare-lef g160-compare-lef-bad
+g160-compare-lef:
+	$(PYTHON) scripts/compare_lef.py handoff/raw/pwlc.lef $(G160_HANDOFF)/pwlc.lef
+
+g160-compare-lef-bad:
+	mkdir -p $(G160_CHECKS)
+	sed 's/RECT  413.18 2142 413.38 2142.72 ;/RECT  413.66 2142 413.86 2142.72 ;/' handoff/raw/pwlc.lef > $(G160_CHECKS)/moved_pin.lef
+	! cmp -s handoff/raw/pwlc.lef $(G160_CHECKS)/moved_pin.lef
+	! $(PYTHON) scripts/compare_lef.py handoff/raw/pwlc.lef $(G160_CHECKS)/moved_pin.lef > $(G160_CHECKS)/compare_lef_bad.out
+	cat $(G160_CHECKS)/compare_lef_bad.out
+	grep -q "^DIFFERS pin core_clk differs" $(G160_CHECKS)/compare_lef_bad.out
+	test "$$(grep -c '^DIFFERS' $(G160_CHECKS)/compare_lef_bad.out)" -eq 1
+	@echo "the abstract comparison broke on the moved core_clk pin, as it must"
 
 # The raw-output ECO works on a copy of the frozen RTL, bench and design
 # file, with the patches in eco/ applied; rtl/ and tb/ stay as released. The
@@ -126,7 +159,7 @@ $(ECO_DESIGN)/design.json: $(ECO_SOURCES)
 
 # every CI step in turn; a failed step fails the whole run, after the others have run
 CI_STEPS := model-test bench-signoff bench-signoff-raw ci-flow check-reset-structure check-utilization-bad pin-map-bad equiv-ci \
-  early-signoff
+  early-signoff bench-signoff-160 g160-ci-flow eqcheck-g160 g160-early-signoff
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
