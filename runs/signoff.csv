@@ -14,6 +14,21 @@ pwlc,setup_slack_ns,0.527399
 pwlc,synth_cells,31778
 pwlc,timed_endpoints,27757
 pwlc,wire_length_um,2.60502e+06
+pwlc_160,bench_latency_cycles,12
+pwlc_160,bench_samples_per_cycle,4
+pwlc_160,cell_area_um2,671359
+pwlc_160,core_area_um2,2.79713e+06
+pwlc_160,die_area_um2,2.86953e+06
+pwlc_160,excepted_endpoints,2875
+pwlc_160,exceptions,14
+pwlc_160,hold_slack_ns,0.058218
+pwlc_160,max_delays_ns,6.25
+pwlc_160,period_ns,6.25
+pwlc_160,power_mw,86.4687
+pwlc_160,setup_slack_ns,0.119145
+pwlc_160,synth_cells,32865
+pwlc_160,timed_endpoints,27808
+pwlc_160,wire_length_um,2.64064e+06
 pwlc_raw,bench_latency_cycles,12
 pwlc_raw,bench_samples_per_cycle,4
 pwlc_raw,cell_area_um2,661039
