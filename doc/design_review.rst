@@ -336,3 +336,138 @@ edge 9 (``raw_9``) acts only while ``dec_valid`` is low, where the
 specification defines no output, so a flag that lost its clear would pass
 the bench. The zero-delay simulations always switch at the sixth edge, so
 the seventh is allowed but never seen.
+
+160 MHz grade (release 1.3)
+---------------------------
+
+The plan's section on the 160 MHz grade was reviewed before the grade's
+design work from the requirements, the plan and the grade's limits, with
+the budgets worked through at 6.25 ns. That review found S1 to S5 (these ids
+belong to this table and are not the specification's S1 to S3 above). The
+written plan section was then reviewed once more, from the requirements and
+the plan alone, which found G1 to G7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The SRAM read budget left out the uncertainty: 6.25 - 5.59
+       (5.32 x 1.05) - 0.1875 - 0.34 (register setup) leaves 0.13 ns, not
+       0.35 ns. With the macro clock on time, OCV on the unshared clock
+       paths and the 30 um wire leave +0.06 ns, and a macro clock 0.1 ns
+       late fails by 0.04 ns. No logic sits on the path, so neither sizing
+       nor RTL recovers it.
+     - medium
+     - Budget restated as 0.13 ns. Each macro's clock pin arrives at least
+       0.2 ns before the clock pins of its port A and B output registers at
+       the slow corner, inside the 0.6 ns skew budget. The grade's post-tree
+       hook puts a buffer ahead of every output register that is early, and
+       the clock tree figures measure the lead.
+     - sign-off ``slack`` on the grade's layout; ``make g160-clock-tree``
+       (lead held to 0.2 ns between midpoints)
+   * - S2
+     - Retiming inside a stage read as synthesis retiming: registers moved
+       into a multiplier have no RTL counterpart and no reset value, so
+       equivalence fails.
+     - medium
+     - Synthesis retiming stays off. A register that must move is moved in
+       the grade's RTL patch, which keeps every port cycle-exact.
+     - sign-off ``equiv`` and ``rtl`` on the grade; ``make eqcheck-g160``
+       in CI
+   * - S3
+     - The bench drives its clocks at 7.1428 ns, so the grade's workload
+       would give 140 MHz activity, about 12.5% low power and IR, and the
+       160 : 25 clock ratio would never be simulated.
+     - not a fault
+     - No change to the bench: it takes its period from ``+period_ns``,
+       which the sign-off adds to every run from the design file's first
+       clock, 6.25 ns in the grade's design file.
+     - the grade's bench logs print a ``core_clk`` period of 6.2500 ns;
+       sign-off ``bench``
+   * - S4
+     - Nothing held the outline and pins to release 1.2's: an outline of
+       1,340.0 x 2,142.72 um passes the die-area goal, and a lane pin one
+       track off passes sign-off.
+     - low
+     - The grade's ``[frozen]`` table starts from release 1.2's routed
+       layout and keeps ports, pins, pin order and outline. Its LEF is
+       compared with 1.2's.
+     - sign-off ``frozen`` on the grade; the LEF comparison in
+       ``runs/g160.rst``
+   * - S5
+     - The rule for paths that become short was wrong: a path fails at
+       6.25 ns where its slack at 7.14 ns is under 0.87 ns, not "within
+       0.9 ns of the worst".
+     - low
+     - Rule restated.
+     - the paths under 0.87 ns in release 1.2, by unit, with their slack in
+       the grade's placement (``runs/g160.rst``)
+   * - G1
+     - The output budget of 2.86 ns leaves out the clock insertion: with
+       the output delay counted from the ``core_clk`` pin, the 2.7 ns
+       insertion limit leaves 0.16 ns, less than a flip-flop's
+       clock-to-output delay.
+     - not a fault
+     - Every port budget counts from the mean clock arrival at the block's
+       registers, which the chip balances its own registers to
+       (integration notes, Port budgets). The plan now says so. Sign-off
+       times each output register with its own clock arrival, so the
+       latest one is covered.
+     - sign-off ``slack`` (outputs, func, slow)
+   * - G2
+     - The 5.32 ns clock to data holds for a macro clock slew of 0.1 to
+       0.19 ns. At 0.35 ns it is 5.38 ns and the +0.06 ns margin is gone.
+     - medium
+     - The macro clock pins are driven by leaf buffers of the core tree,
+       within the kit's clock slew limits. The margin is taken from the
+       timed path with the slew that extraction gives, not from the plan's
+       figure.
+     - sign-off ``slack`` (every SRAM read path, slow, extracted)
+   * - G3
+     - The lane window carried over from 140 MHz was built on about 0.1 ns
+       of setup. With the scan flop's 0.34 ns, the setup side at 160 MHz
+       leaves 1.3 - 0.1875 - 0.34 = 0.77 ns for the clock path's excess
+       over the data path.
+     - low
+     - The plan's lane budget states 0.77 ns.
+     - sign-off ``slack`` (lane inputs at 4.95 ns); ``make
+       g160-lane-timing``
+   * - G4
+     - The SRAM input budget names addresses and data only. ``B_WEN`` and
+       ``B_MEN`` have 0.31 to 0.97 ns of setup and 0.37 / 0.18 ns of hold,
+       and the clock's lead moves that window rather than shortening it.
+     - low
+     - The plan's SRAM input row names the port B controls and says that
+       the lead shifts the window.
+     - sign-off ``slack`` (setup and hold at every macro input, both
+       corners)
+   * - G5
+     - Utilization has no ceiling for the grade, and sizing for the short
+       paths could fill the channels unnoticed.
+     - low
+     - The grade is held to the release's floorplan rules, and its
+       utilization is reported against the release's 51.8%.
+     - ``make g160-own-checks`` (utilization, floorplan)
+   * - G6
+     - ``[frozen]`` keeps ports, pins, pin order and outline only, so a
+       moved macro or a changed grid would pass.
+     - low
+     - The macros are placed by the release's script and held to their
+       planned places and orientations by the floorplan check. The grid's
+       supply pins are part of the LEF, which is compared with 1.2's.
+     - ``make g160-own-checks`` (floorplan on the final DEF); the LEF
+       comparison in ``runs/g160.rst``
+   * - G7
+     - The FIFO margin is counted in cycles, but drift and lane skew are
+       times: each cycle covers 6.25 ns instead of 7.14 ns.
+     - low
+     - The integration notes give the alignment range in ns at 160 MHz
+       (markers up to 2 core cycles apart, 12.5 ns). The requirements give
+       no drift figure, so none is tested beyond the bench's lane phases.
+     - ``align`` at 6.25 ns (sign-off ``bench``)

@@ -686,3 +686,125 @@ The Makefile exports ``FLOW_HOME`` and ``PDK_ROOT`` (``/opt/orfs/flow`` and
        into ``doc/pin_map.rst``
    * - ``make handoff-commit``, ``make handoff-liberty-commit``
      - copies of the text views into ``handoff/``
+
+160 MHz speed grade (release 1.3)
+---------------------------------
+
+Release 1.3 runs ``core_clk`` and ``fclk0`` to ``fclk3`` at 160 MHz, for a
+converter that samples at 640 MS/s. It is a new layout of release 1.2's
+design in the same floorplan, with the same function (``CTRL.raw``
+included), registers, latency of 12 cycles, pins and outline. What the
+rest of these notes describes holds for it, apart from what this section
+lists, but their measured figures belong to the 140 MHz layout. The
+grade's own figures come from its sign-off run and the checks named below,
+and are not given here yet.
+
+Clocks
+~~~~~~
+
+``core_clk`` and the four ``fclkN`` have a period of 6.25 ns, with 0.1875 ns
+of setup uncertainty (3%) and 50 ps of hold uncertainty. ``core_clk`` is
+still the converter's sampling clock divided by four. ``ring_clk`` stays at
+25 MHz, and in test all six pins are still driven from one 25 MHz source.
+
+The trees keep the targets of release 1.1: ``core_clk`` insertion at most
+2.7 ns and skew at most 0.6 ns over all sinks, ``fclkN`` insertion at most
+1.2 ns and a capture spread of at most 350 ps. The trees are new, so the
+mean arrivals in the table of the 140 MHz layout do not hold for the
+grade. The chip balances the decimation filter's clock and the ring
+neighbours' clocks to the grade's own mean arrivals, which its sign-off
+``clocks`` check gives, and ``make clock-tree`` and ``make lane-timing`` on
+its layout give its insertion delays, skew and lane spreads.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - budget
+     - counted from
+   * - ``lane0_data`` to ``lane3_data``
+     - func
+     - ``fclk0`` to ``fclk3``
+     - valid from 1.3 ns before to 1.3 ns after the rising edge (input
+       delay 4.95 ns max, 1.3 ns min)
+     - the ``fclkN`` edge at its pin
+   * - ``dec_data0`` to ``dec_data3``, ``dec_valid``
+     - func
+     - ``core_clk``
+     - output delay 3.2 ns max, 0 min
+     - mean arrival at the registers
+   * - ``ring_in_data``, ``ring_in_valid``, ``ring_out_data``,
+       ``ring_out_valid``
+     - func
+     - ``ring_clk``
+     - 20 ns max, 0 min, as before
+     - mean arrival at the registers
+   * - ``scan_in``, ``scan_out``
+     - func
+     - the chain's clock
+     - 3.125 ns max, 0 min (idle)
+     - mean arrival at the registers
+   * - ``rst_n``
+     - func
+     - none
+     - asynchronous
+     -
+   * - every port but the clocks and ``scan_mode``
+     - scan
+     - the port's domain
+     - 10 ns max, 0 min, at 25 MHz, as before
+     - mean arrival at the registers
+
+The lane window is the same in nanoseconds as at 140 MHz, so the converter
+and the chip's lane wiring need nothing new. The filter keeps its 3.2 ns,
+and the block's own part of the cycle shrinks from 3.73 ns to
+6.25 - 3.2 - 0.1875 = 2.86 ns. For the tone model, ``FREQ`` for a tone of
+frequency ``f`` is now ``f / 640 MHz * 2^32`` (interface specification,
+Pin timing of the 160 MHz grade).
+
+Power
+~~~~~
+
+Power scales with the clock. On the same workload we estimate about 87 mW
+(release 1.2's 75.86 mW in run ``raw_whole3``, times 160 / 140), about
+72 mA from the supply. The testbench runs the workload at the sign-off's
+period, so the grade's sign-off ``power`` check measures the figure at
+160 MHz, and its ``ir`` check gives the static IR drop. We expect the drop
+to stay far under 3% (release 1.2: 0.080% on VDD). The chip's share of the
+3% is then worked out from the grade's figure, in the same way as for the
+140 MHz layout above.
+
+Abstract and views
+~~~~~~~~~~~~~~~~~~
+
+The grade's abstract has the same pins and outline as release 1.2's
+(``handoff/raw/pwlc.lef``), which are those of release 1.1, so the pin map
+above holds and the block drops into the same place on the chip. Its
+sign-off ``frozen`` check holds ports, pins, pin order and outline to
+release 1.2's routed layout, and the grade's run record compares the two
+abstracts.
+
+The text views are committed in ``handoff/g160/``: the abstract
+``pwlc.lef``, the timing models ``pwlc_slow.lib``, ``pwlc_typ.lib`` and
+``pwlc_fast.lib``, and the constraints ``pwlc_func.sdc`` and
+``pwlc_scan.sdc``. The GDS, DEF, netlists and SPEF are built, not
+committed. The grade's netlist has its own buffers and repair cells, and
+its hand-off constraints name reference registers in it, so its
+constraints, netlist and SPEF go together and must not be mixed with
+release 1.2's. Note that release 1.2's slow model gives ``core_clk`` a
+minimum period of 6.622 ns, so a chip that clocks the block at 160 MHz
+must take the grade's views.
+
+Scan
+~~~~
+
+The grade has the 5,308 flip-flops of release 1.2 on the same 13 chains,
+each in one clock domain, and its scan constraints are those of the
+release. The chains are stitched by location on the grade's own placement,
+so their lengths come from ``make check-scan`` on its layout, and test
+patterns must be made from the grade's routed netlist.

@@ -109,6 +109,60 @@ driven from one 25 MHz source. Shift runs all domains together, and capture
 pulses one domain's clock at a time, so that no path between domains is
 launched and captured by the same pulse.
 
+Pin timing of the 160 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is a speed grade of release 1.2. ``core_clk`` and ``fclk0`` to
+``fclk3`` run at 160 MHz, so the converter samples at 640 MS/s. The
+ports, registers and formats on this page, and every count in cycles or
+edges (latency, table timing, the switch of ``CTRL.raw``, the updater's
+schedule, reset lengths), hold unchanged. Only the pin timing changes.
+Budgets at the outputs, the ring ports and the scan ports are counted from
+the clock's mean arrival at the block's registers, and lane budgets from
+the ``fclkN`` edge at its own pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 140 MHz (releases 1.1, 1.2)
+     - 160 MHz (release 1.3)
+   * - ``core_clk``, ``fclk0`` to ``fclk3`` period
+     - 7.1428 ns
+     - 6.25 ns
+   * - setup / hold uncertainty of those clocks
+     - 0.2143 / 0.05 ns
+     - 0.1875 / 0.05 ns
+   * - lane data valid at the pins
+     - 1.3 ns before to 1.3 ns after the rising ``fclkN`` edge
+     - the same
+   * - lane input delay, max / min
+     - 5.8428 / 1.3 ns
+     - 4.95 / 1.3 ns
+   * - ``dec_data0`` to ``dec_data3``, ``dec_valid`` output delay, max / min
+     - 3.2 / 0 ns
+     - 3.2 / 0 ns
+   * - time from the mean ``core_clk`` arrival to the east pins
+     - 3.73 ns
+     - 2.86 ns
+   * - ``ring_in_*`` input delay, ``ring_out_*`` output delay, max / min,
+       at 25 MHz
+     - 20 / 0 ns
+     - 20 / 0 ns
+   * - ``scan_in``, ``scan_out`` in functional mode (idle), max / min
+     - 3.5714 / 0 ns
+     - 3.125 / 0 ns
+   * - every port in scan shift, at 25 MHz, max / min
+     - 10 / 0 ns
+     - 10 / 0 ns
+   * - ``rst_n``
+     - asynchronous, low for at least 160 ns
+     - the same
+
+``FREQ`` is a phase step per converter sample, so a tone of frequency
+``f`` needs ``FREQ = f / 640 MHz * 2^32`` in this grade, against
+``f / 560 MHz * 2^32`` at 140 MHz.
+
 Sample and output formats
 -------------------------
 

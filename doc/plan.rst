@@ -751,6 +751,191 @@ filler cells, the added flip-flops and any added leaf buffers are its only
 exceptions. Its own goals are no start cell moved and at most 200 cells
 added.
 
+160 MHz speed grade (release 1.3)
+---------------------------------
+
+Release 1.3 is a faster grade of release 1.2. ``core_clk`` and ``fclk0`` to
+``fclk3`` run at 160 MHz (6.25 ns) instead of 140 MHz (7.1428 ns), so the
+converter samples at 640 MS/s. The function is that of release 1.2,
+``CTRL.raw`` included, with the same registers, the latency of 12 cycles
+and four samples a cycle. ``ring_clk`` and scan shift stay at 25 MHz. Pins,
+outline (1,339.2 x 2,142.72 um), macro placement and power grid are those
+of release 1.2, so the grade drops into the same place on the chip.
+
+The grade is not an ECO. It is a full implementation of release 1.2's RTL
+(``rtl/`` with ``eco/rtl.patch`` applied) at the new period, with its own
+placement, clock trees and routing.
+
+.. list-table:: What stays and what changes
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - ``core_clk``, ``fclk0`` to ``fclk3``
+     - 140 MHz, setup uncertainty 0.2143 ns
+     - 160 MHz, setup uncertainty 0.1875 ns
+   * - ``ring_clk``, scan shift
+     - 25 MHz
+     - 25 MHz
+   * - function, registers, latency, throughput
+     - interface specification
+     - the same
+   * - RTL
+     - ``rtl/`` with ``eco/rtl.patch``
+     - the same, with any RTL patch of the grade in ``grade160/``
+   * - pins, outline, macros, grid
+     - scripts of release 1.1
+     - the same scripts, the same result
+   * - placement, clock trees, routing, decap and fill
+     - release 1.1's layout, edited by the ECO
+     - the grade's own, in ``build/g160``
+   * - constraints
+     - ``constraints/pwlc_func.sdc``, ``pwlc_scan.sdc``
+     - ``constraints/pwlc_160_func.sdc``, ``pwlc_160_scan.sdc`` (scan as
+       before)
+   * - sign-off
+     - ``signoff/pwlc_raw.toml``
+     - ``signoff/pwlc_160.toml`` with the limits
+       ``signoff/pwlc_160.limits.toml``
+   * - utilization of the core less the keep-out
+     - about 52%
+     - may rise above 52% inside the same outline
+   * - power on the workload
+     - 75.86 mW (run ``raw_whole3``)
+     - about 87 mW, estimate
+
+Budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+The budgets below are at the slow corner with 5% OCV, as in the timing
+budgets of the 140 MHz design. The clock trees keep the targets of release
+1.1: ``core_clk`` insertion at most 2.7 ns and skew at most 0.6 ns over
+all sinks, ``fclkN`` insertion at most 1.2 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - any ``core_clk`` register to register
+     - 6.25 - 0.1875 = 6.06 ns, 12.5% less than the 6.93 ns at 140 MHz
+   * - SRAM read to the port A and B output registers (edge 3 to 4)
+     - 6.25 - 0.1875 - 5.59 - 0.34 (setup) leaves 0.13 ns for the wire,
+       OCV on the clock paths and skew, with the macro clock at least
+       0.2 ns ahead of those registers (below)
+   * - SRAM inputs
+     - hold of 0.85 / 0.34 ns (slow / fast) on addresses, 1.03 / 0.40 ns
+       on port B data and mask and 0.37 / 0.18 ns on ``B_WEN`` and
+       ``B_MEN``, as at 140 MHz. The setup window in which the delayed
+       inputs must arrive is 0.89 ns shorter, and the controls need up to
+       0.97 ns of setup. The macro clock's lead moves the window earlier
+       without shortening it.
+   * - interpolation and gain, edges 5 to 11
+     - 6.06 ns a stage. Each stage keeps its place in the pipeline.
+   * - updater
+     - 6.06 ns, every path single-cycle
+   * - lane capture
+     - data valid 1.3 ns either side of the ``fclkN`` edge at the pins,
+       as before, so the input delay is 6.25 - 1.3 = 4.95 ns at most and
+       1.3 ns at least. With 0.34 ns of setup at the capture flops, the
+       clock path may exceed the data path by at most 1.3 - 0.1875 - 0.34
+       = 0.77 ns. Spread at most 350 ps, ``fclkN`` insertion at most
+       1.2 ns.
+   * - outputs
+     - 6.25 - 3.2 - 0.1875 = 2.86 ns from the mean clock arrival at the
+       block's registers, which the chip balances its own registers to, to
+       the east pins (3.73 ns at 140 MHz). Each output register is timed
+       with its own arrival.
+   * - crossings and ``rst_n``
+     - every maximum delay of one core period becomes 6.25 ns. Margins
+       counted in cycles, in the synchronizers and the FIFOs, stay as
+       they are.
+   * - idle scan ports, mode ``func``
+     - 3.125 ns each way, half the period
+   * - ring, scan
+     - 20 ns of the 40 ns period each way, and 10 ns each way in shift
+       at 25 MHz, as before
+
+A path loses 7.1428 - 6.25 = 0.893 ns of period and gains 0.2143 - 0.1875 =
+0.027 ns of uncertainty, so it fails at 160 MHz when its setup slack in
+release 1.2 is under 0.87 ns. Release 1.2's worst path had +0.521 ns (run
+``raw_whole3``) and needs about 0.35 ns more. We follow these paths from
+synthesis through routing.
+
+Sizing cannot help the SRAM read, because the path holds no logic. The
+macro's clock to data is 5.32 ns, 5.59 ns with the 5% derate, and the port
+A and B output registers are scan flip-flops with about 0.34 ns of setup at
+the slow corner. We close the path with the clock instead. Each macro's
+clock pin must arrive at least 0.2 ns before the clock pins of its own
+output registers (``u_bankN.read_4`` for port A, ``u_bankN.read_word`` for
+port B) at the slow corner, inside the 0.6 ns skew budget over all sinks,
+and those registers stay within 30 um of the data pins. With that lead, the
+OCV on the unshared clock paths and the 30 um wire leave +0.06 ns. With a
+lead of only 0.1 ns the path fails by 0.04 ns. In release 1.1 the SRAM pins
+already arrived 0.24 to 0.28 ns before the mean flip-flop arrival
+(``runs/clock_tree.txt``), but for the grade the lead is a target counted
+against each macro's own registers. The tree builder balances the macros
+with the registers beside them, and the grade's first routed layout had
+leads of only 0.08 to 0.19 ns. So the grade's post-tree hook
+(``flow/g160/cts_post.tcl``) puts a buffer ahead of every group of output
+registers on one leaf that is early, before hold repair. ``make clock-tree``
+(``scripts/layout_timing.py``) measures the lead between midpoints, since
+the budget above counts the derate on the clock paths apart, and
+``MACRO_LEAD=0.2`` holds it.
+
+The updater's four-slot schedule shares its multipliers between slots, so
+its paths are single-cycle. A multicycle path is allowed only where a proof
+or a bench assertion shows that its start point holds for the cycles
+given, and the constraints then carry that reason.
+
+Flow
+~~~~
+
+The grade is built in ``build/g160``, beside release 1.1 and the ECO, which
+both still build as before.
+
+1. ``make g160-design`` copies release 1.2's patched design
+   (``build/eco/design``) to ``build/g160/design`` and applies the patches
+   in ``grade160/``. ``grade160/design.patch`` sets the design file's clocks
+   to 6.25 ns and points it at ``flow/config_160.mk`` and
+   ``constraints/pwlc_160_func.sdc``. The testbench takes its period from
+   the sign-off's ``+period_ns``, the design file's first clock, so every
+   bench run, the power workload among them, runs at 160 MHz against the
+   25 MHz ring.
+2. ``make g160-synth`` synthesizes the copy with the release's script at
+   6.25 ns. Retiming is off, so every register of the netlist has its RTL
+   register and equivalence with the copy's RTL holds.
+3. ``make g160-place``, ``g160-cts``, ``g160-route`` and ``g160-layout``
+   run the release's layout flow on that netlist. ``flow/config_160.mk``
+   takes the release's ``flow/config.mk``, so the floorplan, pin, macro and
+   grid scripts are the same. Placement, clock trees, routing, decap and
+   fill are the grade's own.
+4. ``signoff/pwlc_160.toml`` signs the grade off under the locked limits of
+   ``signoff/pwlc_160.limits.toml``. Its ``[frozen]`` table starts from
+   release 1.2's routed layout and keeps ports, pins, pin order and
+   outline, but not placement or clock trees.
+
+The first synthesis at 6.25 ns (run ``g160_syn1``) gives 32,873 cells and
+5,308 flip-flops, against 32,593 cells and the same flip-flops in release
+1.2. Its layout estimate meets 6.25 ns with 0.12 ns to spare, and its worst
+path runs in the amplitude interpolation, from ``u_interp0.fa_7`` to
+``u_interp0.amp_g_hi_8``.
+
+The interpolation and gain stages are closed by sizing, synthesis at the
+new period and placement. We change the RTL only where a placed or routed
+run shows that no physical fix closes a path, and moving a register inside
+a stage counts as such a change. Each change keeps every port cycle-exact
+and is a patch of its own in ``grade160/``, applied to the patched copy.
+
+Area grows with sizing and buffering, and utilization may rise above 52%,
+since the outline stays as fixed at RTL freeze. Power scales with the
+clock, from 75.86 mW in release 1.2 (run ``raw_whole3``) to about 87 mW on
+the same workload, an estimate by scaling until the grade's sign-off
+``power`` check measures it. Static IR drop stays far under 3% (release
+1.2: 0.080%, run ``raw_whole3``), and the grade's ``ir`` check gives its
+figure.
+
 Verification
 ------------
 
