@@ -696,8 +696,8 @@ design in the same floorplan, with the same function (``CTRL.raw``
 included), registers, latency of 12 cycles, pins and outline. What the
 rest of these notes describes holds for it, apart from what this section
 lists, but their measured figures belong to the 140 MHz layout. The
-grade's own figures come from its sign-off run and the checks named below,
-and are not given here yet.
+grade's own figures below come from its sign-off run ``g160_whole2`` and its
+own checks on the layout ``g160_route3`` (``runs/g160.rst``).
 
 Clocks
 ~~~~~~
@@ -712,9 +712,46 @@ The trees keep the targets of release 1.1: ``core_clk`` insertion at most
 1.2 ns and a capture spread of at most 350 ps. The trees are new, so the
 mean arrivals in the table of the 140 MHz layout do not hold for the
 grade. The chip balances the decimation filter's clock and the ring
-neighbours' clocks to the grade's own mean arrivals, which its sign-off
-``clocks`` check gives, and ``make clock-tree`` and ``make lane-timing`` on
-its layout give its insertion delays, skew and lane spreads.
+neighbours' clocks to the grade's own mean arrivals in the table
+(sign-off ``clocks``, run ``g160_whole2``).
+
+.. list-table:: Mean clock arrival at the registers of the 160 MHz grade, in ns
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - 1.326
+     - 0.887
+     - 0.631
+   * - ``fclk0``
+     - 0.644
+     - 0.408
+     - 0.275
+   * - ``fclk1``
+     - 0.594
+     - 0.377
+     - 0.253
+   * - ``fclk2``
+     - 0.644
+     - 0.405
+     - 0.270
+   * - ``fclk3``
+     - 0.688
+     - 0.430
+     - 0.287
+   * - ``ring_clk``
+     - 0.432
+     - 0.280
+     - 0.192
+
+``core_clk`` reaches its latest sink 1.515 ns after the pin and spreads
+over 0.558 ns at the slow corner, because the SRAM output registers are
+clocked at least 0.2 ns after their macros. The lanes' capture spread is 7
+to 61 ps and their insertion 0.63 to 0.72 ns at the slow corner (``make
+g160-clock-tree`` and ``make g160-lane-timing``, ``runs/g160/``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -770,13 +807,11 @@ Pin timing of the 160 MHz grade).
 Power
 ~~~~~
 
-Power scales with the clock. On the same workload we estimate about 87 mW
-(release 1.2's 75.86 mW in run ``raw_whole3``, times 160 / 140), about
-72 mA from the supply. The testbench runs the workload at the sign-off's
-period, so the grade's sign-off ``power`` check measures the figure at
-160 MHz, and its ``ir`` check gives the static IR drop. We expect the drop
-to stay far under 3% (release 1.2: 0.080% on VDD). The chip's share of the
-3% is then worked out from the grade's figure, in the same way as for the
+Power scales with the clock. The grade takes 86.47 mW on the workload at
+160 MHz, about 72 mA from the supply (sign-off ``power``, run
+``g160_whole2``), against 75.86 mW for release 1.2 and the 87 mW that
+scaling predicted. Its static IR drop is 0.067% (0.81 mV, sign-off ``ir``),
+so the chip's share of the 3% is worked out in the same way as for the
 140 MHz layout above.
 
 Abstract and views
@@ -805,6 +840,7 @@ Scan
 
 The grade has the 5,308 flip-flops of release 1.2 on the same 13 chains,
 each in one clock domain, and its scan constraints are those of the
-release. The chains are stitched by location on the grade's own placement,
-so their lengths come from ``make check-scan`` on its layout, and test
-patterns must be made from the grade's routed netlist.
+release. The chains are stitched by location on the grade's own placement:
+four lane chains of 121 flops, the ring's of 208 and eight core chains of
+577 (``make g160-own-checks``). Test patterns must be made from the grade's
+routed netlist.

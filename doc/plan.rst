@@ -916,7 +916,7 @@ both still build as before.
    release 1.2's routed layout and keeps ports, pins, pin order and
    outline, but not placement or clock trees.
 
-The first synthesis at 6.25 ns (run ``g160_syn1``) gives 32,873 cells and
+The first synthesis at 6.25 ns (run ``g160_syn1``) gives 32,865 standard cells and
 5,308 flip-flops, against 32,593 cells and the same flip-flops in release
 1.2. Its layout estimate meets 6.25 ns with 0.12 ns to spare, and its worst
 path runs in the amplitude interpolation, from ``u_interp0.fa_7`` to

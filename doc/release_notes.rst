@@ -1,6 +1,142 @@
 pwlc release notes
 ==================
 
+Release 1.3
+-----------
+
+.. list-table::
+   :header-rows: 0
+
+   * - version
+     - 1.3, the 160 MHz grade of release 1.2
+   * - commit
+     - the release commit below
+   * - layout
+     - ``g160_route3``: release 1.2's patched RTL synthesized at 6.25 ns and
+       laid out by the release's flow with the grade's settings
+       (``flow/config_160.mk``, ``flow/g160/``), ``make g160-layout``
+   * - RTL
+     - release 1.2's (``rtl/`` with ``eco/rtl.patch``), unchanged;
+       ``grade160/design.patch`` sets the design file's clocks to 6.25 ns
+   * - what changed
+     - ``core_clk`` and ``fclk0`` to ``fclk3`` at 160 MHz; function,
+       registers, latency, pins and outline as in release 1.2
+   * - whole sign-off run
+     - ``g160_whole2`` (``signoff run signoff/pwlc_160.toml --record``)
+   * - sign-off command
+     - signoff 1.6d
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+The converter family gains a 640 MS/s member, so the corrector runs at
+160 MHz. The grade drops into release 1.2's place on the chip: its
+abstract has the same outline, pins and pin shapes (``make
+g160-compare-lef``), and sign-off ``frozen`` holds ports, pins, pin order
+and outline to release 1.2's routed layout. Everything else is a new
+implementation in ``build/g160``. The plan's section on the grade derives
+the budgets at 6.25 ns, the interface specification gives the pin timing
+at 160 MHz, and the integration notes say what the chip sees differently.
+The plan was reviewed for the grade (S1 to S5, G1 to G7 in the design
+review).
+
+The SRAM read path holds no logic and has only 0.13 ns to spare at
+6.25 ns, so it is closed by the clock: each macro's clock pins arrive at
+least 0.2 ns before those of its output registers, which the grade's
+post-tree hook sees to and ``make g160-clock-tree`` measures. No RTL
+change was needed, and synthesis retimes nothing. The run record is
+``runs/g160.rst``.
+
+Figures
+~~~~~~~
+
+From run ``g160_whole2`` and the own checks on ``g160_route3``; release
+1.2's from ``raw_whole3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit at 160 MHz
+     - release 1.2 (140 MHz)
+     - release 1.3 (160 MHz)
+   * - throughput, latency
+     - 4 samples a cycle; at most 13 cycles
+     - 4.000; 12
+     - 4.000; 12
+   * - bench runs, at the design file's period
+     - all pass
+     - 12 of 12 at 7.1428 ns
+     - 12 of 12 at 6.25 ns
+   * - mutants; coverage
+     - 85% and 70%; 90%
+     - 100%, 100%; 99.7%, 99.7%
+     - 100%, 100%; 99.7%, 99.7%
+   * - setup slack (func, slow)
+     - 0 ns
+     - +0.521 ns
+     - +0.119 ns
+   * - hold slack (scan, fast)
+     - 0 ns
+     - +0.052 ns
+     - +0.058 ns
+   * - synthesized cells; placed without ties and fill
+     - figure only
+     - 32,593; 36,972
+     - 32,865; 38,370
+   * - standard-cell area without fill; utilization
+     - figure only
+     - 661,040 um2; 51.8%
+     - 671,359 um2; 52.2%
+   * - power on the workload
+     - figure only
+     - 75.86 mW
+     - 86.47 mW
+   * - static IR drop
+     - at most 3% a rail
+     - 0.080%
+     - 0.067%
+   * - core_clk insertion, skew
+     - 2.7 ns, 0.6 ns
+     - 1.847 ns, 0.542 ns
+     - 1.515 ns, 0.558 ns
+   * - SRAM macro clock lead over its output registers (slow)
+     - at least 0.2 ns
+     - 0.208 to 0.247 ns (no limit)
+     - 0.200 to 0.325 ns
+   * - lane capture spread, fclk insertion (slow)
+     - 350 ps, 1.2 ns
+     - 16 to 50 ps, 0.69 to 0.88 ns
+     - 17 to 61 ps, 0.63 to 0.72 ns
+   * - scan
+     - every flop on a chain, shift through all
+     - 5,308 flops
+     - 5,308 flops, chains of 121, 208 and 577, all shift
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make g160-handoff`` builds the grade's views into ``build/g160/handoff/``,
+and the text views are committed in ``handoff/g160/``, which ``rebuilt``
+holds to a fresh build. The LEF has release 1.2's outline, pins, pin
+shapes and obstructions, but its pins' antenna figures are the grade's own.
+A chip at 160 MHz must take the grade's views together: release 1.2's slow
+model gives ``core_clk`` a minimum period of 6.622 ns. The lane timing
+sheet, clock tree figures and cell counts are in ``runs/g160/``.
+
+Not checked
+~~~~~~~~~~~
+
+As for release 1.2, and in addition: the density deck was not run on the
+grade's GDS, and eqcheck of the final netlist against the RTL was
+undecided in 30 minutes on 6 compare points (proved as a chain through the
+grade's synthesis instead). The ``core_clk`` skew has 42 ps of margin, and
+``u_bank0.u_even``'s clock lead is at its limit.
+
 Release 1.2
 -----------
 

@@ -224,6 +224,76 @@ file.
      - 0
      - as above
      - as above
+   * - ``fresh3``: ``make signoff`` from a fresh clone of ``ef1608d`` with an
+       empty build folder, 82 minutes, four threads a step
+     - ``ef1608d``
+     - 1.1 rebuilt and signed off (PASS, 30 passed, ``lock`` N/A outside
+       the workspace), own checks 23 of 23; 1.2 rebuilt, eqcheck chain
+       proved, own checks 23 of 23, sign-off FAIL on ``equiv`` alone (93
+       registers undecided at 733 s under load)
+     - +0.527 and +0.521
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - as released
+     - as released
+   * - ``raw_equiv1``: ``pwlc_raw --only equiv`` with the time limits
+       doubled
+     - ``cd532ad``
+     - ``equiv`` PASS in 344 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as released
+     - as released
+   * - ``g160_syn1``: synthesis of the 160 MHz grade at 6.25 ns
+     - ``3876035``
+     - synthesis
+     - +0.12 (synthesis estimate)
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 32,865 and 8 macros
+     - 520,365 (cells without macros)
+   * - ``g160_route1``: the grade with the release's settings; sign-off
+       ``g160_slack1``
+     - ``e85204f`` less the grade's post-tree hook
+     - GDS; sign-off ``slack`` PASS, ``electrical`` FAIL (fanout 10 on
+       ``fclk1``'s pin buffer)
+     - +0.111
+     - 0.000
+     - +0.059 (fast)
+     - none
+     - 0 (router)
+     - not counted
+     - not counted
+   * - ``g160_route2``: clock pin net split; sign-off ``g160_whole1``
+     - ``e85204f``
+     - GDS; 30 checks passed, ``rebuilt`` and ``record`` failed (no views
+       or rows yet); macro lead 0.080 to 0.194 ns, under the 0.2 ns target
+     - +0.167
+     - 0.000
+     - +0.059 (fast)
+     - none
+     - 0
+     - not counted
+     - not counted
+   * - ``g160_route3``: read lead buffers; sign-off ``g160_whole2``
+       (``--record``)
+     - ``0a8c1eb``, record ``e5ec08c``
+     - GDS; SIGNOFF PASS, 31 passed; macro lead 0.200 to 0.325 ns, skew
+       0.558 ns; own checks 26 of 26
+     - +0.119
+     - 0.000
+     - +0.058 (fast)
+     - none
+     - 0
+     - 38,370 placed without ties and fill, 41,165 with them
+     - 671,359
 
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
@@ -242,7 +312,12 @@ is the record of the ECO, and ``raw_whole1_signoff.txt`` to
 ``raw_whole3_signoff.txt`` and ``raw_density1_signoff.txt`` its sign-off
 output, and ``release4_signoff.txt`` to ``release6_signoff.txt`` those of the
 release runs of 1.2; ``raw/`` holds its lane timing sheet, clock tree figures and cell
-counts. ``cell_counts.txt`` gives the cells by unit and by kind of
+counts. ``g160.rst`` is the record of the 160 MHz grade, with
+``g160_whole2_signoff.txt`` its sign-off output, ``g160/`` its lane timing
+sheet, clock tree figures and cell counts, and ``g160_final.png`` its
+picture (``make g160-pnr G160_TARGET=picture-final
+PICTURE_FINAL=runs/g160_final.png``). ``signoff.csv`` holds
+``g160_whole2``'s figures for ``pwlc_160``. ``cell_counts.txt`` gives the cells by unit and by kind of
 ``route3`` (``make cell-counts``). ``lane_timing.txt`` and
 ``clock_tree.txt`` are copies of what ``make lane-timing`` and
 ``make clock-tree`` wrote for ``route2``; on ``route3`` they wrote the same

@@ -1,81 +1,101 @@
 # pwlc
 
-pwlc is the piecewise-linear corrector of a 560 MS/s, 12-bit, four-way
-interleaved digitizer, with the four-lane source-synchronous capture from
-its sub-converters. Every 140 MHz core cycle it takes one sample from each
-lane, looks up offset and gain in a 32 x 16 grid indexed by amplitude and
-slope, interpolates them bilinearly and delivers four corrected 14-bit
-samples, 12 cycles later. A least-squares updater refines the grid from a
-calibration tone, and the host loads and reads the tables over a register
-ring. The block is built in IHP SG13G2 from RTL to GDS, with eight two-port
-SRAMs, and goes to the chip as a hard partition.
+pwlc is the piecewise-linear corrector of a four-way interleaved digitizer,
+with the four-lane source-synchronous capture from its sub-converters. Every
+core cycle it takes one sample from each lane, looks up offset and gain in a
+32 x 16 grid indexed by amplitude and slope, interpolates them bilinearly
+and delivers four corrected 14-bit samples, 12 cycles later. A
+least-squares updater refines the grid from a calibration tone, and the host
+loads and reads the tables over a register ring. The block is built in IHP
+SG13G2 from RTL to GDS, with eight two-port SRAMs, and goes to the chip as a
+hard partition, in two speed grades with the same pins and outline: 140 MHz
+for the 560 MS/s converter (releases 1.1 and 1.2) and 160 MHz for the
+640 MS/s one (release 1.3).
 
-<img src="runs/final.png" alt="routed layout" height="420">
+<img src="runs/g160_final.png" alt="routed layout of the 160 MHz grade" height="420">
+
+**Release 1.3** is the 160 MHz grade of release 1.2: the same function
+(`CTRL.raw` included), registers, latency and pins, with `core_clk` and
+`fclk0` to `fclk3` at 6.25 ns. It is a full implementation of release 1.2's
+patched RTL, not an ECO: synthesis at 6.25 ns without retiming and its own
+placement, clock trees and routing with the release's floorplan, pin, macro
+and grid scripts (`make g160-layout`, build folder `build/g160`). No RTL
+change was needed. Two hooks of its own (`flow/g160/cts_post.tcl`) split an
+overloaded clock pin net and clock every SRAM's output registers at least
+0.2 ns after the macro, which the SRAM read path needs at 6.25 ns. Its whole
+run `g160_whole2` (`signoff/pwlc_160.toml --record`) ended **SIGNOFF PASS**
+with 31 checks, and its own checks passed 26 of 26. The release commit and
+its release runs are named in the release notes (`doc/release_notes.rst`,
+Release 1.3). The run record is `runs/g160.rst`, the hand-off views are in
+`handoff/g160/`, and the integration notes have a section on what the chip
+sees differently at 160 MHz.
 
 **Release 1.2** adds `CTRL.raw` (bit 3): while it is set every output word
 is the uncorrected `y = 4x`, so the firmware can read the converter's own
 samples without reloading the tables. It is an ECO on the routed database
-of release 1.1: the release's RTL and scripts are unchanged, the RTL and
-bench changes are patches in `eco/`, and `flow/eco_raw.tcl` edits the
-routed layout (`make eco-layout`), adding 156 cells and moving none. Release 1.2 is commit `36604f1`, **signed off**: its release run `release6`
-(`signoff/pwlc_raw.toml --release`) ended **SIGNOFF PASS** with 32 checks
-passed, and `release5` (`signoff/pwlc.toml --release`) ended SIGNOFF PASS
-with 31, so release 1.1 still signs off. A first try, `release4`, timed out
-on `equiv` on a fully loaded machine. The whole run `raw_whole3` ended
-SIGNOFF PASS with 31 checks. CI (`.ci/run`, now with `pwlc_raw`) passed 9
-of 9 from a clean clone with an empty HOME in about 13 minutes beside two
-sign-off runs. A whole `make signoff` from a fresh clone was not run. The run
-record is `runs/eco_raw.rst`, the release notes (`doc/release_notes.rst`)
-give every release, and the integration notes (`doc/integration.rst`) tell
-the chip how to place, power, clock, constrain and test the block and the
-firmware how to use `CTRL.raw`. The hand-off views of 1.2 are in
-`handoff/raw/`, those of 1.1 in `handoff/`.
+of release 1.1 (`make eco-layout`, patches in `eco/`), adding 156 cells and
+moving none. Release 1.2 is commit `36604f1`, signed off by its release
+runs `release6` (`signoff/pwlc_raw.toml --release`, SIGNOFF PASS with 32
+checks) and `release5` (`signoff/pwlc.toml --release`, SIGNOFF PASS with
+31). Its record is `runs/eco_raw.rst`, and its views are in `handoff/raw/`.
 
 **Release 1.1** is commit `2509261`, signed off by its release run
 `release3` (SIGNOFF PASS, 31 checks passed), with the layout `route3`.
-Its whole run `whole6` ended SIGNOFF PASS with 30 checks passed. On the
-block's own GDS the density deck passed every rule but the whole-chip
-TopMetal2 minimum, on release 1.1 and on the ECO alike (runs `whole5`,
-`density1` and `raw_density1`, `runs/density_fill.rst`).
+On the block's own GDS the density deck passed every rule but the
+whole-chip TopMetal2 minimum, on release 1.1 and on the ECO alike (runs
+`whole5`, `density1` and `raw_density1`, `runs/density_fill.rst`). Its
+views are in `handoff/`.
 
-The table below gives release 1.1's figures; those of release 1.2, where
-they differ, are in the release notes (setup +0.521 ns, 5,308 scan flops,
-661,040 um2 of cells, 75.86 mW, 12 bench runs).
+A whole `make signoff` from a fresh clone of `ef1608d` (run `fresh3`, 82
+minutes) rebuilt releases 1.1 and 1.2: release 1.1 ended SIGNOFF PASS and
+both passed their own checks, but the ECO's sign-off failed `equiv` alone,
+93 registers left undecided by the time limit on a loaded machine, as in
+`release4`. The ECO's and the grade's configurations now double every time
+limit (`raw_equiv1`: `equiv` passed in 344 s). The whole target on the
+grade's commit is under Building.
+
+The table gives the 140 MHz figures of release 1.1 (and 1.2 where it
+differs) beside those of the 160 MHz grade.
 
 ## Targets and results
 
-| target | limit | result | run, commit |
-|---|---|---|---|
-| raw output (1.2) | `y = 4x` on all four phases, whole words, latency and rate unchanged | 12 of 12 bench runs checked word by word, switch at the sixth core edge in RTL | sign-off `bench`, run `raw_whole3` (`5104de9`) |
-| ECO cells (1.2) | at most 200 added, none moved or removed | 156 added, 0 moved, 0 removed, 356 nets rerouted | sign-off `frozen`, `goals`, run `raw_whole3` |
-| ECO timing and checks (1.2) | as release 1.1 | setup +0.521 ns, hold +0.052 ns; 31 checks passed | `raw_whole3` |
-| throughput | 4 samples a cycle | 4.000 | sign-off `bench`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
-| latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
-| bench runs | all pass | 10 of 10, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
-| mutants | 85% of 30, 70% of 20 | 100%, 100% | sign-off `mutants`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
-| coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off `coverage`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
-| setup, both modes, all corners | 0 ns | +0.527 ns (func, slow) | sign-off `slack`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
-| hold, both modes, all corners | 0 ns | +0.052 ns (scan, fast) | sign-off `slack`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
-| cells | about 31,000 as placed (estimate); corrected planned size about 31,800 synthesized and 36,800 placed | 31,778 synthesized, 36,816 placed without ties and fill (2,815 ties), `FRAC_W` = 5 | `make cell-counts`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
-| utilization | 52% | 51.8% of the core less the keep-out | `make check-utilization`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
-| outline, frozen with the RTL | 2,864,000 to 2,875,000 um2, 1.6:1, long edges west and east | 1,339.2 x 2,142.72 um, 2,869,531 um2 keep-out included | sign-off `goals`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
-| channel density | at most 60% | 44.1 to 44.4% | placement report, `route2`, `b6b23a3` |
-| static IR drop | at most 3% per rail | 0.080% VDD, 0.050% VSS, fed over the TopMetal1 pins | sign-off `ir`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
-| lane capture spread | at most 350 ps | 16 to 50 ps slow, 6 to 23 ps fast | `make lane-timing`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
-| fclk insertion delay | at most 1.2 ns | 0.69 to 0.88 ns slow | `make lane-timing`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
-| core_clk insertion, skew over all sinks | at most 2.7 ns, 0.6 ns | 1.847 ns, 0.542 ns (slow, 5% derate included); flip-flops alone 0.348 ns, SRAM pins 0.24 to 0.28 ns early | `make clock-tree`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
-| keep-out 200 x 200 um, south-west | empty, blocked on every layer | empty and blocked, no fill | `make check-floorplan-final`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
-| scan | 13 chains, every flop, shift through all | 13 chains, 5,298 flops, all shift | `make check-scan`, `make scan-sim`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
-| control outputs after reset | never unknown | known from release, 4 seeds | `make reset-sim`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) |
-| crossings, equivalence, LVS, antennas | clean | clean | sign-off, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
-| DRC | clean | 0 markers of the main and extra rules (`whole6`) and of the main rules (`release3`, which leaves the extra rules out), density deck off | sign-off `drc`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) |
-| metal density | the kit's rules; global ones in the chip's sign-off | on the block's own GDS: Activ 37.9%, GatPoly 24.9%, Metal1 to Metal5 40.2 to 49.5%, TopMetal1 50.1%, no 800 um window under 25%, TopMetal2 0%; global density, TopMetal2 among it, is judged in the chip's sign-off on the merged layout | the kit's density deck, run `whole5`, `b85e146`, and `density1` (`make density-deck`), `3f1a145`; the block's sign-off leaves it off from `whole6` |
-| hand-off views | LEF, Liberty at three corners, netlists, SPEF, constraints | built and held to their committed copies; the models within 5 ps of flat timing | sign-off `rebuilt`, runs `whole6` (`3f1a145`) and `release3` (`2509261`); `make check-lef`, `make check-liberty`, `route3` |
+| target | limit | 140 MHz result | run, commit | 160 MHz result (1.3) | run, commit |
+|---|---|---|---|---|---|
+| raw output (1.2) | `y = 4x` on all four phases, whole words, latency and rate unchanged | 12 of 12 bench runs checked word by word, switch at the sixth core edge in RTL | sign-off `bench`, run `raw_whole3` (`5104de9`) | the same 12 bench runs at 6.25 ns | sign-off `bench`, `g160_whole2` (`e5ec08c`) |
+| ECO cells (1.2) | at most 200 added, none moved or removed | 156 added, 0 moved, 0 removed, 356 nets rerouted | sign-off `frozen`, `goals`, run `raw_whole3` | not an ECO: own layout |  |
+| ECO timing and checks (1.2) | as release 1.1 | setup +0.521 ns, hold +0.052 ns; 31 checks passed | `raw_whole3` | see the rows below |  |
+| throughput | 4 samples a cycle | 4.000 | sign-off `bench`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 4.000 | sign-off `bench`, `g160_whole2` (`e5ec08c`) |
+| latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 12 | sign-off `bench`, `g160_whole2` (`e5ec08c`) |
+| bench runs | all pass | 10 of 10, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 12 of 12 at 6.25 ns, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, `g160_whole2` (`e5ec08c`) |
+| mutants | 85% of 30, 70% of 20 | 100%, 100% | sign-off `mutants`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 100%, 100% | sign-off `mutants`, `g160_whole2` (`e5ec08c`) |
+| coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off `coverage`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 99.7% and 99.7% | sign-off `coverage`, `g160_whole2` (`e5ec08c`) |
+| setup, both modes, all corners | 0 ns | +0.527 ns (func, slow) | sign-off `slack`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | +0.119 ns (func, slow), at 6.25 ns | sign-off `slack`, `g160_whole2` (`e5ec08c`) |
+| hold, both modes, all corners | 0 ns | +0.052 ns (scan, fast) | sign-off `slack`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | +0.058 ns (scan, fast) | sign-off `slack`, `g160_whole2` (`e5ec08c`) |
+| cells | about 31,000 as placed (estimate); corrected planned size about 31,800 synthesized and 36,800 placed | 31,778 synthesized, 36,816 placed without ties and fill (2,815 ties), `FRAC_W` = 5 | `make cell-counts`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 32,865 synthesized, 38,370 placed without ties and fill | `make g160-own-checks` (cell counts), `g160_route3` (`0a8c1eb`) |
+| utilization | 52% | 51.8% of the core less the keep-out | `make check-utilization`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 52.2% of the core less the keep-out, same outline | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) |
+| outline, frozen with the RTL | 2,864,000 to 2,875,000 um2, 1.6:1, long edges west and east | 1,339.2 x 2,142.72 um, 2,869,531 um2 keep-out included | sign-off `goals`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 1,339.2 x 2,142.72 um, equal to 1.2's with its pins and pin order | sign-off `goals`, `frozen`, `g160_whole2` (`e5ec08c`) |
+| channel density | at most 60% | 44.1 to 44.4% | placement report, `route2`, `b6b23a3` | 44.2 to 44.5% | placement report, `g160_route3` |
+| static IR drop | at most 3% per rail | 0.080% VDD, 0.050% VSS, fed over the TopMetal1 pins | sign-off `ir`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 0.067% (0.81 mV), fed over the TopMetal1 pins | sign-off `ir`, `g160_whole2` (`e5ec08c`) |
+| lane capture spread | at most 350 ps | 16 to 50 ps slow, 6 to 23 ps fast | `make lane-timing`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 17 to 61 ps slow, 7 to 23 ps fast | `make g160-lane-timing`, `g160_route3` |
+| fclk insertion delay | at most 1.2 ns | 0.69 to 0.88 ns slow | `make lane-timing`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 0.63 to 0.72 ns slow | `make g160-lane-timing`, `g160_route3` |
+| core_clk insertion, skew over all sinks | at most 2.7 ns, 0.6 ns | 1.847 ns, 0.542 ns (slow, 5% derate included); flip-flops alone 0.348 ns, SRAM pins 0.24 to 0.28 ns early | `make clock-tree`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 1.515 ns, 0.558 ns (slow, derate included) | `make g160-clock-tree`, `g160_route3` |
+| SRAM macro clock lead over its output registers (1.3) | at least 0.2 ns at the slow corner | 0.208 to 0.247 ns (no limit at 140 MHz) | `make clock-tree`, `route3` | 0.200 to 0.325 ns; SRAM reads +0.293 ns at the least | `make g160-clock-tree`, `g160_route3`; sign-off `slack`, `g160_whole2` (`e5ec08c`) |
+| keep-out 200 x 200 um, south-west | empty, blocked on every layer | empty and blocked, no fill | `make check-floorplan-final`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | empty and blocked, no fill | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) |
+| scan | 13 chains, every flop, shift through all | 13 chains, 5,298 flops, all shift | `make check-scan`, `make scan-sim`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 13 chains, 5,308 flops, all shift | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) |
+| control outputs after reset | never unknown | known from release, 4 seeds | `make reset-sim`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | known from release, 4 seeds | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) |
+| crossings, equivalence, LVS, antennas | clean | clean | sign-off, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | clean | sign-off, `g160_whole2` (`e5ec08c`) |
+| DRC | clean | 0 markers of the main and extra rules (`whole6`) and of the main rules (`release3`, which leaves the extra rules out), density deck off | sign-off `drc`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 0 markers of the main and extra rules, density deck off | sign-off `drc`, `g160_whole2` (`e5ec08c`) |
+| metal density | the kit's rules; global ones in the chip's sign-off | on the block's own GDS: Activ 37.9%, GatPoly 24.9%, Metal1 to Metal5 40.2 to 49.5%, TopMetal1 50.1%, no 800 um window under 25%, TopMetal2 0%; global density, TopMetal2 among it, is judged in the chip's sign-off on the merged layout | the kit's density deck, run `whole5`, `b85e146`, and `density1` (`make density-deck`), `3f1a145`; the block's sign-off leaves it off from `whole6` | not run on the grade's GDS |  |
+| hand-off views | LEF, Liberty at three corners, netlists, SPEF, constraints | built and held to their committed copies; the models within 5 ps of flat timing | sign-off `rebuilt`, runs `whole6` (`3f1a145`) and `release3` (`2509261`); `make check-lef`, `make check-liberty`, `route3` | built and held to their committed copies in `handoff/g160/`; the models checked against flat timing | sign-off `rebuilt`, `g160_whole2` (`e5ec08c`); `make g160-own-checks` |
+| power on the workload | none | 75.78 mW (1.1), 75.86 mW (1.2) | sign-off `power`, `whole6`, `raw_whole3` | 86.47 mW | sign-off `power`, `g160_whole2` (`e5ec08c`) |
+| abstract (1.3) | outline and pins of 1.2 | | | equal: outline, 160 pins and their shapes; antenna figures differ | `make g160-compare-lef`, `g160_route3` |
 
 The lane timing sheet for chip integration is `runs/lane_timing.txt`, and
 the clock tree figures `runs/clock_tree.txt`. Both are written by
 `make lane-timing` and `make clock-tree` and copied there. Cells by unit
-and by kind are in `runs/cell_counts.txt` and the design plan.
+and by kind are in `runs/cell_counts.txt` and the design plan. The 160 MHz
+grade's sheet, tree figures and counts are in `runs/g160/`, at both
+corners, and release 1.2's in `runs/raw/`.
 
 The requirements' figure of about 31,000 cells as placed was an estimate.
 With `FRAC_W`, the interpolation fraction width, at 5, the smallest width
@@ -93,7 +113,12 @@ chip's sign-off, the SRAMs are black boxes to DRC and LVS, the `rtl`
 check rests on random cycles for 548 of 18,424 compare points, scan
 capture and fault coverage are not simulated and no test patterns exist,
 the metal fill is not in the extracted parasitics, and the `core_clk` skew
-over all sinks has 58 ps of margin at the slow corner.
+over all sinks has 58 ps of margin at the slow corner. For the 160 MHz
+grade: its skew has 42 ps of margin, one macro's clock lead is at its limit
+(0.2001 ns, with +0.293 ns of slack on its read paths), eqcheck leaves 6
+compare points of the final netlist undecided in 30 minutes (the chain
+through its synthesis is proved, as for release 1.2), and the density deck
+was not run on its GDS.
 
 ## Tools
 
@@ -114,7 +139,9 @@ Which tool runs each step is in `tools/README.rst`.
 | Python, pytest | 3.11, 9.2 | the reference model, its tests and the project's scripts |
 | IHP SG13G2 | 0.3.0 in `/opt/pdk` | cells, SRAMs, rules |
 
-Only **SIGNOFF PASS** from `signoff run signoff/pwlc.toml` is signed off.
+Only **SIGNOFF PASS** from `signoff run` with `signoff/pwlc.toml` (release
+1.1), `signoff/pwlc_raw.toml` (1.2) or `signoff/pwlc_160.toml` (1.3) is
+signed off.
 The project's own scripts cover what that command does not measure (lane
 spread, insertion delay, skew, utilization, floorplan and scan rules, scan
 shift, the four-state reset simulation, cell counts and the hand-off
@@ -138,10 +165,19 @@ mutant and coverage checks of the sign-off command, synthesis and the
 layout flow through global placement with its checks, the reset structure
 of the registers that feed the macros, the bad-input runs of the
 utilization check and the pin map, equivalence of the placed netlist with
-the RTL, and the early sign-off of the placed design. From a clean clone it
-took 2 m 43 s on this machine at release 1.1, with an empty HOME.
+the RTL, and the early sign-off of the placed design, for release 1.1 and,
+where they differ, for the ECO and the 160 MHz grade: the ECO's lock,
+design, bench, mutant and coverage checks, and the grade's lock and design
+checks (its bench, mutants and coverage run only if its RTL differs from
+1.2's), its flow through global placement with its checks and early
+sign-off, and eqcheck of its placed netlist. From a clean clone with an
+empty HOME it took 2 m 43 s on this machine at release 1.1, and at release
+1.3 (commit `229d786`) 7 m 45 s for 13 of 13 steps, beside a `make
+signoff`.
 
-`make signoff` builds the layout from synthesis to GDS with its decap
+`make signoff` builds and signs off release 1.1, then the ECO (release
+1.2) and the 160 MHz grade (release 1.3), each with its own checks. For
+release 1.1 it builds the layout from synthesis to GDS with its decap
 cells and metal fill (`make layout`, 3.5 minutes), the hand-off views
 (`make handoff`, 3.5 minutes) and the pin map, runs the whole sign-off
 (19 minutes for `whole6`, most of it in DRC) and then the project's own
