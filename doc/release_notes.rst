@@ -10,7 +10,7 @@ Release 1.3
    * - version
      - 1.3, the 160 MHz grade of release 1.2
    * - commit
-     - the release commit below
+     - ``8b3d1b8``
    * - layout
      - ``g160_route3``: release 1.2's patched RTL synthesized at 6.25 ns and
        laid out by the release's flow with the grade's settings
@@ -23,8 +23,27 @@ Release 1.3
        registers, latency, pins and outline as in release 1.2
    * - whole sign-off run
      - ``g160_whole2`` (``signoff run signoff/pwlc_160.toml --record``)
+   * - release runs
+     - ``release10`` (``signoff/pwlc_160.toml --release``), ``release8``
+       (``signoff/pwlc.toml --release``) and ``release9``
+       (``signoff/pwlc_raw.toml --release``), on ``8b3d1b8``
    * - sign-off command
      - signoff 1.6d
+
+Verdict
+~~~~~~~
+
+Release 1.3 is **signed off**: on its release commit ``8b3d1b8``,
+``release10`` (``signoff/pwlc_160.toml --release``) ended SIGNOFF PASS with
+32 checks passed, ``record`` 17 of 17 among them. Releases 1.1 and 1.2
+still sign off on the same commit: ``release8`` (``signoff/pwlc.toml
+--release``) ended SIGNOFF PASS with 31 checks and ``release9``
+(``signoff/pwlc_raw.toml --release``) with 32. The grade's own checks
+passed 26 of 26 on its layout. A first release run of the grade,
+``release7``, ran beside ``release8``, ``release9`` and a whole ``make
+signoff`` and was ended by the kernel's out-of-memory killer after
+``mutants``, with no verdict. Nothing was changed before ``release10``. The
+output of the four runs is in ``runs/``.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~

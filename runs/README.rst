@@ -294,6 +294,20 @@ file.
      - 0
      - 38,370 placed without ties and fill, 41,165 with them
      - 671,359
+   * - release runs of 1.3: ``release7``, ``release8``, ``release9``,
+       ``release10``
+     - ``8b3d1b8``
+     - ``pwlc_160 --release``: ``release7`` ended by the out-of-memory
+       killer without a verdict, ``release10`` PASS, 32 passed;
+       ``pwlc --release``: ``release8`` PASS, 31 passed; ``pwlc_raw
+       --release``: ``release9`` PASS, 32 passed
+     - +0.119, +0.527 and +0.521
+     - 0.000
+     - +0.058 and +0.052 (fast)
+     - none
+     - 0
+     - as above
+     - as above
 
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
@@ -313,7 +327,8 @@ is the record of the ECO, and ``raw_whole1_signoff.txt`` to
 output, and ``release4_signoff.txt`` to ``release6_signoff.txt`` those of the
 release runs of 1.2; ``raw/`` holds its lane timing sheet, clock tree figures and cell
 counts. ``g160.rst`` is the record of the 160 MHz grade, with
-``g160_whole2_signoff.txt`` its sign-off output, ``g160/`` its lane timing
+``g160_whole2_signoff.txt`` its sign-off output, ``release7_signoff.txt``
+to ``release10_signoff.txt`` those of the release runs of 1.3, ``g160/`` its lane timing
 sheet, clock tree figures and cell counts, and ``g160_final.png`` its
 picture (``make g160-pnr G160_TARGET=picture-final
 PICTURE_FINAL=runs/g160_final.png``). ``signoff.csv`` holds

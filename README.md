@@ -23,10 +23,16 @@ and grid scripts (`make g160-layout`, build folder `build/g160`). No RTL
 change was needed. Two hooks of its own (`flow/g160/cts_post.tcl`) split an
 overloaded clock pin net and clock every SRAM's output registers at least
 0.2 ns after the macro, which the SRAM read path needs at 6.25 ns. Its whole
-run `g160_whole2` (`signoff/pwlc_160.toml --record`) ended **SIGNOFF PASS**
-with 31 checks, and its own checks passed 26 of 26. The release commit and
-its release runs are named in the release notes (`doc/release_notes.rst`,
-Release 1.3). The run record is `runs/g160.rst`, the hand-off views are in
+run `g160_whole2` (`signoff/pwlc_160.toml --record`) ended SIGNOFF PASS
+with 31 checks, and its own checks passed 26 of 26. Release 1.3 is commit
+`8b3d1b8`, **signed off**: on that commit `release10`
+(`signoff/pwlc_160.toml --release`) ended **SIGNOFF PASS** with 32 checks
+passed, and releases 1.1 and 1.2 still sign off there, `release8`
+(`signoff/pwlc.toml --release`) with 31 and `release9`
+(`signoff/pwlc_raw.toml --release`) with 32. A first try of the grade's,
+`release7`, was ended by the machine's out-of-memory killer with no
+verdict while three sign-off runs and a `make signoff` shared the machine.
+The release notes (`doc/release_notes.rst`) give every release. The run record is `runs/g160.rst`, the hand-off views are in
 `handoff/g160/`, and the integration notes have a section on what the chip
 sees differently at 160 MHz.
 
