@@ -147,11 +147,25 @@ A chip at 160 MHz must take the grade's views together: release 1.2's slow
 model gives ``core_clk`` a minimum period of 6.622 ns. The lane timing
 sheet, clock tree figures and cell counts are in ``runs/g160/``.
 
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` builds and signs off releases 1.1 and 1.2 as before, then
+the grade: ``make g160-layout g160-handoff``, eqcheck of the grade's
+synthesis, ``signoff/pwlc_160.toml`` and ``make g160-own-checks``. From a
+fresh clone of ``229d786`` (equal to ``8b3d1b8`` but for documents) with an
+empty build folder it took 142 minutes on this machine's 15 cores, each
+layout step on four threads, with up to three release runs beside it (run
+``fresh4``). All three sign-off runs ended SIGNOFF PASS (30, 31 and 31
+checks, ``lock`` N/A outside the workspace), the own checks passed 24, 24
+and 26 of as many, and the grade's layout came out identical to
+``g160_route3``.
+
 Not checked
 ~~~~~~~~~~~
 
 As for release 1.2, and in addition: the density deck was not run on the
-grade's GDS, and eqcheck of the final netlist against the RTL was
+grade's GDS, and the equivalence checker's proof of the final netlist against the RTL was
 undecided in 30 minutes on 6 compare points (proved as a chain through the
 grade's synthesis instead). The ``core_clk`` skew has 42 ps of margin, and
 ``u_bank0.u_even``'s clock lead is at its limit.
@@ -324,11 +338,17 @@ Rebuilding
 ``signoff/pwlc.toml`` and runs its own checks, then builds the ECO
 (``make eco-synth eco-layout eco-handoff``), runs ``make
 eqcheck-eco-synth``, signs the ECO off with ``signoff/pwlc_raw.toml`` and
-runs ``make eco-own-checks``. A whole run of it from a fresh clone of this
-release was not made: release 1.1's part took 35 minutes (``fresh2``), and
-the ECO's parts were run one by one on this machine (layout under a minute
-on 4 threads, hand-off views 4 minutes, sign-off 27 minutes, own checks 23
-of 23 apart, eqcheck of the patched synthesis 15 s).
+runs ``make eco-own-checks``. Its first whole run from a fresh clone with
+an empty build folder, on ``ef1608d`` (the release plus the 160 MHz grade's
+locked limits, run ``fresh3``), took 82 minutes on 15 cores with each
+layout step on four threads: release 1.1 SIGNOFF PASS with 30 checks
+(``lock`` N/A outside the workspace) and 23 of 23 own checks, the ECO
+rebuilt with its equivalence chain proved and 23 of 23 own checks, but its
+sign-off failed ``equiv`` alone, 93 registers undecided at 733 s on a loaded
+machine, as in ``release4``. The ECO's configuration now doubles every time
+limit (``patience = 2``). The next whole run, ``fresh4`` on ``229d786``,
+signed off releases 1.1, 1.2 and 1.3 in 142 minutes (Release 1.3,
+Rebuilding), and ``release9`` signed 1.2 off again on 1.3's release commit.
 
 
 Release 1.1

@@ -294,6 +294,20 @@ file.
      - 0
      - 38,370 placed without ties and fill, 41,165 with them
      - 671,359
+   * - ``fresh4``: ``make signoff`` from a fresh clone of ``229d786`` with
+       an empty build folder, 142 minutes, four threads a layout step
+     - ``229d786``
+     - 1.1, 1.2 and 1.3 rebuilt and signed off (PASS with 30, 31 and 31
+       checks, ``lock`` N/A outside the workspace), own checks 24, 24 and
+       26 of as many, both equivalence chains proved; the grade's layout
+       identical to ``g160_route3``
+     - +0.527, +0.521 and +0.119
+     - 0.000
+     - +0.052 and +0.058 (fast)
+     - none
+     - 0
+     - as released
+     - as released
    * - release runs of 1.3: ``release7``, ``release8``, ``release9``,
        ``release10``
      - ``8b3d1b8``

@@ -193,12 +193,12 @@ abstract.
 Equivalence
 -----------
 
-eqcheck proved the grade's global-placement netlist (13 s) and its
+The equivalence checker proved the grade's global-placement netlist (13 s) and its
 synthesis (10 s) equal to the grade's RTL. On the final netlist it left 6
 compare points undecided in 30 minutes, twice, as it did for the ECO's
 final netlist, and found no difference. The final netlist is therefore
 proved as a chain: sign-off ``equiv`` against the grade's synthesis (PASS
-in ``g160_whole2``) and eqcheck of that synthesis against the RTL. Sign-off
+in ``g160_whole2``) and the checker's proof of that synthesis against the RTL. Sign-off
 ``rtl`` passed, with 538 of 18,454 compare points resting on random cycles.
 
 Not run: scan capture and fault coverage, as for the releases; the

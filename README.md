@@ -57,8 +57,9 @@ minutes) rebuilt releases 1.1 and 1.2: release 1.1 ended SIGNOFF PASS and
 both passed their own checks, but the ECO's sign-off failed `equiv` alone,
 93 registers left undecided by the time limit on a loaded machine, as in
 `release4`. The ECO's and the grade's configurations now double every time
-limit (`raw_equiv1`: `equiv` passed in 344 s). The whole target on the
-grade's commit is under Building.
+limit (`raw_equiv1`: `equiv` passed in 344 s), and the whole target then
+rebuilt and signed off all three releases (`fresh4`, 142 minutes, under
+Building).
 
 The table gives the 140 MHz figures of release 1.1 (and 1.2 where it
 differs) beside those of the 160 MHz grade.
@@ -121,7 +122,7 @@ capture and fault coverage are not simulated and no test patterns exist,
 the metal fill is not in the extracted parasitics, and the `core_clk` skew
 over all sinks has 58 ps of margin at the slow corner. For the 160 MHz
 grade: its skew has 42 ps of margin, one macro's clock lead is at its limit
-(0.2001 ns, with +0.293 ns of slack on its read paths), eqcheck leaves 6
+(0.2001 ns, with +0.293 ns of slack on its read paths), the equivalence checker leaves 6
 compare points of the final netlist undecided in 30 minutes (the chain
 through its synthesis is proved, as for release 1.2), and the density deck
 was not run on its GDS.
@@ -176,7 +177,7 @@ where they differ, for the ECO and the 160 MHz grade: the ECO's lock,
 design, bench, mutant and coverage checks, and the grade's lock and design
 checks (its bench, mutants and coverage run only if its RTL differs from
 1.2's), its flow through global placement with its checks and early
-sign-off, and eqcheck of its placed netlist. From a clean clone with an
+sign-off, and the equivalence of its placed netlist with its RTL. From a clean clone with an
 empty HOME it took 2 m 43 s on this machine at release 1.1, and at release
 1.3 (commit `229d786`) 7 m 45 s for 13 of 13 steps, beside a `make
 signoff`.
@@ -198,6 +199,19 @@ at its default of four threads, with a release run beside it for 12 of
 those minutes (run `fresh2`). It gave the release's GDS and DEF
 checksums, SIGNOFF PASS with the figures of `whole6`, and 23 of 23 own
 checks (release notes, Release 1.1, Rebuilding).
+
+With the ECO and the grade, the whole target from a fresh clone of
+`229d786` (the design, flow and configurations of the release commit
+`8b3d1b8`, which adds documents only) with an empty build folder took 142
+minutes on 15 cores, each layout step on four threads and the sign-off
+runs at their own defaults, with up to three release runs beside it (run
+`fresh4`). Every part passed: release 1.1 SIGNOFF PASS (30 checks), the
+ECO SIGNOFF PASS (31) and the grade SIGNOFF PASS (31), `lock` N/A outside
+the workspace; own checks 24 of 24, 24 of 24 and 26 of 26; both equivalence
+chains proved. The grade's layout came out identical to `g160_route3`
+(`rebuilt` passed on its committed views). The earlier `fresh3`, on
+`ef1608d` before the time limits were doubled, failed the ECO's `equiv`
+alone.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make final`, `make handoff`, `make density-deck`, `make cell-counts`, `make pin-map`,
