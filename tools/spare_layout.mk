@@ -1,0 +1,75 @@
+# spare cells on the routed database of release 1.2, in the layout flow's setting
+
+# The plan of clusters and sites is made from release 1.2's final DEF, and
+# the spare ECO runs as a flow variant of its own from a copy of release
+# 1.2's final database. As for the raw-output ECO, the flow's final report
+# and GDS merge follow, then the final DEF and metal fill. The layout lands
+# in build/spare/layout.
+SPARE_DIR := build/spare
+SPARE_THREADS ?= 4
+SPARE_PNR_WORK = $(PNR_BUILD)/spare/pnr
+SPARE_PNR_RESULTS = $(SPARE_PNR_WORK)/results/ihp-sg13g2/pwlc/spare
+SPARE_PNR_LOGS = $(SPARE_PNR_WORK)/logs/ihp-sg13g2/pwlc/spare
+SPARE_PNR_REPORTS = $(SPARE_PNR_WORK)/reports/ihp-sg13g2/pwlc/spare
+SPARE_PLAN_DIR = $(PNR_BUILD)/spare/plan
+SPARE_LAYOUT ?= $(SPARE_DIR)/layout
+SPARE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(SPARE_PNR_WORK) FLOW_VARIANT=spare \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(SPARE_THREADS) \
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_FLOW_SDC) PWLC_FLOW_SDC=$(PNR_FLOW_SDC)
+SPARE_PLAN_INPUTS = scripts/spare_plan.py scripts/check_utilization.py $(ECO_LAYOUT)/pwlc.def
+SPARE_PNR_INPUTS = flow/eco_spare.tcl $(ECO_LAYOUT)/pwlc.odb $(ECO_LAYOUT)/pwlc.sdc $(SPARE_PLAN_DIR)/plan.txt
+
+.PHONY: spare-plan spare-route spare-layout
+
+# cluster places and cell sites, redone only when release 1.2's layout or
+# the planner changes in content
+spare-plan:
+	test -s $(ECO_LAYOUT)/pwlc.odb || $(MAKE) --no-print-directory eco-layout
+	mkdir -p $(SPARE_PLAN_DIR)
+	sha256sum $(SPARE_PLAN_INPUTS) > $(SPARE_PLAN_DIR)/inputs.sha256.new
+	if ! cmp -s $(SPARE_PLAN_DIR)/inputs.sha256.new $(SPARE_PLAN_DIR)/inputs.sha256 || ! test -s $(SPARE_PLAN_DIR)/plan.txt; then \
+	  rm -f $(SPARE_PLAN_DIR)/inputs.sha256 && \
+	  $(PYTHON) scripts/spare_plan.py --def $(ECO_LAYOUT)/pwlc.def $(foreach lef,$(PNR_LEFS),--lef $(lef)) \
+	    --out $(SPARE_PLAN_DIR)/plan.txt.new --report $(SPARE_PLAN_DIR)/report.txt \
+	    && mv $(SPARE_PLAN_DIR)/plan.txt.new $(SPARE_PLAN_DIR)/plan.txt; \
+	fi
+	mv $(SPARE_PLAN_DIR)/inputs.sha256.new $(SPARE_PLAN_DIR)/inputs.sha256
+	head -n 6 $(SPARE_PLAN_DIR)/report.txt
+
+# The script runs again only when release 1.2's database, the plan or the
+# script changes in content.
+spare-route: spare-plan
+	mkdir -p $(SPARE_PNR_RESULTS) $(SPARE_PNR_LOGS)
+	sha256sum $(SPARE_PNR_INPUTS) > $(SPARE_PNR_WORK)/inputs.sha256.new
+	if ! cmp -s $(SPARE_PNR_WORK)/inputs.sha256.new $(SPARE_PNR_WORK)/inputs.sha256 || ! test -s $(SPARE_PNR_RESULTS)/6_1_fill.odb; then \
+	  rm -f $(SPARE_PNR_RESULTS)/6_* $(SPARE_PNR_WORK)/inputs.sha256 && \
+	  cp $(ECO_LAYOUT)/pwlc.odb $(SPARE_PNR_RESULTS)/spare_start.odb && \
+	  cp $(ECO_LAYOUT)/pwlc.sdc $(SPARE_PNR_RESULTS)/spare_start.sdc && \
+	  $(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=eco_spare \
+	    SPARE_PLAN=$(SPARE_PLAN_DIR)/plan.txt > $(SPARE_PNR_LOGS)/eco_spare.out 2>&1 \
+	    || { tail -n 40 $(SPARE_PNR_LOGS)/eco_spare.out; exit 1; }; \
+	fi
+	mv $(SPARE_PNR_WORK)/inputs.sha256.new $(SPARE_PNR_WORK)/inputs.sha256
+	grep "FLW-0971\|FLW-0975\|FLW-0979" $(SPARE_PNR_LOGS)/eco_spare.out
+
+# final report, GDS merge, final DEF and metal fill; the files in
+# build/spare/layout change only where their content does
+spare-layout: spare-route
+	$(SPARE_ORFS) -o $(SPARE_PNR_RESULTS)/6_1_fill.odb -o $(SPARE_PNR_RESULTS)/6_1_fill.sdc do-6_report do-gds \
+	  > $(SPARE_PNR_LOGS)/finish.out 2>&1 || { tail -n 40 $(SPARE_PNR_LOGS)/finish.out; exit 1; }
+	mkdir -p $(SPARE_LAYOUT)
+	cmp -s $(SPARE_PNR_RESULTS)/6_1_fill.sdc $(SPARE_PNR_RESULTS)/6_final.sdc || cp $(SPARE_PNR_RESULTS)/6_1_fill.sdc $(SPARE_PNR_RESULTS)/6_final.sdc
+	$(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_def.tcl FINAL_DEF=$(SPARE_PNR_WORK)/final_def.def RUN_LOG_NAME_STEM=final_def \
+	  > $(SPARE_PNR_LOGS)/final_def.out 2>&1 || { tail -n 20 $(SPARE_PNR_LOGS)/final_def.out; exit 1; }
+	cmp -s $(SPARE_PNR_WORK)/final_def.def $(SPARE_LAYOUT)/pwlc.def || cp $(SPARE_PNR_WORK)/final_def.def $(SPARE_LAYOUT)/pwlc.def
+	for ext in odb v sdc; do cmp -s $(SPARE_PNR_RESULTS)/6_final.$$ext $(SPARE_LAYOUT)/pwlc.$$ext || cp $(SPARE_PNR_RESULTS)/6_final.$$ext $(SPARE_LAYOUT)/pwlc.$$ext; done
+	cmp -s $(SPARE_PNR_RESULTS)/spare_removed_cells.txt $(SPARE_LAYOUT)/removed_cells.txt || cp $(SPARE_PNR_RESULTS)/spare_removed_cells.txt $(SPARE_LAYOUT)/removed_cells.txt
+	cmp -s $(SPARE_PLAN_DIR)/report.txt $(SPARE_LAYOUT)/plan_report.txt || cp $(SPARE_PLAN_DIR)/report.txt $(SPARE_LAYOUT)/plan_report.txt
+	sha256sum $(SPARE_PNR_RESULTS)/6_final.gds flow/metal_fill.py > $(SPARE_PNR_WORK)/fill.sha256.new
+	if ! cmp -s $(SPARE_PNR_WORK)/fill.sha256.new $(SPARE_PNR_WORK)/fill.sha256 || ! test -s $(SPARE_LAYOUT)/pwlc.gds; then \
+	  $(PYTHON) flow/metal_fill.py $(SPARE_PNR_RESULTS)/6_final.gds $(SPARE_LAYOUT)/pwlc.gds.new --processes $(SPARE_THREADS) \
+	    > $(SPARE_PNR_WORK)/metal_fill.log && mv $(SPARE_LAYOUT)/pwlc.gds.new $(SPARE_LAYOUT)/pwlc.gds; \
+	fi
+	cat $(SPARE_PNR_WORK)/metal_fill.log
+	mv $(SPARE_PNR_WORK)/fill.sha256.new $(SPARE_PNR_WORK)/fill.sha256
