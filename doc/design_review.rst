@@ -370,7 +370,13 @@ the plan alone, which found G1 to G7.
        hook puts a buffer ahead of every output register that is early, and
        the clock tree figures measure the lead.
      - sign-off ``slack`` on the grade's layout; ``make g160-clock-tree``
-       (lead held to 0.2 ns between midpoints)
+       (lead held to 0.2 ns between midpoints). Outcome: ``g160_route2``
+       met every timing check of the grade's sign-off with leads of 0.080
+       to 0.194 ns (setup +0.167 ns; its worst SRAM read slack is not
+       known, since its reports were not kept), so the budget was
+       pessimistic and the lead is a margin rule. Holding it cost 137
+       buffers, ``core_clk`` skew 0.437 to 0.558 ns and setup +0.167 to
+       +0.119 ns (``g160_route3``).
    * - S2
      - Retiming inside a stage read as synthesis retiming: registers moved
        into a multiplier have no RTL counterpart and no reset value, so

@@ -871,8 +871,12 @@ clock pin must arrive at least 0.2 ns before the clock pins of its own
 output registers (``u_bankN.read_4`` for port A, ``u_bankN.read_word`` for
 port B) at the slow corner, inside the 0.6 ns skew budget over all sinks,
 and those registers stay within 30 um of the data pins. With that lead, the
-OCV on the unshared clock paths and the 30 um wire leave +0.06 ns. With a
-lead of only 0.1 ns the path fails by 0.04 ns. In release 1.1 the SRAM pins
+OCV on the unshared clock paths and the 30 um wire leave +0.06 ns by this
+budget, and with a lead of only 0.1 ns it would fail by 0.04 ns. The
+routed layouts showed the budget to be pessimistic: ``g160_route2``, with
+leads of 0.080 to 0.194 ns, met every timing check of the grade's sign-off
+(setup +0.167 ns). The 0.2 ns lead therefore stands as our margin rule for
+the read path, not as a need of it. In release 1.1 the SRAM pins
 already arrived 0.24 to 0.28 ns before the mean flip-flop arrival
 (``runs/clock_tree.txt``), but for the grade the lead is a target counted
 against each macro's own registers. The tree builder balances the macros

@@ -59,10 +59,16 @@ at 160 MHz, and the integration notes say what the chip sees differently.
 The plan was reviewed for the grade (S1 to S5, G1 to G7 in the design
 review).
 
-The SRAM read path holds no logic and has only 0.13 ns to spare at
-6.25 ns, so it is closed by the clock: each macro's clock pins arrive at
-least 0.2 ns before those of its output registers, which the grade's
-post-tree hook sees to and ``make g160-clock-tree`` measures. No RTL
+The SRAM read path holds no logic and had only 0.13 ns to spare at
+6.25 ns by the plan's budget, so the plan adds a margin rule on the clock:
+each macro's clock pins arrive at least 0.2 ns before those of its output
+registers, which the grade's post-tree hook sees to and ``make
+g160-clock-tree`` measures. No run showed the rule to be needed. The
+layout ``g160_route2`` met every timing check of the grade's sign-off with
+leads of 0.080 to 0.194 ns (setup +0.167 ns; its worst SRAM read slack is
+not known, since its reports were not kept), and holding the rule cost 137
+buffers, ``core_clk`` skew 0.437 to 0.558 ns and setup +0.167 to +0.119 ns
+(``g160_route3``). No RTL
 change was needed, and synthesis retimes nothing. The run record is
 ``runs/g160.rst``.
 

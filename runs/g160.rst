@@ -110,7 +110,7 @@ leads are 0.200 to 0.325 ns, with ``u_bank0.u_even`` at exactly the limit
 (0.2001 ns): its macro pins come 0.06 to 0.1 ns later than the other
 macros', and extraction gives it less lead than the placement estimate
 did. Its read paths keep +0.293 ns of setup slack, the least of any SRAM
-read, so the limit is met with the path itself to spare.
+read.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +156,15 @@ The buffers ahead of the output registers make them the latest sinks of
 ``core_clk`` (1.515 ns), so the skew over all sinks rose from 0.437 to
 0.558 ns against the 0.6 ns limit. That leaves 42 ps of margin, less than
 release 1.1's 58 ps.
+
+No run showed that the SRAM read path needs the lead. ``g160_route2``,
+with leads of 0.080 to 0.194 ns, met every timing check of the grade's
+sign-off (``g160_whole1``: setup +0.167 ns, hold +0.059 ns), so the 0.13 ns
+budget of the plan was pessimistic, and the 0.2 ns lead is the plan's
+margin rule (design review S1), not a need of the path. The worst SRAM read
+slack of ``g160_route2`` is not known, because its timing reports were not
+kept. The rule cost 137 buffers, 0.121 ns of ``core_clk`` skew and 0.048 ns
+of setup slack (``g160_route2`` against ``g160_route3`` in the table).
 
 ``g160_whole1`` was a whole run on ``g160_route2`` without the grade's
 views committed. It failed only ``rebuilt`` and ``record``; the layout was

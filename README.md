@@ -22,7 +22,13 @@ placement, clock trees and routing with the release's floorplan, pin, macro
 and grid scripts (`make g160-layout`, build folder `build/g160`). No RTL
 change was needed. Two hooks of its own (`flow/g160/cts_post.tcl`) split an
 overloaded clock pin net and clock every SRAM's output registers at least
-0.2 ns after the macro, which the SRAM read path needs at 6.25 ns. Its whole
+0.2 ns after the macro. That lead is the plan's margin rule for the SRAM
+read path, not a need that a run has shown: `g160_route2`, with leads of
+0.080 to 0.194 ns, met every timing check of the grade's sign-off (setup
++0.167 ns), and its worst SRAM read slack is not known, because its reports
+were not kept. Holding the rule took 137 buffers and moved the `core_clk`
+skew from 0.437 to 0.558 ns and the setup slack from +0.167 to +0.119 ns
+(`g160_route3`). Its whole
 run `g160_whole2` (`signoff/pwlc_160.toml --record`) ended SIGNOFF PASS
 with 31 checks, and its own checks passed 26 of 26. Release 1.3 is commit
 `8b3d1b8`, **signed off**: on that commit `release10`
@@ -86,7 +92,7 @@ differs) beside those of the 160 MHz grade.
 | lane capture spread | at most 350 ps | 16 to 50 ps slow, 6 to 23 ps fast | `make lane-timing`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 17 to 61 ps slow, 7 to 23 ps fast | `make g160-lane-timing`, `g160_route3` |
 | fclk insertion delay | at most 1.2 ns | 0.69 to 0.88 ns slow | `make lane-timing`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 0.63 to 0.72 ns slow | `make g160-lane-timing`, `g160_route3` |
 | core_clk insertion, skew over all sinks | at most 2.7 ns, 0.6 ns | 1.847 ns, 0.542 ns (slow, 5% derate included); flip-flops alone 0.348 ns, SRAM pins 0.24 to 0.28 ns early | `make clock-tree`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 1.515 ns, 0.558 ns (slow, derate included) | `make g160-clock-tree`, `g160_route3` |
-| SRAM macro clock lead over its output registers (1.3) | at least 0.2 ns at the slow corner | 0.208 to 0.247 ns (no limit at 140 MHz) | `make clock-tree`, `route3` | 0.200 to 0.325 ns; SRAM reads +0.293 ns at the least | `make g160-clock-tree`, `g160_route3`; sign-off `slack`, `g160_whole2` (`e5ec08c`) |
+| SRAM macro clock lead over its output registers (1.3) | at least 0.2 ns at the slow corner (the plan's margin rule) | 0.208 to 0.247 ns (no limit at 140 MHz) | `make clock-tree`, `route3` | 0.200 to 0.325 ns; SRAM reads +0.293 ns at the least | `make g160-clock-tree`, `g160_route3`; sign-off `slack`, `g160_whole2` (`e5ec08c`) |
 | keep-out 200 x 200 um, south-west | empty, blocked on every layer | empty and blocked, no fill | `make check-floorplan-final`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | empty and blocked, no fill | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) |
 | scan | 13 chains, every flop, shift through all | 13 chains, 5,298 flops, all shift | `make check-scan`, `make scan-sim`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 13 chains, 5,308 flops, all shift | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) |
 | control outputs after reset | never unknown | known from release, 4 seeds | `make reset-sim`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | known from release, 4 seeds | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) |
