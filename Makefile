@@ -11,11 +11,12 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: help clean model-test bench-signoff early-signoff ci
 help:
-	@echo "targets: ci signoff layout handoff own-checks density-deck eco-design eco-synth eco-layout eco-handoff eco-own-checks eqcheck-eco eco-density-deck g160-design g160-synth g160-layout g160-handoff g160-own-checks eqcheck-g160 g160-ci-flow model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
+	@echo "targets: ci signoff layout handoff own-checks density-deck eco-design eco-synth eco-layout eco-handoff eco-own-checks eqcheck-eco eco-density-deck g160-design g160-synth g160-layout g160-handoff g160-own-checks eqcheck-g160 g160-ci-flow spare-layout spare-handoff spare-own-checks check-spares model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
 
 SIGNOFF_CONFIG := signoff/pwlc.toml
 SIGNOFF_RAW_CONFIG := signoff/pwlc_raw.toml
 SIGNOFF_160_CONFIG := signoff/pwlc_160.toml
+SIGNOFF_SPARE_CONFIG := signoff/pwlc_spare.toml
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 # reference model's own tests
@@ -39,6 +40,12 @@ bench-signoff-160: eco-design g160-design
 	if diff -r -q $(ECO_DESIGN)/rtl $(G160_DESIGN)/rtl; then only=lock,design; else only=$(SIGNOFF_ONLY); fi; \
 	  echo "grade checks: $$only"; \
 	  signoff run $(SIGNOFF_160_CONFIG) --only $$only --out build/signoff/ci_function_160
+
+# the lock and design checks of release 1.4, whose RTL and bench are release
+# 1.2's, so its bench, mutants and coverage are not repeated
+.PHONY: bench-signoff-spare
+bench-signoff-spare: eco-design
+	signoff run $(SIGNOFF_SPARE_CONFIG) --only lock,design --out build/signoff/ci_function_spare
 
 # constraints and taps on the database placed by ci-flow
 early-signoff:
@@ -77,10 +84,11 @@ own-checks:
 	test $$failed -eq 0
 
 # every sign-off check and the project's own scripts, for release 1.1, the
-# raw-output ECO built on it (release 1.2) and the 160 MHz grade (release
-# 1.3); the verdict is each sign-off run's last line and the own checks'
-# counts. The hand-off views and the pin map are built first, since sign-off
-# holds the committed copies to them.
+# raw-output ECO built on it (release 1.2), the 160 MHz grade (release 1.3)
+# and the spare cells on release 1.2 (release 1.4); the verdict is each
+# sign-off run's last line and the own checks' counts. The hand-off views and
+# the pin map are built first, since sign-off holds the committed copies to
+# them.
 signoff: layout
 	$(MAKE) --no-print-directory handoff pin-map
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pwlc; status=$$?; \
@@ -93,10 +101,15 @@ signoff: layout
 	$(MAKE) --no-print-directory eqcheck-g160 G160_NETLIST=$(G160_SYN_DIR)/pwlc.v; grade_proof=$$?; \
 	signoff run $(SIGNOFF_160_CONFIG) --out build/signoff/pwlc_160; grade_signoff=$$?; \
 	$(MAKE) --no-print-directory g160-own-checks; grade_own=$$?; \
+	$(MAKE) --no-print-directory spare-layout spare-handoff; spare=$$?; \
+	signoff run $(SIGNOFF_SPARE_CONFIG) --out build/signoff/pwlc_spare; spare_signoff=$$?; \
+	$(MAKE) --no-print-directory spare-own-checks; spare_own=$$?; \
 	echo "release 1.1: sign-off $$status, own checks $$own; ECO: build $$eco, eqcheck $$proof, sign-off $$raw, own checks $$raw_own;" \
-	  "160 MHz grade: build $$grade, eqcheck $$grade_proof, sign-off $$grade_signoff, own checks $$grade_own"; \
+	  "160 MHz grade: build $$grade, eqcheck $$grade_proof, sign-off $$grade_signoff, own checks $$grade_own;" \
+	  "spare cells: build $$spare, sign-off $$spare_signoff, own checks $$spare_own"; \
 	test $$status -eq 0 && test $$own -eq 0 && test $$eco -eq 0 && test $$proof -eq 0 && test $$raw -eq 0 && test $$raw_own -eq 0 \
-	  && test $$grade -eq 0 && test $$grade_proof -eq 0 && test $$grade_signoff -eq 0 && test $$grade_own -eq 0
+	  && test $$grade -eq 0 && test $$grade_proof -eq 0 && test $$grade_signoff -eq 0 && test $$grade_own -eq 0 \
+	  && test $$spare -eq 0 && test $$spare_signoff -eq 0 && test $$spare_own -eq 0
 
 # the kit's density deck, which the block's sign-off leaves to the chip's
 # (signoff/pwlc.toml, [decks]): the drc check alone, from a copy of the
@@ -159,7 +172,7 @@ $(ECO_DESIGN)/design.json: $(ECO_SOURCES)
 
 # every CI step in turn; a failed step fails the whole run, after the others have run
 CI_STEPS := model-test bench-signoff bench-signoff-raw ci-flow check-reset-structure check-utilization-bad pin-map-bad equiv-ci \
-  early-signoff bench-signoff-160 g160-ci-flow eqcheck-g160 g160-early-signoff
+  early-signoff bench-signoff-160 g160-ci-flow eqcheck-g160 g160-early-signoff bench-signoff-spare
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
