@@ -38,7 +38,7 @@ PNR_INPUTS := $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_SETT
 # settings' content clears the stages they feed. Each group of stages has
 # its own digest, and a change clears that group and every later one.
 PNR_PLACE_FILES := $(PNR_CONFIG_FILES) $(filter-out flow/capture_clock.tcl flow/post_cts.tcl flow/fastroute.tcl \
-  flow/picture.tcl flow/ci_checks.tcl flow/final_def.tcl flow/decap.tcl flow/eco_raw.tcl flow/eco_spare.tcl,$(wildcard flow/*.tcl))
+  flow/picture.tcl flow/picture_spares.tcl flow/ci_checks.tcl flow/final_def.tcl flow/decap.tcl flow/eco_raw.tcl flow/eco_spare.tcl,$(wildcard flow/*.tcl))
 PNR_CTS_FILES := flow/capture_clock.tcl flow/post_cts.tcl $(PNR_CTS_EXTRA)
 PNR_ROUTE_FILES := flow/fastroute.tcl flow/decap.tcl tools/post_route.tcl $(PNR_ROUTE_EXTRA)
 

@@ -73,3 +73,16 @@ spare-layout: spare-route
 	fi
 	cat $(SPARE_PNR_WORK)/metal_fill.log
 	mv $(SPARE_PNR_WORK)/fill.sha256.new $(SPARE_PNR_WORK)/fill.sha256
+
+# pictures: the spares alone on the floorplan, and the whole final layout
+.PHONY: spare-pictures
+spare-pictures:
+	test -s $(SPARE_LAYOUT)/pwlc.def
+	mkdir -p runs
+	rm -f runs/spare_marked.png runs/spare_final.png
+	QT_QPA_PLATFORM=offscreen $(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture_spares.tcl OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  PICTURE_DEF=$(CURDIR)/$(SPARE_LAYOUT)/pwlc.def PICTURE_FILE=$(CURDIR)/runs/spare_marked.png RUN_LOG_NAME_STEM=picture_spares
+	QT_QPA_PLATFORM=offscreen $(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  PICTURE_DEF=$(CURDIR)/$(SPARE_LAYOUT)/pwlc.def PICTURE_FILE=$(CURDIR)/runs/spare_final.png RUN_LOG_NAME_STEM=picture_final
+	test -s runs/spare_marked.png
+	test -s runs/spare_final.png
