@@ -940,6 +940,204 @@ the same workload, an estimate by scaling until the grade's sign-off
 1.2: 0.080%, run ``raw_whole3``), and the grade's ``ir`` check gives its
 figure.
 
+Spare cells (release 1.4)
+-------------------------
+
+A fault found on silicon is mended most cheaply in metal alone: new wiring
+on Metal1 to TopMetal1 and their vias, with every base layer of the mask
+set kept. That needs unused gates in the base layers. Release 1.4 is
+release 1.2 (140 MHz, with ``CTRL.raw``) with clusters of spare cells
+added. Its function, registers, pins, outline, macros, grid and timing are
+release 1.2's, and releases 1.1 to 1.3 build and sign off as before. The
+160 MHz grade gets no spares in this release.
+
+The spares are added by a scripted ECO on release 1.2's routed database, in
+a build folder of its own (``build/spare``), so 1.2's placement and wiring
+stay as they were signed off. ``rtl/``, ``eco/`` and the bench are not
+touched, and the equivalence reference stays the patched RTL.
+
+Cluster
+~~~~~~~
+
+Each cluster holds the gates that a fix in this design calls for. A new
+register needs a scan flip-flop with a reset, its clock, reset and scan
+enable need new drivers, and an antenna on a new wire needs a diode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind (name)
+     - cell
+     - count
+     - why
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+     - 2
+     - a new register with its domain's reset, able to join a chain
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 2
+     - a select or a hold path
+   * - ``nand``, ``nor``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - decode and gating
+   * - ``xor``, ``xnor``
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - a compare or an inverted bit
+   * - ``aoi``, ``oai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a term added to an existing cone
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 2
+     - polarity
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 4
+     - new drivers for a new flop's clock, reset and scan enable, and a
+       repeater
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 2
+     - antenna repair, unconnected
+
+The trees and repair left many clock leaves, reset copies and scan-enable
+copies at the kit's fanout limit of 8, so a new flop's three control pins
+may each need a driver of their own. That is why a cluster has four
+buffers. A diode is a base-layer cell, so a metal-only change can repair
+an antenna only with a spare diode or a jumper to a higher metal.
+
+The 21 cells have 41 inputs (5 on each flop). Every one is tied low, on six
+``sg13g2_tielo`` cells of 7, 7, 7, 7, 7 and 6 pins, under the limit of 8.
+One ``sg13g2_tiehi`` with its output open gives a fix its constant 1, for
+example the reset pin of a flop that resets only synchronously, as every
+``core_clk`` register does. A spare flop's reset input held low keeps its
+output at 0, and its clock input held low keeps it off every clock tree.
+Spare outputs and the diodes' pins are open. A cluster is 106.08 um of row
+(401 um2) with its ties.
+
+Names are ``spare_<cluster>_<kind><n>`` (``spare_07_flop1``) and
+``spare_<cluster>_tie<n>``, where ``tie0`` to ``tie5`` are the low ties and
+``tie6`` the high one, so that a later ECO finds them by query. Every spare
+and tie is ``dont_touch`` and placed firm, so that no repair sizes, moves or
+removes it.
+
+Places and count
+~~~~~~~~~~~~~~~~
+
+Every standard cell of the function must have a spare of every kind within
+200 um, centre to centre in Manhattan distance. A cluster's cells spread
+over its box, and a single cell of a kind lies up to about 20 um off the
+cluster's centre, so we keep 25 um of the reach for that spread and cover
+every cell with cluster centres at 175 um.
+
+The release's regions set most of the count. The east strip has 202.6 um
+of rows (x = 1,126.6 to 1,329.1 um), so a centre on its middle line reaches
+175 - 101 = 74 um up and down and covers 148 um of its height. The strip
+alone needs 2,120 / 148 = 14.3, so 15 clusters. A channel is 230.5 um tall,
+so a centre at its middle reaches 60 um to each side along the 703 um
+column, and the channel logic sits at the macro pins along its whole width.
+The west part, about 393 um wide, holds the updater, the indexers and the
+lanes, dense from edge to column. Each lane's capture box gets a cluster of
+its own at its east side, so a fix in an ``fclkN`` domain finds a flop
+beside that lane's tree, and the ring node gets one at its registers'
+centroid.
+
+``scripts/spare_plan.py`` finds the places on release 1.2's routed DEF. A
+candidate centre needs the cluster's row length with a fifth to spare in a
+40 x 40 um box and three runs of at least 18.24 um (a flop) in a 60 x 60 um
+box, on the sites that release 1.2 left to decap and filler cells. The five
+fixed clusters come first. A greedy cover then adds centres until every
+cell of the function is within 175 um, the result is checked cell by cell,
+clusters are moved toward the cells they serve and dropped where the
+others cover for them. On release 1.2's layout that gives 69 clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - clusters
+   * - lane capture boxes
+     - 4
+   * - ring node
+     - 1
+   * - west part
+     - 21
+   * - channels 0 to 3
+     - 7, 7, 5, 7
+   * - east strip
+     - 17
+   * - total
+     - 69
+
+The worst distance from a cell of the function to the nearest planned
+centre is 172.4 um. The estimate before the cover was about 60; the spread
+allowance and the need for room at each centre account for the rest. The
+count is that of the plan's run and changes only if release 1.2's layout
+does. The plan's report lists every cluster's centre and box.
+
+Within a cluster the single cells are placed first, nearest the centre,
+then the two flops on the nearest free runs of their length, then the
+pairs in turn, the diodes and the ties, each tie beside the inputs it
+holds. The boxes come out at 21 x 23 um to 53 x 42 um. No spare lies in
+the keep-out, in a macro's 10 um halo or in a lane's capture box, because
+the candidates are taken only from the rows and the free sites.
+
+At 69 clusters that is 1,449 spare cells and 483 ties, 27,668 um2 or about
+4.2% of the cell area, so utilization rises by about one point inside the
+same outline.
+
+Flow
+~~~~
+
+``make spare-layout`` runs in ``build/spare`` on four threads.
+
+1. ``make spare-plan`` writes the plan from release 1.2's final DEF.
+2. ``flow/eco_spare.tcl`` starts from the database that ``make
+   eco-layout`` writes. It lifts every decap and filler cell, places the
+   spares and ties at the planned sites with every start cell fixed, ties
+   their inputs, puts back each lifted cell that no spare overlaps under
+   its own name and place, and fills the rest of the freed sites anew. It
+   then routes the tie nets incrementally. No wire of the release is
+   destroyed, and the router moves a release wire only where a spare's
+   pins stand in its way. The number of rerouted nets is recorded.
+3. The flow's final report, the GDS merge, the final DEF and the metal fill
+   follow as for release 1.2.
+
+Scan, timing and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+Spare flops are on no chain, since their scan enable and scan data are
+tied low. The scan check names them by their pattern, counts them apart
+and still requires every flop of the function on a chain. An ECO that uses
+a spare flop joins it to the nearest chain of its domain in metal.
+
+No net of the function gains a pin, and tied spares do not switch, so
+setup and hold stay within the record's tolerance of release 1.2's figures
+(2% of the period) and power within 1% of 1.2's 75.86 mW.
+
+Sign-off uses ``signoff/pwlc_spare.toml``, with the same limits as
+``pwlc``. Its ``[frozen]`` table starts from release 1.2's routed DEF and
+keeps ports, pins, pin order, outline, placement, clock tree and logic,
+with the spares and ties (``spare_*``) as its only exception. The decap and
+filler cells that gave their sites are not cells of the function and are
+counted apart by the check. Its own targets: no start cell moved or
+removed, the planned spares and ties added (sign-off counts 25 of each
+cluster's 28 cells, since the two diodes and the open tiehi have no signal
+connection, so 1,725), setup and hold within the tolerance of 1.2's, and
+power within 1%. The project's own check (``make check-spares``) measures
+the reach by kind on the placed spares, checks the ties and open outputs
+and the keep-out, halos and blockages, and lists for each cluster the
+nearest clock leaf, reset and scan-enable nets of each domain that have
+room under the fanout limit.
+
 Verification
 ------------
 
