@@ -55,26 +55,38 @@ LAYOUT_KINDS = [
     ("fill", "fill and decap cells", "FILLER_ROW_SITE", r"FILLER_\d+_\d+", r"sg13g2_(fill|decap)_\d+"),
     ("taps", "tap cells", "class CORE WELLTAP", None, None),
 ]
-NOT_PLACED = ("ties", "fill", "taps")
+NOT_PLACED = ("ties", "spare_ties", "fill", "taps")
 TIE_NAME = re.compile(r"(.+)_\d+$")
 ECO_CELL = r"sg13g2_(?!tie|fill|decap|antenna)\w+"
 ECO_FILL = ("fill", "fill and decap cells", "FILLER_ROW_SITE ECO_FILLER_ROW_SITE", r"(ECO_)?FILLER_\d+_\d+",
             r"sg13g2_(fill|decap)_\d+")
+SPARE_CELL = r"sg13g2_(?!tie|fill|decap)\w+"
+SPARE_FILL = ("fill", "fill and decap cells", "[ECO_|SPARE_]FILLER_ROW_SITE",
+              r"((ECO|SPARE)_)?FILLER_\d+_\d+", r"sg13g2_(fill|decap)_\d+")
 
 
-def kind_table(eco_flops, eco_names):
+def kind_table(eco_flops, eco_names, spare_names=None, spare_ties=None):
     """The layout kinds, with the ECO's two among the placed ones when an ECO is counted. The ECO fills the
-    sites it freed under a prefix of its own."""
-    if eco_flops is None:
-        return LAYOUT_KINDS
-    flops = "|".join(re.escape(name) for name in sorted(eco_flops)) or r"(?!)"
-    added = [
-        ("eco_flops", "flip-flops added by the ECO", "registers of the patched synthesis", flops, r"sg13g2_s?df\w+"),
-        ("eco_cells", "gates and buffers added by the ECO", eco_names, eco_names, ECO_CELL),
-    ]
-    table = [ECO_FILL if kind[0] == "fill" else kind for kind in LAYOUT_KINDS]
-    split = [key for key, *_ in table].index("ties")
-    return table[:split] + added + table[split:]
+    sites it freed under a prefix of its own. Spare cells are placed cells of a kind of their own, and their
+    ties follow the other ties; the spare ECO refills under a prefix of its own too."""
+    table = LAYOUT_KINDS
+    if eco_flops is not None:
+        flops = "|".join(re.escape(name) for name in sorted(eco_flops)) or r"(?!)"
+        added = [
+            ("eco_flops", "flip-flops added by the ECO", "registers of the patched synthesis", flops, r"sg13g2_s?df\w+"),
+            ("eco_cells", "gates and buffers added by the ECO", eco_names, eco_names, ECO_CELL),
+        ]
+        table = [ECO_FILL if kind[0] == "fill" else kind for kind in table]
+        split = [key for key, *_ in table].index("ties")
+        table = table[:split] + added + table[split:]
+    if spare_names:
+        table = [SPARE_FILL if kind[0] == "fill" else kind for kind in table]
+        split = [key for key, *_ in table].index("ties")
+        table = (table[:split] + [("spares", "spare cells", "spare_NN_KINDn", spare_names, SPARE_CELL)]
+                 + table[split:split + 1]
+                 + [("spare_ties", "ties of the spare cells", "spare_NN_tieN", spare_ties, r"sg13g2_tie(hi|lo)")]
+                 + table[split + 1:])
+    return table
 
 
 def unit_of(name):
@@ -604,7 +616,7 @@ def unit_section(netlist, units, faults):
 def growth_section(netlist, layout, masters, directions, args, faults, eco_flops):
     instances = netlist["instances"]
     components = layout["components"]
-    table_kinds = kind_table(eco_flops, args.eco_names)
+    table_kinds = kind_table(eco_flops, args.eco_names, args.spare_names, args.spare_ties)
     kinds, kind_faults = layout_kinds(layout, set(instances), masters, table_kinds)
     faults += kind_faults
     faults += [f"master {master} is in no LEF"
@@ -676,6 +688,10 @@ def growth_section(netlist, layout, masters, directions, args, faults, eco_flops
     for name in sorted(eco_flops or []):
         if name not in components:
             faults.append(f"flip-flop {name} of the patched synthesis is not in the layout")
+    if args.spare_names:
+        faults += [f"no {label} named {pattern}" for key, label, pattern in
+                   (("spares", "spare cells", args.spare_names), ("spare_ties", "spare ties", args.spare_ties))
+                   if not counts[key]]
 
     # the count of make check-utilization, with the same rule for what a cell is
     by_class = Counter(kind_of(component["master"], masters) for component in components.values()
@@ -687,8 +703,9 @@ def growth_section(netlist, layout, masters, directions, args, faults, eco_flops
     if by_class["cell"] != placed:
         faults.append(f"placed cells by kind ({placed}) differ from make check-utilization's count ({by_class['cell']})")
     for key, kind in (("ties", "tie"), ("fill", "fill"), ("taps", "tap")):
-        if counts[key] != by_class[kind]:
-            faults.append(f"{key}: {counts[key]} by name, {by_class[kind]} by master")
+        named = counts[key] + (counts["spare_ties"] if key == "ties" else 0)
+        if named != by_class[kind]:
+            faults.append(f"{key}: {named} by name, {by_class[kind]} by master")
     if args.expect_placed is not None:
         if by_class["cell"] == args.expect_placed:
             lines.append(f"  matches the {args.expect_placed} that the documents state")
@@ -755,11 +772,20 @@ def main():
     parser.add_argument("--eco-netlist", help="patched synthesis of an ECO layout; its flip-flops that the "
                         "synthesized netlist lacks are counted as the ECO's")
     parser.add_argument("--eco-names", help="name pattern of the ECO's gates and buffers, with --eco-netlist")
+    parser.add_argument("--spare-names", help="name pattern of spare cells, counted as placed cells of their own kind")
+    parser.add_argument("--spare-ties", help="name pattern of the spare cells' ties, with --spare-names")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     if bool(args.eco_netlist) != bool(args.eco_names):
         parser.error("--eco-netlist and --eco-names go together")
+    if bool(args.spare_names) != bool(args.spare_ties):
+        parser.error("--spare-names and --spare-ties go together")
+    for pattern in (args.spare_names, args.spare_ties):
+        try:
+            re.compile(pattern or "")
+        except re.error as error:
+            parser.error(f"name pattern {pattern}: {error}")
     if os.path.exists(args.out):
         os.remove(args.out)
     faults = []
@@ -784,6 +810,8 @@ def main():
     if args.eco_netlist:
         lines.append(f"patched {args.eco_netlist} (sha256 {digest(args.eco_netlist)}), "
                      f"{len(eco_flops)} flip-flops more")
+    if args.spare_names:
+        lines.append(f"spares  {args.spare_names}, ties {args.spare_ties}")
     lines += [f"layout  {args.def_path} (sha256 {digest(args.def_path)})", ""]
     section, _, _ = unit_section(netlist, units, faults)
     lines += section + [""]

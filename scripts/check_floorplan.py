@@ -449,10 +449,11 @@ def check_layers(checker, design, settings):
     checker.report("nothing on TopMetal2", faults)
 
 
-def check_scan(checker, design):
+def check_scan(checker, design, spare_pattern=None):
     components = design["components"]
     drivers = {}
     sce = {}
+    tied_low = set()
     for name, net in design["nets"].items():
         for inst, pin in net["connections"]:
             if inst == "PIN":
@@ -460,6 +461,8 @@ def check_scan(checker, design):
             master = components.get(inst, {}).get("master", "")
             if pin in ("X", "Y") and re.match(r"sg13g2_(buf|inv)_", master):
                 drivers[name] = inst
+            if pin == "L_LO" and master == "sg13g2_tielo":
+                tied_low.add(name)
             if pin == "SCE":
                 sce[inst] = name
     input_net = {}
@@ -470,12 +473,18 @@ def check_scan(checker, design):
 
     faults = []
     flops = 0
+    spares = 0
     for name, component in components.items():
         master = component["master"]
         if re.match(r"sg13g2_df", master):
             faults.append(f"{name} is a plain flop ({master})")
             continue
         if not re.match(r"sg13g2_sdf", master):
+            continue
+        # A spare flop is counted apart only while its scan enable is still
+        # tied low. Once a fix has used it, it must be enabled by scan_en.
+        if spare_pattern and spare_pattern.search(name) and sce.get(name) in tied_low:
+            spares += 1
             continue
         flops += 1
         net = sce.get(name)
@@ -494,7 +503,10 @@ def check_scan(checker, design):
             faults.append(f"{name} SCE is not driven by scan_en")
     if flops == 0:
         faults.append("no scan flops found")
-    checker.report("scan flops enabled by scan_en", faults, f"{flops} scan flops")
+    if spare_pattern and spares == 0:
+        faults.append(f"no spare flop matches {spare_pattern.pattern}")
+    counted = f", {spares} spare flops apart" if spare_pattern else ""
+    checker.report("scan flops enabled by scan_en", faults, f"{flops} scan flops{counted}")
 
 
 def main():
@@ -502,6 +514,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--spare-flops", metavar="PATTERN",
+                        help="name pattern of spare flops, whose scan enable is tied off")
     args = parser.parse_args()
 
     checker = Checker()
@@ -516,7 +530,7 @@ def main():
         check_pins(checker, design, sizes, macros)
         check_capture(checker, design, sizes)
         check_layers(checker, design, settings)
-        check_scan(checker, design)
+        check_scan(checker, design, re.compile(args.spare_flops) if args.spare_flops else None)
     except (CheckError, OSError, KeyError, ValueError) as error:
         checker.failed += 1
         print(f"FAIL could not check: {error}")

@@ -570,7 +570,16 @@ def main():
                         help="LABEL=FLOP[:PIN], a flop pin the testbench watches")
     parser.add_argument("--core-spread", type=int, default=1,
                         help="most flops by which the core chains may differ in length")
+    parser.add_argument("--spare-flops", metavar="PATTERN",
+                        help="name pattern of spare flops, which must be on no chain and are counted apart")
     args = parser.parse_args()
+
+    try:
+        spare_pattern = re.compile(args.spare_flops) if args.spare_flops else None
+    except re.error as error:
+        print(f"ERROR spare flop pattern {args.spare_flops}: {error}")
+        print("scan rules: not checked, the inputs could not be read")
+        return 2
 
     try:
         cells = read_liberty(args.lib)
@@ -593,10 +602,28 @@ def main():
         print("scan rules: not checked, the inputs could not be read")
         return 2
 
-    flops = [instance for instance in netlist.instances if design.is_flop(instance)]
+    # A spare flop is counted apart only while its clock and scan enable are
+    # still tied low. A fix that clocks it makes it a flop of the function,
+    # which must then be on a chain of its domain.
+    def tied_low(flop, pin):
+        bits = flop.pins.get(pin) or [None]
+        drivers = design.drivers.get(design.net(bits[0]), []) if bits[0] else []
+        return any(driver[0] == "pin" and driver[1].cell == "sg13g2_tielo" for driver in drivers) \
+            or any(driver[0] == "const" and driver[1] == "1'b0" for driver in drivers)
+
+    def is_spare(flop):
+        return bool(spare_pattern and spare_pattern.search(display(flop.name))
+                    and tied_low(flop, "CLK") and tied_low(flop, "SCE"))
+
+    scan_cells = [instance for instance in netlist.instances if design.is_flop(instance)]
+    spares = [flop for flop in scan_cells if is_spare(flop)]
+    flops = [flop for flop in scan_cells if not is_spare(flop)]
     gates = [instance for instance in netlist.instances if design.cells[instance.cell].gate_out_pin]
     print(f"netlist {args.netlist}: module {netlist.module}, {len(netlist.instances)} cells, "
-          f"{len(flops)} scan flops, {len(gates)} clock gates")
+          f"{len(scan_cells)} scan flops, {len(gates)} clock gates")
+    if spare_pattern:
+        print(f"spare flops: {len(spares)} named by {args.spare_flops}, counted apart from the "
+              f"{len(flops)} flops of the function")
 
     chains = trace_chains(design)
     memo = {}
@@ -618,7 +645,19 @@ def main():
             count[flop.name] += 1
     problems = [f"{display(flop.name)} is on no chain" for flop in flops if count[flop.name] == 0]
     problems += [f"{display(name)} is on {times} chains" for name, times in count.items() if times > 1]
-    report.rule("flops", problems, f"all {len(flops)} scan flops on exactly one chain")
+    report.rule("flops", problems, f"all {len(flops)} scan flops{' of the function' if spare_pattern else ''} "
+                f"on exactly one chain")
+
+    # spare flops on no chain
+    if spare_pattern:
+        spare_names = {flop.name for flop in spares}
+        problems = []
+        for chain, (members, _, _) in enumerate(chains):
+            problems += [f"spare flop {display(flop.name)} is on chain {chain}"
+                         for flop in members if flop.name in spare_names]
+        if not spares:
+            problems.append(f"no scan flop matches {args.spare_flops}")
+        report.rule("spare flops", problems, f"{len(spares)} spare flops, none on a chain")
 
     # one clock domain a chain
     problems = []
