@@ -13,8 +13,12 @@ COUNTS_TARGET := cell-counts
 # synthesis naming the ECO's flip-flops and a pattern its other cells.
 COUNTS_ECO_NETLIST :=
 COUNTS_ECO_NAMES :=
+# Spare cells and their ties are told by name patterns of their own (tools/spare_checks.mk).
+COUNTS_SPARE_NAMES :=
+COUNTS_SPARE_TIES :=
+COUNTS_SPARES = $(if $(COUNTS_SPARE_NAMES), --spare-names '$(COUNTS_SPARE_NAMES)' --spare-ties '$(COUNTS_SPARE_TIES)')
 CELL_COUNTS = $(PYTHON) scripts/cell_counts.py $(foreach lef,$(PNR_LEFS),--lef $(lef)) \
-  $(if $(COUNTS_ECO_NETLIST),--eco-netlist $(COUNTS_ECO_NETLIST) --eco-names '$(COUNTS_ECO_NAMES)')
+  $(if $(COUNTS_ECO_NETLIST),--eco-netlist $(COUNTS_ECO_NETLIST) --eco-names '$(COUNTS_ECO_NAMES)')$(COUNTS_SPARES)
 
 .PHONY: cell-counts cell-counts-commit cell-counts-bad clean-counts
 

@@ -163,9 +163,12 @@ check-floorplan: place $(PNR_REPORTS)/flow_settings.txt
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/3_place.def \
 	  $(foreach lef,$(PNR_LEFS),--lef $(lef)) --settings $(PNR_REPORTS)/flow_settings.txt
 
+# A layout with spare cells names its spare flops, whose scan enable is tied off.
+FLOORPLAN_SPARE_FLOPS ?=
+FLOORPLAN_SPARES = $(if $(FLOORPLAN_SPARE_FLOPS), --spare-flops '$(FLOORPLAN_SPARE_FLOPS)')
 check-floorplan-final: $(PNR_REPORTS)/flow_settings.txt
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_FINAL)/pwlc.def \
-	  $(foreach lef,$(PNR_LEFS),--lef $(lef)) --settings $(PNR_REPORTS)/flow_settings.txt
+	  $(foreach lef,$(PNR_LEFS),--lef $(lef)) --settings $(PNR_REPORTS)/flow_settings.txt$(FLOORPLAN_SPARES)
 
 check-floorplan-stage: $(PNR_REPORTS)/flow_settings.txt
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/$(CHECK_STAGE).def \

@@ -17,6 +17,9 @@ SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # (tools/eco.mk).
 SCAN_BENCH := tb/scan/scan_tb.sv
 SCAN_RULES :=
+# name pattern of spare flops, which are counted apart and must be on no
+# chain; empty for a layout without spares (tools/spare_checks.mk)
+SCAN_SPARE_FLOPS :=
 
 # flop pins the bench watches: the CTRL dp_reset bit, the core's datapath
 # reset state and the reset inputs of the lane reset synchronizers
@@ -27,7 +30,8 @@ SCAN_PROBES := --probe dp_reset=u_ring.ctrl_dp_reset --probe resetting=u_reset.r
 # broken rule, exit 2 an input it could not read
 # $(1) folder, $(2) netlist
 define scan_check
-	$(PYTHON) scripts/check_scan.py $(2) $(SCAN_LIBS) $(SCAN_RULES) --include $(1)/chains.svh $(SCAN_PROBES) > $(1)/check.txt
+	$(PYTHON) scripts/check_scan.py $(2) $(SCAN_LIBS) $(SCAN_RULES)$(if $(SCAN_SPARE_FLOPS), --spare-flops '$(SCAN_SPARE_FLOPS)') \
+	  --include $(1)/chains.svh $(SCAN_PROBES) > $(1)/check.txt
 endef
 
 # The netlist starts from X with the kit's cell models, and -nospecify ties
@@ -84,6 +88,36 @@ check-scan-bad:
 	cat $(SCAN_DIR)/cut/no_scan_out.txt
 	grep -q "^ERROR ports missing .* scan_out\[0\]" $(SCAN_DIR)/cut/no_scan_out.txt
 	@echo "check_scan.py failed on the cut chain, the unreadable line and the missing port, as it must"
+	$(if $(SCAN_SPARE_FLOPS),$(scan_spare_bad))
+
+# With spare flops named, the check must also fail on a spare flop put on a
+# chain, on a flop of the function taken off its chain with the chain left
+# whole, each for that fault alone among the flop rules, and on a spare flop
+# that a fix has clocked but joined to no chain.
+SCAN_SPARE_BAD = $(SCAN_DIR)/cut/spares
+define scan_spare_bad
+	mkdir -p $(SCAN_SPARE_BAD)/on_chain $(SCAN_SPARE_BAD)/off_chain
+	$(PYTHON) tests/cases/spare_scan_fault.py $(NETLIST) $(SCAN_SPARE_BAD)/on_chain/pwlc.v --fault spare-on-chain
+	$(call scan_check,$(SCAN_SPARE_BAD)/on_chain,$(SCAN_SPARE_BAD)/on_chain/pwlc.v); test $$? -eq 1
+	cat $(SCAN_SPARE_BAD)/on_chain/check.txt
+	grep -q "^BROKEN spare flops: 1 fault" $(SCAN_SPARE_BAD)/on_chain/check.txt
+	grep -q "^  spare flop spare_00_flop0 is on chain [0-9]*$$" $(SCAN_SPARE_BAD)/on_chain/check.txt
+	grep -q "^HOLD   flops: " $(SCAN_SPARE_BAD)/on_chain/check.txt
+	$(PYTHON) tests/cases/spare_scan_fault.py $(NETLIST) $(SCAN_SPARE_BAD)/off_chain/pwlc.v --fault flop-off-chain
+	$(call scan_check,$(SCAN_SPARE_BAD)/off_chain,$(SCAN_SPARE_BAD)/off_chain/pwlc.v); test $$? -eq 1
+	cat $(SCAN_SPARE_BAD)/off_chain/check.txt
+	grep -q "^HOLD   chains: " $(SCAN_SPARE_BAD)/off_chain/check.txt
+	grep -q "^BROKEN flops: 1 fault" $(SCAN_SPARE_BAD)/off_chain/check.txt
+	grep -q "^  u_align.flush_count\[1\]\$$_DFFE_PP_ is on no chain$$" $(SCAN_SPARE_BAD)/off_chain/check.txt
+	grep -q "^HOLD   spare flops: " $(SCAN_SPARE_BAD)/off_chain/check.txt
+	mkdir -p $(SCAN_SPARE_BAD)/clocked
+	$(PYTHON) tests/cases/spare_scan_fault.py $(NETLIST) $(SCAN_SPARE_BAD)/clocked/pwlc.v --fault spare-clocked
+	$(call scan_check,$(SCAN_SPARE_BAD)/clocked,$(SCAN_SPARE_BAD)/clocked/pwlc.v); test $$? -eq 1
+	cat $(SCAN_SPARE_BAD)/clocked/check.txt
+	grep -q "^BROKEN flops: 1 fault" $(SCAN_SPARE_BAD)/clocked/check.txt
+	grep -q "^  spare_00_flop0 is on no chain$$" $(SCAN_SPARE_BAD)/clocked/check.txt
+	@echo "check_scan.py failed on the spare flop on a chain, on the flop taken off its chain and on the clocked spare flop on no chain, as it must"
+endef
 
 # Chain lengths come from the rules check. A broken rule does not stop the
 # shift, but a netlist it cannot read does.
