@@ -115,3 +115,16 @@ max = 0.1953
 figure = "power_mw"
 min = 75.10
 max = 76.62
+
+# hand-off views of the spare layout (make spare-handoff)
+[[rebuilt]]
+committed = "handoff/spare/pwlc.lef"
+built = "build/spare/handoff/pwlc.lef"
+
+[[rebuilt]]
+committed = "handoff/spare/pwlc_*.sdc"
+built = "build/spare/handoff/pwlc_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/spare/pwlc_*.lib"
+built = "build/spare/handoff/pwlc_*.lib"
