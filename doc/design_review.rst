@@ -477,3 +477,134 @@ the plan alone, which found G1 to G7.
        (markers up to 2 core cycles apart, 12.5 ns). The requirements give
        no drift figure, so none is tested beyond the bench's lane phases.
      - ``align`` at 6.25 ns (sign-off ``bench``)
+
+Spare cells (release 1.4)
+-------------------------
+
+The plan's section on spare cells was reviewed before the design work from
+the requirements, the plan, the sign-off's help on ECOs and the kit's cell
+views, with a metal-only fix worked through the spares, which found M1 to
+M5. The written section was then reviewed once more, from the requirements
+and the plan alone (and the kit's cell views for sizes and pins), which
+found N1 to N7. Both recomputed the cluster's width and area, its tied
+inputs and ties, the reset polarity of the spare flops and the spares' load
+on the function, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - 44 clusters cannot give every cell a spare of every kind within
+       200 um. A cluster on the east strip's centre line covers only
+       174 um of its height, so the strip alone needs 12 to 13, and with
+       the single kinds up to 20 um off the centre the whole block needs
+       about 54 to 60.
+     - high
+     - The count is fixed by a cover at 175 um on the planned positions
+       (69 clusters), with the single kinds placed at the middle.
+     - ``make check-spares`` on the spare layout: worst distance by kind
+       166.2 to 177.1 um; its bad input (``spare_19`` removed) fails with
+       624 cells beyond 200 um
+   * - M2
+     - A spare flop cannot be wired within the fanout limit of 8, since
+       its clock, reset and scan enable join nets that the trees and repair
+       left at 8, and a cluster had one buffer. A register with only a
+       synchronous reset needs its reset pin at 1, and every tie was low.
+     - high
+     - Four ``buf_4`` and one ``tiehi`` a cluster. The spare check lists,
+       for each cluster and domain, the nearest clock leaf, reset and
+       scan-enable nets with room.
+     - the spare map (``runs/spare/spare_map.txt``); sign-off
+       ``electrical`` on the spare layout
+   * - M3
+     - A metal-only change has no antenna remedy. A 200 um Metal2 branch
+       to a ``dlygate4sd3_1`` input has an area ratio of about 366 against
+       200, and the usual diode is a base-layer cell.
+     - medium
+     - Two unconnected ``antennanp`` diodes a cluster, and jumpers to a
+       higher signal metal otherwise.
+     - sign-off ``antenna`` on the spare layout; the first metal-only
+       ECO's own antenna check
+   * - M4
+     - The ``[frozen]`` exceptions and targets contradicted the flow: the
+       lifted decap and filler cells would count as removed and the new
+       fill as added.
+     - medium
+     - The exception names the spares and ties (``spare_*``). Sign-off
+       counts fill apart, and the targets count the cells of the function.
+     - sign-off ``frozen`` and ``goals`` on the spare configuration
+   * - M5
+     - A cluster may not fit its box with every start cell fixed. In a
+       channel at 60% density the free row of a 40 x 40 um box is cut into
+       gaps of about 3 um, and each spare flop needs an unbroken 18.24 um.
+     - medium
+     - Flops go on release 1.2's free runs of at least 18.24 um, a
+       candidate centre needs three such runs within 30 um, and boxes may
+       grow to 60 x 60 um. The reach is measured on the placed spares.
+     - ``make check-spares`` (boxes 21.1 to 50.4 um wide and 22.7 to
+       52.9 um tall); the plan's report with every cluster's box
+   * - N1
+     - The 25 um kept for a cluster's spread is smaller than the offsets
+       that the search box allows: a flop at a corner of a 53 x 42 um box
+       lies 36.5 um from the middle, so the cell that the plan puts at
+       172.4 um could be 209 um from its nearest flop.
+     - medium
+     - The rule is judged on the placed spares, by kind, and the stage
+       would add clusters where it failed.
+     - ``make check-spares``: the flop's worst is 177.1 um, the worst of
+       any kind
+   * - N2
+     - A used spare flop escapes the scan check. A metal-only ECO cannot
+       rename a cell, so a spare flop given a clock but joined to no chain
+       would still be counted apart as a spare.
+     - medium
+     - The scan check counts a flop apart as a spare only while its clock
+       and scan enable are on its own cluster's tie nets. A spare flop
+       with a clock must be on a chain of its domain.
+     - ``make check-scan`` on the spare layout and its bad input (a spare
+       flop with its clock on a leaf)
+   * - N3
+     - The list of nets with room can offer a clock leaf that breaks the
+       fix: a lane's FIFO entry leaves are gated, and a new pin on a
+       capture leaf delays six of the twelve capture flops against the
+       other six.
+     - medium
+     - Gated, inverted and capture leaves are left out of the list and
+       counted apart. The integration notes say how a lane's cluster takes
+       its clock.
+     - ``make check-spares`` (the map's note of the leaves left out)
+   * - N4
+     - Nothing kept the spares out of the lane capture boxes.
+     - low
+     - The planner treats the capture boxes as blocked, and the spare check
+       fails on a spare inside one.
+     - ``make check-spares`` (keep-out rule)
+   * - N5
+     - The plan named Metal1 to TopMetal1 for a fix. Signals may use
+       Metal1 to Metal5 only, so a jumper above Metal5 is not allowed.
+     - low
+     - The plan says Metal1 to Metal5, and a violation on Metal5 takes a
+       spare diode.
+     - the plan's text; sign-off ``routing`` (top layer) on any later ECO
+   * - N6
+     - The sites are free of cells but not of release wiring. A spare
+       flop's pins and internal Metal1 can clash with a release wire.
+     - low
+     - The router's repair passes move such wires, and the rerouted nets
+       are counted.
+     - sign-off ``routing`` and ``drc`` on the spare layout; the run
+       record's count of rerouted nets
+   * - N7
+     - The cell counts and utilization did not know the spares: the counts
+       fail on a cell of no kind, and the utilization figure was not
+       stated.
+     - low
+     - The spares and ties are a kind of their own in the cell counts, and
+       the plan states the new totals.
+     - ``make spare-own-checks`` (cell counts, utilization)

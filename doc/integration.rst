@@ -844,3 +844,93 @@ release. The chains are stitched by location on the grade's own placement:
 four lane chains of 121 flops, the ring's of 208 and eight core chains of
 577 (``make g160-own-checks``). Test patterns must be made from the grade's
 routed netlist.
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 is release 1.2 with 69 clusters of spare cells in its base
+layers, for fixes made later in metal alone. The spares were added to
+release 1.2's routed layout without moving or removing any of its cells,
+so what these notes say of release 1.2 holds for release 1.4, apart from
+what this section lists. The figures below come from the sign-off run
+``spare_whole2`` and the own checks on the layout ``spare1``
+(``runs/spare.rst``).
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+The abstract has release 1.2's outline, pins, pin shapes and obstructions
+(``make spare-compare-lef`` against ``handoff/raw/pwlc.lef``), so the block
+drops into release 1.2's place on the chip. No net of the function gained
+a pin, so the timing models and the port budgets are release 1.2's within
+the record's tolerance, and power is within 1% of it. The layout holds
+1,932 more cells (1,449 spares and 483 ties), and the decap and filler
+cells under them were taken out, so utilization rises from 51.8% to
+52.8% inside the same outline. The views are committed in
+``handoff/spare/``. Use them with release 1.4's netlist and SPEF, not with
+release 1.2's, since the netlists differ by the spares.
+
+Finding the spares
+~~~~~~~~~~~~~~~~~~
+
+Each cluster holds two ``sg13g2_sdfrbp_1`` flops, two ``mux2_1``, two
+``nand2_1``, two ``nor2_1``, one each of ``xor2_1``, ``xnor2_1``,
+``a21oi_1``, ``o21ai_1`` and ``dlygate4sd3_1``, two ``inv_2``, four
+``buf_4`` and two ``antennanp`` diodes, with six ``tielo`` cells that hold
+every input low and one ``tiehi`` whose output is open. The names are
+``spare_<cluster>_<kind><n>`` (``spare_07_nand1``) and
+``spare_<cluster>_tie<n>``, where ``tie6`` is the high tie, so they are
+found by query. Every cell of the function has a spare of every kind
+within 200 um, Manhattan distance centre to centre. The spare map
+(``runs/spare/spare_map.txt``, written by ``make check-spares``) gives each
+cluster's region and box and, for each clock domain, the nearest clock
+leaf, reset and scan-enable nets that have room under the fanout limit
+of 8.
+
+Every spare and tie is ``dont_touch`` and placed firm in the database, so
+the flow's repair commands leave them alone. A fix unties only the inputs
+that it uses. Every other input of a spare must stay on its tie, because a
+floating gate input draws current and can oscillate.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+Take a new register in a lane's ``fclkN`` domain, with an asynchronous
+reset, as an example. We take a flop of the cluster beside that lane's
+capture box and lift its inputs off their ties. Its clock, reset and scan
+enable join the nearest nets of that domain with room under the fanout
+limit, as the spare map lists them. Where the nearest such net is too far,
+one of the cluster's ``buf_4`` cells drives the new pin from a net that
+has room, or takes over two loads of a net at the limit. The flop joins the
+nearest chain of its domain: its ``SCD`` takes the ``Q`` of the chain's
+flop ahead of it, and the next flop's ``SCD`` takes the new flop's ``Q``.
+A ``core_clk`` register resets synchronously, as every register of that
+domain does, so its ``RESET_B`` goes to the cluster's ``tiehi`` and the
+datapath or core reset is gated into ``D`` with a spare ``nor2_1`` or
+``a21oi_1``.
+
+The map's distances show where such a fix gets long. A copy of the
+datapath reset with room lies within 478 um of every cluster, but the core
+reset has only five copies, all beside the reset unit, up to 2.6 mm from a
+cluster, so a register that the core reset must clear takes it over a long
+new wire with spare buffers as repeaters. The map leaves out gated leaves,
+inverted leaves and the lanes' capture leaves, because a new pin on a
+capture leaf would delay six capture flops against the other six. A lane's
+free-running leaves lie with its FIFO, not at its capture box, so the
+nearest one with room is 511, 204, 97 and 446 um from the clusters beside
+the capture boxes of lanes 0 to 3. Every new clock wire must be timed with
+the new parasitics before the change is taken.
+
+A constant 0 comes from a low tie of the cluster, whose net has room once
+the spare input that it freed is off it, and a constant 1 from the
+``tiehi``. A new gate in an existing cone cuts one net and takes the
+spare's output in its place. Note that the new wires can break the
+antenna rule, since a metal-only change cannot add a diode. A wire of
+some hundred um into a spare's input is mended by one of the cluster's
+diodes at that input or by a jumper to a higher signal metal near it (up
+to Metal5, since TopMetal1 carries the grid).
+
+The changed layout must then pass the sign-off of release 1.4 with a
+``[frozen]`` table that keeps the base layers (``keep = ["base_layers"]``)
+against release 1.4's routed layout, which shows that the change is in
+metal alone, with timing from the new parasitics.

@@ -944,8 +944,8 @@ Spare cells (release 1.4)
 -------------------------
 
 A fault found on silicon is mended most cheaply in metal alone: new wiring
-on Metal1 to TopMetal1 and their vias, with every base layer of the mask
-set kept. That needs unused gates in the base layers. Release 1.4 is
+on the signal layers Metal1 to Metal5 and their vias, with every base layer
+of the mask set kept. That needs unused gates in the base layers. Release 1.4 is
 release 1.2 (140 MHz, with ``CTRL.raw``) with clusters of spare cells
 added. Its function, registers, pins, outline, macros, grid and timing are
 release 1.2's, and releases 1.1 to 1.3 build and sign off as before. The
@@ -1012,7 +1012,8 @@ The trees and repair left many clock leaves, reset copies and scan-enable
 copies at the kit's fanout limit of 8, so a new flop's three control pins
 may each need a driver of their own. That is why a cluster has four
 buffers. A diode is a base-layer cell, so a metal-only change can repair
-an antenna only with a spare diode or a jumper to a higher metal.
+an antenna only with a spare diode or a jumper to a higher signal metal,
+and on Metal5 only with a diode.
 
 The 21 cells have 41 inputs (5 on each flop). Every one is tied low, on six
 ``sg13g2_tielo`` cells of 7, 7, 7, 7, 7 and 6 pins, under the limit of 8.
@@ -1087,8 +1088,9 @@ Within a cluster the single cells are placed first, nearest the centre,
 then the two flops on the nearest free runs of their length, then the
 pairs in turn, the diodes and the ties, each tie beside the inputs it
 holds. The boxes come out at 21 x 23 um to 53 x 42 um. No spare lies in
-the keep-out, in a macro's 10 um halo or in a lane's capture box, because
-the candidates are taken only from the rows and the free sites.
+the keep-out or in a macro's 10 um halo, since the rows stop short of
+both, and the planner takes the lane capture boxes as blocked, so no spare
+stands beside the capture nets inside a box.
 
 At 69 clusters that is 1,449 spare cells and 483 ties, 27,668 um2 or about
 4.2% of the cell area, so utilization rises by about one point inside the
@@ -1106,8 +1108,10 @@ Flow
    their inputs, puts back each lifted cell that no spare overlaps under
    its own name and place, and fills the rest of the freed sites anew. It
    then routes the tie nets incrementally. No wire of the release is
-   destroyed, and the router moves a release wire only where a spare's
-   pins stand in its way. The number of rerouted nets is recorded.
+   destroyed. The planner looks at cells only, so a spare can land under a
+   release wire on Metal1 or a via that clashes with its pins or its
+   internal Metal1. The router's repair passes move such wires, and the
+   number of rerouted nets is recorded.
 3. The flow's final report, the GDS merge, the final DEF and the metal fill
    follow as for release 1.2.
 
