@@ -1087,10 +1087,10 @@ does. The plan's report lists every cluster's centre and box.
 Within a cluster the single cells are placed first, nearest the centre,
 then the two flops on the nearest free runs of their length, then the
 pairs in turn, the diodes and the ties, each tie beside the inputs it
-holds. The boxes come out at 21 x 23 um to 53 x 42 um. No spare lies in
-the keep-out or in a macro's 10 um halo, since the rows stop short of
-both, and the planner takes the lane capture boxes as blocked, so no spare
-stands beside the capture nets inside a box.
+holds. The boxes come out 21 to 50 um wide and 23 to 53 um tall. No
+spare lies in the keep-out or in a macro's 10 um halo, since the rows stop
+short of both, and the planner takes the lane capture boxes as blocked, so
+no spare stands among the capture flops.
 
 At 69 clusters that is 1,449 spare cells and 483 ties, 27,668 um2 or about
 4.2% of the cell area, so utilization rises by about one point inside the
