@@ -1,6 +1,150 @@
 pwlc release notes
 ==================
 
+Release 1.4
+-----------
+
+.. list-table::
+   :header-rows: 0
+
+   * - version
+     - 1.4, release 1.2 with spare cells
+   * - commit
+     - the commit that adds this section; its hash is given below once its
+       release runs have ended
+   * - layout
+     - ``spare1``: release 1.2's routed layout (``eco_raw``) with 69
+       clusters of spare cells added by ``flow/eco_spare.tcl``, ``make
+       spare-layout``
+   * - RTL
+     - release 1.2's (``rtl/`` with ``eco/rtl.patch``), unchanged
+   * - what changed
+     - 1,449 spare cells and 483 ties in the base layers; function,
+       registers, pins, outline, macros, grid and timing as in release 1.2
+   * - whole sign-off run
+     - ``spare_whole2`` (``signoff run signoff/pwlc_spare.toml --record``)
+   * - release runs
+     - ``signoff/pwlc_spare.toml --release``, and ``signoff/pwlc.toml``,
+       ``signoff/pwlc_raw.toml`` and ``signoff/pwlc_160.toml --release``, on
+       the release commit
+   * - sign-off command
+     - signoff 1.6d
+
+Verdict
+~~~~~~~
+
+``spare_whole2`` (``signoff/pwlc_spare.toml --record`` on ``e271616``)
+ended SIGNOFF PASS with 31 checks, and the own checks passed 28 of 28 on
+``spare1``. The release runs on the release commit are given here once
+they have ended.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+A fault found on silicon is mended most cheaply in metal alone, and no
+release so far had a spare gate in its base layers. Release 1.4 adds 69
+clusters of spare cells to release 1.2's routed layout by a scripted ECO in
+a build folder of its own, so release 1.2's placement and wiring stay as
+signed off and releases 1.1 to 1.3 build as before. A cluster holds two
+scan flops with reset, two each of ``mux2``, ``nand2``, ``nor2`` and
+``inv_2``, one each of ``xor2``, ``xnor2``, ``a21oi``, ``o21ai`` and
+``dlygate4sd3``, four ``buf_4`` and two ``antennanp`` diodes, with six low
+ties for its 41 inputs and one high tie with its output open. The clusters
+were placed by a cover of every cell of the function at 175 um, which left
+25 um of the 200 um reach for the spread inside a cluster. The plan's
+section on spare cells derives the cluster, the count and the places, and
+the design review lists M1 to M5 and N1 to N7 with their tests. The 160 MHz
+grade has no spares.
+
+Figures
+~~~~~~~
+
+From run ``spare_whole2`` and the own checks on ``spare1``; release 1.2's
+from ``raw_whole3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.2
+     - release 1.4
+   * - spare of every kind within 200 um of every cell of the function
+     - 200 um
+     - no spares
+     - 166.2 to 177.1 um (worst by kind)
+   * - cells added, moved, removed
+     - planned spares and ties; 0; 0
+     - 156; 0; 0 (the raw-output ECO)
+     - 1,932 (1,725 as sign-off counts them); 0; 0
+   * - setup slack (func, slow)
+     - within 0.143 ns of 1.2's
+     - +0.521 ns
+     - +0.520 ns
+   * - hold slack (scan, fast)
+     - within 0.143 ns of 1.2's
+     - +0.052 ns
+     - +0.052 ns
+   * - power on the workload
+     - within 1% of 1.2's
+     - 75.86 mW
+     - 75.86 mW
+   * - placed without ties and fill; ties
+     - figure only
+     - 36,972; 2,815
+     - 38,421; 3,298
+   * - standard-cell area without fill; utilization
+     - figure only
+     - 661,040 um2; 51.8%
+     - 688,706 um2; 52.8%
+   * - static IR drop
+     - at most 3% a rail
+     - 0.080%
+     - 0.080%
+   * - core_clk insertion, skew; lane spread
+     - 2.7 ns, 0.6 ns; 350 ps
+     - 1.847 ns, 0.542 ns; 16 to 50 ps
+     - 1.847 ns, 0.542 ns; 16 to 50 ps
+   * - scan
+     - every flop of the function on a chain, shift through all
+     - 5,308 flops
+     - 5,308 flops; 138 spare flops on none
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make spare-handoff`` builds the views into ``build/spare/handoff/``, and
+the text views are committed in ``handoff/spare/``, which ``rebuilt`` holds
+to a fresh build. The LEF is release 1.2's byte for byte. The timing
+models and constraints differ from 1.2's only in small figures and in the
+reference registers that the constraints name, and must be taken with
+release 1.4's netlist and SPEF. The spare map is ``runs/spare/spare_map.txt``,
+with the lane timing sheet, clock tree figures and cell counts beside it.
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` builds and signs off releases 1.1 to 1.3 as before, then
+release 1.4: ``make spare-layout spare-handoff``, the sign-off with
+``signoff/pwlc_spare.toml`` and ``make spare-own-checks``. The spare stage
+starts from release 1.2's final database and DEF, and its plan and layout
+are redone only when their inputs change in content.
+
+Not checked
+~~~~~~~~~~~
+
+As for release 1.2, and in addition: the density deck was not run on the
+spare layout's GDS, and no metal-only fix has yet been made through the
+spares, so the antenna and timing margins of a real fix are untried. The
+core reset has five copies only, all beside the reset unit, and a lane's
+free-running clock leaves lie with its FIFO, 97 to 511 um from the cluster
+at its capture box (integration notes, Spare cells).
+
+
 Release 1.3
 -----------
 

@@ -323,6 +323,41 @@ file.
      - as above
      - as above
 
+   * - ``spare1``: release 1.2 with 69 clusters of spare cells
+       (``make spare-layout``); ``spare_try1`` (``--only``)
+     - ``bbadb5d``
+     - GDS; ``spare_try1`` failed ``goals`` only: sign-off counts 1,725
+       added cells, not 1,932 (diodes and open tiehi have no signal pin)
+     - +0.520
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - 38,421 placed without ties and fill, 41,719 with them
+     - 688,706
+   * - ``spare_whole1``: every check on ``spare1``, no views listed
+     - ``377e9f5``
+     - 30 passed; ``record`` failed for want of a row, ``rebuilt`` N/A
+     - +0.520
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - as ``spare1``
+     - as ``spare1``
+   * - ``spare_whole2``: ``--record`` on ``spare1`` with its views; own
+       checks 28 of 28
+     - ``e271616``
+     - GDS; SIGNOFF PASS, 31 passed (``record`` written, so N/A);
+       reach 166.2 to 177.1 um
+     - +0.520
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - as ``spare1``
+     - as ``spare1``
+
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
 density rules, the metal fill and the decap cells, runs ``whole3`` to
@@ -352,3 +387,10 @@ PICTURE_FINAL=runs/g160_final.png``). ``signoff.csv`` holds
 ``make clock-tree`` wrote for ``route2``; on ``route3`` they wrote the same
 figures. ``final.png`` is the picture of ``route3``
 (``make picture-final``).
+``spare.rst`` is the record of release 1.4's spare cells, with
+``spare_try1_signoff.txt``, ``spare_whole1_signoff.txt`` and
+``spare_whole2_signoff.txt`` its sign-off output; ``spare/`` holds its
+spare map, lane timing sheet, clock tree figures and cell counts, and
+``spare_marked.png`` and ``spare_final.png`` its pictures (``make
+spare-pictures``). ``signoff.csv`` holds ``spare_whole2``'s figures for
+``pwlc_spare``.

@@ -44,3 +44,18 @@ pwlc_raw,setup_slack_ns,0.520585
 pwlc_raw,synth_cells,32593
 pwlc_raw,timed_endpoints,27808
 pwlc_raw,wire_length_um,2.62071e+06
+pwlc_spare,bench_latency_cycles,12
+pwlc_spare,bench_samples_per_cycle,4
+pwlc_spare,cell_area_um2,688706
+pwlc_spare,core_area_um2,2.79713e+06
+pwlc_spare,die_area_um2,2.86953e+06
+pwlc_spare,excepted_endpoints,2875
+pwlc_spare,exceptions,14
+pwlc_spare,hold_slack_ns,0.052453
+pwlc_spare,max_delays_ns,7.1428
+pwlc_spare,period_ns,7.1428
+pwlc_spare,power_mw,75.8608
+pwlc_spare,setup_slack_ns,0.519993
+pwlc_spare,synth_cells,32593
+pwlc_spare,timed_endpoints,27808
+pwlc_spare,wire_length_um,2.63108e+06

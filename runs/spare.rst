@@ -80,6 +80,11 @@ count that sign-off makes, 69 x 25 = 1,725. Every other check of that run
 passed, and ``frozen`` counted 691 nets rerouted, the 414 new tie nets and
 the 277 rewired ones.
 
+``spare_whole2`` (``--record``, commit ``e271616``, with the hand-off views
+held by ``rebuilt``) ended SIGNOFF PASS with 31 checks and wrote the
+figures of ``pwlc_spare`` to ``signoff.csv``. Its output is
+``spare_whole2_signoff.txt``.
+
 ``spare_whole1`` (commit ``377e9f5``, no hand-off views listed yet) ran every
 check: 30 passed, ``record`` failed only because ``runs/signoff.csv`` had
 no row for ``pwlc_spare`` yet, and ``rebuilt`` had nothing to judge. The
@@ -90,7 +95,7 @@ drc check took 25 minutes of the run.
 
    * - figure
      - release 1.2 (``raw_whole3``)
-     - release 1.4 (``spare_whole1``)
+     - release 1.4 (``spare_whole1``, ``spare_whole2``)
    * - setup slack, func, slow
      - +0.521 ns
      - +0.520 ns

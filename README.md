@@ -9,10 +9,30 @@ least-squares updater refines the grid from a calibration tone, and the host
 loads and reads the tables over a register ring. The block is built in IHP
 SG13G2 from RTL to GDS, with eight two-port SRAMs, and goes to the chip as a
 hard partition, in two speed grades with the same pins and outline: 140 MHz
-for the 560 MS/s converter (releases 1.1 and 1.2) and 160 MHz for the
+for the 560 MS/s converter (releases 1.1, 1.2 and 1.4) and 160 MHz for the
 640 MS/s one (release 1.3).
 
-<img src="runs/g160_final.png" alt="routed layout of the 160 MHz grade" height="420">
+<img src="runs/spare_final.png" alt="routed layout of release 1.4, with spare cells" height="420">
+
+**Release 1.4** is release 1.2 with spare cells in its base layers, so that
+a fault found on silicon can be mended in metal alone. A scripted ECO on
+release 1.2's routed database (`make spare-layout`, `flow/eco_spare.tcl`)
+adds 69 clusters, each of 21 spares (two scan flops with reset, muxes,
+NAND, NOR, XOR, XNOR, AOI, OAI, inverters, four buffers, a delay cell and
+two antenna diodes) and 7 ties, 1,932 cells in all, and moves or removes no
+cell of release 1.2. The clusters sit where the logic is, beside each
+lane's capture box and in the ring node, so that every cell of the
+function has a spare of every kind within 200 um (worst 177.1 um, `make
+check-spares`). Every spare input is tied low, outputs are open, and every
+spare is `dont_touch`. Function, pins, outline, macros, grid and timing are
+release 1.2's: setup +0.520 ns and hold +0.052 ns against 1.2's +0.521 and
++0.052 ns, power 75.86 mW, and the abstract is release 1.2's byte for byte.
+Utilization rises from 51.8% to 52.8%. Its whole run `spare_whole2`
+(`signoff/pwlc_spare.toml --record`) ended SIGNOFF PASS with 31 checks, and its own
+checks passed 28 of 28. The run record is `runs/spare.rst`, the spare map
+`runs/spare/spare_map.txt` with a picture of the clusters in
+`runs/spare_marked.png`, the views are in `handoff/spare/`, and the
+integration notes say how a metal-only fix uses the spares.
 
 **Release 1.3** is the 160 MHz grade of release 1.2: the same function
 (`CTRL.raw` included), registers, latency and pins, with `core_clk` and
@@ -68,40 +88,42 @@ rebuilt and signed off all three releases (`fresh4`, 142 minutes, under
 Building).
 
 The table gives the 140 MHz figures of release 1.1 (and 1.2 where it
-differs) beside those of the 160 MHz grade.
+differs) beside those of the 160 MHz grade and of release 1.4.
 
 ## Targets and results
 
-| target | limit | 140 MHz result | run, commit | 160 MHz result (1.3) | run, commit |
-|---|---|---|---|---|---|
-| raw output (1.2) | `y = 4x` on all four phases, whole words, latency and rate unchanged | 12 of 12 bench runs checked word by word, switch at the sixth core edge in RTL | sign-off `bench`, run `raw_whole3` (`5104de9`) | the same 12 bench runs at 6.25 ns | sign-off `bench`, `g160_whole2` (`e5ec08c`) |
-| ECO cells (1.2) | at most 200 added, none moved or removed | 156 added, 0 moved, 0 removed, 356 nets rerouted | sign-off `frozen`, `goals`, run `raw_whole3` | not an ECO: own layout |  |
-| ECO timing and checks (1.2) | as release 1.1 | setup +0.521 ns, hold +0.052 ns; 31 checks passed | `raw_whole3` | see the rows below |  |
-| throughput | 4 samples a cycle | 4.000 | sign-off `bench`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 4.000 | sign-off `bench`, `g160_whole2` (`e5ec08c`) |
-| latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 12 | sign-off `bench`, `g160_whole2` (`e5ec08c`) |
-| bench runs | all pass | 10 of 10, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 12 of 12 at 6.25 ns, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, `g160_whole2` (`e5ec08c`) |
-| mutants | 85% of 30, 70% of 20 | 100%, 100% | sign-off `mutants`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 100%, 100% | sign-off `mutants`, `g160_whole2` (`e5ec08c`) |
-| coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off `coverage`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 99.7% and 99.7% | sign-off `coverage`, `g160_whole2` (`e5ec08c`) |
-| setup, both modes, all corners | 0 ns | +0.527 ns (func, slow) | sign-off `slack`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | +0.119 ns (func, slow), at 6.25 ns | sign-off `slack`, `g160_whole2` (`e5ec08c`) |
-| hold, both modes, all corners | 0 ns | +0.052 ns (scan, fast) | sign-off `slack`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | +0.058 ns (scan, fast) | sign-off `slack`, `g160_whole2` (`e5ec08c`) |
-| cells | about 31,000 as placed (estimate); corrected planned size about 31,800 synthesized and 36,800 placed | 31,778 synthesized, 36,816 placed without ties and fill (2,815 ties), `FRAC_W` = 5 | `make cell-counts`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 32,865 synthesized, 38,370 placed without ties and fill | `make g160-own-checks` (cell counts), `g160_route3` (`0a8c1eb`) |
-| utilization | 52% | 51.8% of the core less the keep-out | `make check-utilization`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 52.2% of the core less the keep-out, same outline | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) |
-| outline, frozen with the RTL | 2,864,000 to 2,875,000 um2, 1.6:1, long edges west and east | 1,339.2 x 2,142.72 um, 2,869,531 um2 keep-out included | sign-off `goals`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 1,339.2 x 2,142.72 um, equal to 1.2's with its pins and pin order | sign-off `goals`, `frozen`, `g160_whole2` (`e5ec08c`) |
-| channel density | at most 60% | 44.1 to 44.4% | placement report, `route2`, `b6b23a3` | 44.2 to 44.5% | placement report, `g160_route3` |
-| static IR drop | at most 3% per rail | 0.080% VDD, 0.050% VSS, fed over the TopMetal1 pins | sign-off `ir`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 0.067% (0.81 mV), fed over the TopMetal1 pins | sign-off `ir`, `g160_whole2` (`e5ec08c`) |
-| lane capture spread | at most 350 ps | 16 to 50 ps slow, 6 to 23 ps fast | `make lane-timing`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 17 to 61 ps slow, 7 to 23 ps fast | `make g160-lane-timing`, `g160_route3` |
-| fclk insertion delay | at most 1.2 ns | 0.69 to 0.88 ns slow | `make lane-timing`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 0.63 to 0.72 ns slow | `make g160-lane-timing`, `g160_route3` |
-| core_clk insertion, skew over all sinks | at most 2.7 ns, 0.6 ns | 1.847 ns, 0.542 ns (slow, 5% derate included); flip-flops alone 0.348 ns, SRAM pins 0.24 to 0.28 ns early | `make clock-tree`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 1.515 ns, 0.558 ns (slow, derate included) | `make g160-clock-tree`, `g160_route3` |
-| SRAM macro clock lead over its output registers (1.3) | at least 0.2 ns at the slow corner (the plan's margin rule) | 0.208 to 0.247 ns (no limit at 140 MHz) | `make clock-tree`, `route3` | 0.200 to 0.325 ns; SRAM reads +0.293 ns at the least | `make g160-clock-tree`, `g160_route3`; sign-off `slack`, `g160_whole2` (`e5ec08c`) |
-| keep-out 200 x 200 um, south-west | empty, blocked on every layer | empty and blocked, no fill | `make check-floorplan-final`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | empty and blocked, no fill | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) |
-| scan | 13 chains, every flop, shift through all | 13 chains, 5,298 flops, all shift | `make check-scan`, `make scan-sim`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 13 chains, 5,308 flops, all shift | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) |
-| control outputs after reset | never unknown | known from release, 4 seeds | `make reset-sim`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | known from release, 4 seeds | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) |
-| crossings, equivalence, LVS, antennas | clean | clean | sign-off, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | clean | sign-off, `g160_whole2` (`e5ec08c`) |
-| DRC | clean | 0 markers of the main and extra rules (`whole6`) and of the main rules (`release3`, which leaves the extra rules out), density deck off | sign-off `drc`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 0 markers of the main and extra rules, density deck off | sign-off `drc`, `g160_whole2` (`e5ec08c`) |
-| metal density | the kit's rules; global ones in the chip's sign-off | on the block's own GDS: Activ 37.9%, GatPoly 24.9%, Metal1 to Metal5 40.2 to 49.5%, TopMetal1 50.1%, no 800 um window under 25%, TopMetal2 0%; global density, TopMetal2 among it, is judged in the chip's sign-off on the merged layout | the kit's density deck, run `whole5`, `b85e146`, and `density1` (`make density-deck`), `3f1a145`; the block's sign-off leaves it off from `whole6` | not run on the grade's GDS |  |
-| hand-off views | LEF, Liberty at three corners, netlists, SPEF, constraints | built and held to their committed copies; the models within 5 ps of flat timing | sign-off `rebuilt`, runs `whole6` (`3f1a145`) and `release3` (`2509261`); `make check-lef`, `make check-liberty`, `route3` | built and held to their committed copies in `handoff/g160/`; the models checked against flat timing | sign-off `rebuilt`, `g160_whole2` (`e5ec08c`); `make g160-own-checks` |
-| power on the workload | none | 75.78 mW (1.1), 75.86 mW (1.2) | sign-off `power`, `whole6`, `raw_whole3` | 86.47 mW | sign-off `power`, `g160_whole2` (`e5ec08c`) |
-| abstract (1.3) | outline and pins of 1.2 | | | equal: outline, 160 pins and their shapes; antenna figures differ | `make g160-compare-lef`, `g160_route3` |
+| target | limit | 140 MHz result | run, commit | 160 MHz result (1.3) | run, commit | release 1.4 result | run, commit |
+|---|---|---|---|---|---|---|---|
+| raw output (1.2) | `y = 4x` on all four phases, whole words, latency and rate unchanged | 12 of 12 bench runs checked word by word, switch at the sixth core edge in RTL | sign-off `bench`, run `raw_whole3` (`5104de9`) | the same 12 bench runs at 6.25 ns | sign-off `bench`, `g160_whole2` (`e5ec08c`) | the same 12 bench runs | sign-off `bench`, `spare_whole2` (`e271616`) |
+| ECO cells (1.2) | at most 200 added, none moved or removed | 156 added, 0 moved, 0 removed, 356 nets rerouted | sign-off `frozen`, `goals`, run `raw_whole3` | not an ECO: own layout |  | spares: 1,449 spares and 483 ties added (1,725 as sign-off counts cells with a signal pin), 0 moved, 0 removed, 691 nets rerouted (414 new tie nets) | sign-off `frozen`, `goals`, `spare_whole2` (`e271616`) |
+| ECO timing and checks (1.2) | as release 1.1 | setup +0.521 ns, hold +0.052 ns; 31 checks passed | `raw_whole3` | see the rows below |  | setup +0.520 ns, hold +0.052 ns, power within 0.005% of 1.2's | `spare_whole2` (`e271616`) |
+| throughput | 4 samples a cycle | 4.000 | sign-off `bench`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 4.000 | sign-off `bench`, `g160_whole2` (`e5ec08c`) | 4.000 | sign-off `bench`, `spare_whole2` (`e271616`) |
+| latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 12 | sign-off `bench`, `g160_whole2` (`e5ec08c`) | 12 | sign-off `bench`, `spare_whole2` (`e271616`) |
+| bench runs | all pass | 10 of 10, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 12 of 12 at 6.25 ns, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, `g160_whole2` (`e5ec08c`) | 12 of 12, RTL and layout netlist from 3 random starts and all ones | sign-off `bench`, `gatesim`, `spare_whole2` (`e271616`) |
+| mutants | 85% of 30, 70% of 20 | 100%, 100% | sign-off `mutants`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 100%, 100% | sign-off `mutants`, `g160_whole2` (`e5ec08c`) | 100%, 100% | sign-off `mutants`, `spare_whole2` (`e271616`) |
+| coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off `coverage`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 99.7% and 99.7% | sign-off `coverage`, `g160_whole2` (`e5ec08c`) | 99.7% and 99.7% | sign-off `coverage`, `spare_whole2` (`e271616`) |
+| setup, both modes, all corners | 0 ns | +0.527 ns (func, slow) | sign-off `slack`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | +0.119 ns (func, slow), at 6.25 ns | sign-off `slack`, `g160_whole2` (`e5ec08c`) | +0.520 ns (func, slow) | sign-off `slack`, `spare_whole2` (`e271616`) |
+| hold, both modes, all corners | 0 ns | +0.052 ns (scan, fast) | sign-off `slack`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | +0.058 ns (scan, fast) | sign-off `slack`, `g160_whole2` (`e5ec08c`) | +0.052 ns (scan, fast) | sign-off `slack`, `spare_whole2` (`e271616`) |
+| cells | about 31,000 as placed (estimate); corrected planned size about 31,800 synthesized and 36,800 placed | 31,778 synthesized, 36,816 placed without ties and fill (2,815 ties), `FRAC_W` = 5 | `make cell-counts`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 32,865 synthesized, 38,370 placed without ties and fill | `make g160-own-checks` (cell counts), `g160_route3` (`0a8c1eb`) | 32,593 synthesized (1.2's), 38,421 placed without ties and fill (1,449 of them spares), 3,298 ties | `make spare-own-checks` (cell counts), `spare1` |
+| utilization | 52% | 51.8% of the core less the keep-out | `make check-utilization`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 52.2% of the core less the keep-out, same outline | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) | 52.8% of the core less the keep-out, same outline | `make spare-own-checks`, `spare1` |
+| outline, frozen with the RTL | 2,864,000 to 2,875,000 um2, 1.6:1, long edges west and east | 1,339.2 x 2,142.72 um, 2,869,531 um2 keep-out included | sign-off `goals`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 1,339.2 x 2,142.72 um, equal to 1.2's with its pins and pin order | sign-off `goals`, `frozen`, `g160_whole2` (`e5ec08c`) | equal to 1.2's with its pins and pin order | sign-off `goals`, `frozen`, `spare_whole2` (`e271616`) |
+| channel density | at most 60% | 44.1 to 44.4% | placement report, `route2`, `b6b23a3` | 44.2 to 44.5% | placement report, `g160_route3` | not measured on the spare layout |  |
+| static IR drop | at most 3% per rail | 0.080% VDD, 0.050% VSS, fed over the TopMetal1 pins | sign-off `ir`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 0.067% (0.81 mV), fed over the TopMetal1 pins | sign-off `ir`, `g160_whole2` (`e5ec08c`) | 0.080% (0.96 mV), fed over the TopMetal1 pins | sign-off `ir`, `spare_whole2` (`e271616`) |
+| lane capture spread | at most 350 ps | 16 to 50 ps slow, 6 to 23 ps fast | `make lane-timing`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 17 to 61 ps slow, 7 to 23 ps fast | `make g160-lane-timing`, `g160_route3` | 16 to 50 ps slow, 6 to 23 ps fast | `make spare-lane-timing`, `spare1` |
+| fclk insertion delay | at most 1.2 ns | 0.69 to 0.88 ns slow | `make lane-timing`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 0.63 to 0.72 ns slow | `make g160-lane-timing`, `g160_route3` | 0.69 to 0.88 ns slow | `make spare-lane-timing`, `spare1` |
+| core_clk insertion, skew over all sinks | at most 2.7 ns, 0.6 ns | 1.847 ns, 0.542 ns (slow, 5% derate included); flip-flops alone 0.348 ns, SRAM pins 0.24 to 0.28 ns early | `make clock-tree`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 1.515 ns, 0.558 ns (slow, derate included) | `make g160-clock-tree`, `g160_route3` | 1.847 ns, 0.542 ns (slow, derate included), as 1.2's | `make spare-clock-tree`, `spare1` |
+| SRAM macro clock lead over its output registers (1.3) | at least 0.2 ns at the slow corner (the plan's margin rule) | 0.208 to 0.247 ns (no limit at 140 MHz) | `make clock-tree`, `route3` | 0.200 to 0.325 ns; SRAM reads +0.293 ns at the least | `make g160-clock-tree`, `g160_route3`; sign-off `slack`, `g160_whole2` (`e5ec08c`) | 0.206 to 0.248 ns between midpoints (no limit at 140 MHz) | `make spare-clock-tree`, `spare1` |
+| keep-out 200 x 200 um, south-west | empty, blocked on every layer | empty and blocked, no fill | `make check-floorplan-final`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | empty and blocked, no fill | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) | empty and blocked, no spare in it | `make spare-own-checks`, `spare1` |
+| scan | 13 chains, every flop, shift through all | 13 chains, 5,298 flops, all shift | `make check-scan`, `make scan-sim`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | 13 chains, 5,308 flops, all shift | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) | 13 chains, 5,308 flops, all shift; 138 spare flops on no chain, counted apart | `make spare-own-checks`, `spare1` |
+| control outputs after reset | never unknown | known from release, 4 seeds | `make reset-sim`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | known from release, 4 seeds | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) | known from release, 4 seeds | `make spare-own-checks`, `spare1` |
+| crossings, equivalence, LVS, antennas | clean | clean | sign-off, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | clean | sign-off, `g160_whole2` (`e5ec08c`) | clean | sign-off, `spare_whole2` (`e271616`) |
+| DRC | clean | 0 markers of the main and extra rules (`whole6`) and of the main rules (`release3`, which leaves the extra rules out), density deck off | sign-off `drc`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 0 markers of the main and extra rules, density deck off | sign-off `drc`, `g160_whole2` (`e5ec08c`) | 0 markers of the main and extra rules, density deck off | sign-off `drc`, `spare_whole2` (`e271616`) |
+| metal density | the kit's rules; global ones in the chip's sign-off | on the block's own GDS: Activ 37.9%, GatPoly 24.9%, Metal1 to Metal5 40.2 to 49.5%, TopMetal1 50.1%, no 800 um window under 25%, TopMetal2 0%; global density, TopMetal2 among it, is judged in the chip's sign-off on the merged layout | the kit's density deck, run `whole5`, `b85e146`, and `density1` (`make density-deck`), `3f1a145`; the block's sign-off leaves it off from `whole6` | not run on the grade's GDS |  | not run on the spare layout's GDS |  |
+| hand-off views | LEF, Liberty at three corners, netlists, SPEF, constraints | built and held to their committed copies; the models within 5 ps of flat timing | sign-off `rebuilt`, runs `whole6` (`3f1a145`) and `release3` (`2509261`); `make check-lef`, `make check-liberty`, `route3` | built and held to their committed copies in `handoff/g160/`; the models checked against flat timing | sign-off `rebuilt`, `g160_whole2` (`e5ec08c`); `make g160-own-checks` | built and held to their committed copies in `handoff/spare/`; the models checked against flat timing | sign-off `rebuilt`, `spare_whole2` (`e271616`); `make spare-own-checks`, `spare1` |
+| power on the workload | none | 75.78 mW (1.1), 75.86 mW (1.2) | sign-off `power`, `whole6`, `raw_whole3` | 86.47 mW | sign-off `power`, `g160_whole2` (`e5ec08c`) | 75.86 mW | sign-off `power`, `spare_whole2` (`e271616`) |
+| abstract (1.3, 1.4) | outline and pins of 1.2 | | | equal: outline, 160 pins and their shapes; antenna figures differ | `make g160-compare-lef`, `g160_route3` | equal to 1.2's byte for byte | `make spare-compare-lef`, `spare1` |
+| spare reach (1.4) | a spare of every kind within 200 um of every cell of the function, Manhattan, centre to centre | | | | | 166.2 (`buf`) to 177.1 um (`flop`) | `make check-spares`, `spare1` |
+| spare ties and outputs (1.4) | every input on a tie of at most 8 pins, no output connected, none in the keep-out or a halo | | | | | 2,829 inputs on 414 ties of at most 7 pins, every output open, none in the keep-out, a halo or a capture box | `make check-spares`, `spare1` |
 
 The lane timing sheet for chip integration is `runs/lane_timing.txt`, and
 the clock tree figures `runs/clock_tree.txt`. Both are written by
@@ -131,7 +153,11 @@ grade: its skew has 42 ps of margin, one macro's clock lead is at its limit
 (0.2001 ns, with +0.293 ns of slack on its read paths), the equivalence checker leaves 6
 compare points of the final netlist undecided in 30 minutes (the chain
 through its synthesis is proved, as for release 1.2), and the density deck
-was not run on its GDS.
+was not run on its GDS. For release 1.4: the density deck was not run on
+its GDS, no metal-only fix has been made through the spares yet, the core
+reset has only five copies, all beside the reset unit, and a lane's
+free-running clock leaves lie 97 to 511 um from the cluster at its capture
+box (`runs/spare.rst`).
 
 ## Tools
 
@@ -153,8 +179,8 @@ Which tool runs each step is in `tools/README.rst`.
 | IHP SG13G2 | 0.3.0 in `/opt/pdk` | cells, SRAMs, rules |
 
 Only **SIGNOFF PASS** from `signoff run` with `signoff/pwlc.toml` (release
-1.1), `signoff/pwlc_raw.toml` (1.2) or `signoff/pwlc_160.toml` (1.3) is
-signed off.
+1.1), `signoff/pwlc_raw.toml` (1.2), `signoff/pwlc_160.toml` (1.3) or
+`signoff/pwlc_spare.toml` (1.4) is signed off.
 The project's own scripts cover what that command does not measure (lane
 spread, insertion delay, skew, utilization, floorplan and scan rules, scan
 shift, the four-state reset simulation, cell counts and the hand-off
@@ -183,13 +209,16 @@ where they differ, for the ECO and the 160 MHz grade: the ECO's lock,
 design, bench, mutant and coverage checks, and the grade's lock and design
 checks (its bench, mutants and coverage run only if its RTL differs from
 1.2's), its flow through global placement with its checks and early
-sign-off, and the equivalence of its placed netlist with its RTL. From a clean clone with an
+sign-off, and the equivalence of its placed netlist with its RTL, and the
+lock and design checks of release 1.4 (its RTL and bench are release
+1.2's, so nothing else is repeated). From a clean clone with an
 empty HOME it took 2 m 43 s on this machine at release 1.1, and at release
 1.3 (commit `229d786`) 7 m 45 s for 13 of 13 steps, beside a `make
 signoff`.
 
 `make signoff` builds and signs off release 1.1, then the ECO (release
-1.2) and the 160 MHz grade (release 1.3), each with its own checks. For
+1.2), the 160 MHz grade (release 1.3) and the spare cells (release 1.4),
+each with its own checks. For
 release 1.1 it builds the layout from synthesis to GDS with its decap
 cells and metal fill (`make layout`, 3.5 minutes), the hand-off views
 (`make handoff`, 3.5 minutes) and the pin map, runs the whole sign-off
