@@ -1037,7 +1037,10 @@ Every standard cell of the function must have a spare of every kind within
 200 um, centre to centre in Manhattan distance. A cluster's cells spread
 over its box, and a single cell of a kind lies up to about 20 um off the
 cluster's centre, so we keep 25 um of the reach for that spread and cover
-every cell with cluster centres at 175 um.
+every cell with cluster centres at 175 um. On the placed spares the single
+kinds came within 15 um of their centres and the pairs within 24 um. A
+flop can lie up to 42.5 um off, but each cluster has two, and the worst
+distance from a cell to its nearest flop is 177.1 um.
 
 The release's regions set most of the count. The east strip has 202.6 um
 of rows (x = 1,126.6 to 1,329.1 um), so a centre on its middle line reaches

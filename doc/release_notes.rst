@@ -10,8 +10,7 @@ Release 1.4
    * - version
      - 1.4, release 1.2 with spare cells
    * - commit
-     - the commit that adds this section; its hash is given below once its
-       release runs have ended
+     - ``43bbcd3``
    * - layout
      - ``spare1``: release 1.2's routed layout (``eco_raw``) with 69
        clusters of spare cells added by ``flow/eco_spare.tcl``, ``make
@@ -24,19 +23,27 @@ Release 1.4
    * - whole sign-off run
      - ``spare_whole2`` (``signoff run signoff/pwlc_spare.toml --record``)
    * - release runs
-     - ``signoff/pwlc_spare.toml --release``, and ``signoff/pwlc.toml``,
-       ``signoff/pwlc_raw.toml`` and ``signoff/pwlc_160.toml --release``, on
-       the release commit
+     - ``release11`` (``signoff/pwlc_spare.toml --release``), ``release12``
+       (``signoff/pwlc.toml --release``), ``release13``
+       (``signoff/pwlc_raw.toml --release``) and ``release14``
+       (``signoff/pwlc_160.toml --release``), on ``43bbcd3``
    * - sign-off command
      - signoff 1.6d
 
 Verdict
 ~~~~~~~
 
-``spare_whole2`` (``signoff/pwlc_spare.toml --record`` on ``e271616``)
-ended SIGNOFF PASS with 31 checks, and the own checks passed 28 of 28 on
-``spare1``. The release runs on the release commit are given here once
-they have ended.
+Release 1.4 is **signed off**: on its release commit ``43bbcd3``,
+``release11`` (``signoff/pwlc_spare.toml --release``) ended SIGNOFF PASS
+with 32 checks passed, ``record`` 17 of 17 among them. Releases 1.1, 1.2
+and 1.3 still sign off on the same commit: ``release12``
+(``signoff/pwlc.toml --release``) ended SIGNOFF PASS with 31 checks,
+``release13`` (``signoff/pwlc_raw.toml --release``) with 32 and
+``release14`` (``signoff/pwlc_160.toml --release``) with 32. The release
+runs ran one at a time beside a whole ``make signoff``. The record run
+``spare_whole2`` (``--record`` on ``e271616``) ended SIGNOFF PASS with 31
+checks, and the own checks passed 28 of 28 on ``spare1``. The output of
+every run is in ``runs/``.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~

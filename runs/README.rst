@@ -358,6 +358,21 @@ file.
      - as ``spare1``
      - as ``spare1``
 
+   * - release runs of 1.4: ``release11``, ``release12``, ``release13``,
+       ``release14``
+     - ``43bbcd3``
+     - ``pwlc_spare --release``: ``release11`` PASS, 32 passed;
+       ``pwlc --release``: ``release12`` PASS, 31 passed; ``pwlc_raw
+       --release``: ``release13`` PASS, 32 passed; ``pwlc_160 --release``:
+       ``release14`` PASS, 32 passed
+     - +0.520, +0.527, +0.521 and +0.119
+     - 0.000
+     - +0.052, +0.052, +0.052 and +0.058 (fast)
+     - none
+     - 0
+     - as above
+     - as above
+
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
 density rules, the metal fill and the decap cells, runs ``whole3`` to
@@ -389,7 +404,8 @@ figures. ``final.png`` is the picture of ``route3``
 (``make picture-final``).
 ``spare.rst`` is the record of release 1.4's spare cells, with
 ``spare_try1_signoff.txt``, ``spare_whole1_signoff.txt`` and
-``spare_whole2_signoff.txt`` its sign-off output; ``spare/`` holds its
+``spare_whole2_signoff.txt`` its sign-off output, ``release11_signoff.txt``
+to ``release14_signoff.txt`` those of the release runs of 1.4; ``spare/`` holds its
 spare map, lane timing sheet, clock tree figures and cell counts, and
 ``spare_marked.png`` and ``spare_final.png`` its pictures (``make
 spare-pictures``). ``signoff.csv`` holds ``spare_whole2``'s figures for

@@ -29,7 +29,12 @@ release 1.2's: setup +0.520 ns and hold +0.052 ns against 1.2's +0.521 and
 +0.052 ns, power 75.86 mW, and the abstract is release 1.2's byte for byte.
 Utilization rises from 51.8% to 52.8%. Its whole run `spare_whole2`
 (`signoff/pwlc_spare.toml --record`) ended SIGNOFF PASS with 31 checks, and its own
-checks passed 28 of 28. The run record is `runs/spare.rst`, the spare map
+checks passed 28 of 28. Release 1.4 is commit `43bbcd3`, **signed off**: on
+that commit `release11` (`signoff/pwlc_spare.toml --release`) ended
+**SIGNOFF PASS** with 32 checks passed, and releases 1.1, 1.2 and 1.3 still
+sign off there, `release12` (`signoff/pwlc.toml --release`) with 31,
+`release13` (`signoff/pwlc_raw.toml --release`) with 32 and `release14`
+(`signoff/pwlc_160.toml --release`) with 32. The run record is `runs/spare.rst`, the spare map
 `runs/spare/spare_map.txt` with a picture of the clusters in
 `runs/spare_marked.png`, the views are in `handoff/spare/`, and the
 integration notes say how a metal-only fix uses the spares.
@@ -214,7 +219,8 @@ lock and design checks of release 1.4 (its RTL and bench are release
 1.2's, so nothing else is repeated). From a clean clone with an
 empty HOME it took 2 m 43 s on this machine at release 1.1, and at release
 1.3 (commit `229d786`) 7 m 45 s for 13 of 13 steps, beside a `make
-signoff`.
+signoff`, and at release 1.4 (commit `e271616`) 8 m 23 s for 14 of 14
+steps, beside a sign-off run and a layout.
 
 `make signoff` builds and signs off release 1.1, then the ECO (release
 1.2), the 160 MHz grade (release 1.3) and the spare cells (release 1.4),
