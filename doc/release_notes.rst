@@ -144,8 +144,7 @@ are redone only when their inputs change in content.
 Not checked
 ~~~~~~~~~~~
 
-As for release 1.2, and in addition: the density deck was not run on the
-spare layout's GDS, and no metal-only fix has yet been made through the
+As for release 1.2, and in addition: no metal-only fix has yet been made through the
 spares, so the antenna and timing margins of a real fix are untried. The
 core reset has five copies only, all beside the reset unit, and a lane's
 free-running clock leaves lie with its FIFO, 97 to 511 um from the cluster

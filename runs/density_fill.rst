@@ -212,3 +212,11 @@ points against ``route3``:
      - 25%
      - 0.00%
      - 0.00%
+
+The spare cells changed the layout again, so release 1.4's GDS got one run
+of the deck, ``spare_density1`` (``make spare-density-deck``, layout
+``spare1``): 73,789,838 bytes, SHA-256 starting ``59df8ad96fccb87a``.
+``drc`` failed on ``TM2.c`` alone (``spare_density1_signoff.txt``). Against
+the ECO, Activ held at 37.89% and the other layers moved by at most 0.25
+points (GatPoly 24.59%, Metal1 to Metal5 39.95 to 49.40%, TopMetal1
+50.07%), since the spares took the sites of decap cells.

@@ -170,7 +170,8 @@ are near, are left out because a new pin there would skew the capture.
 Not checked
 -----------
 
-The density deck was not run on the spare layout's GDS. No metal-only fix
+The density deck passed every rule but the whole-chip ``TM2.c`` on the
+spare layout's GDS (``spare_density1``, ``density_fill.rst``). No metal-only fix
 has been made through the spares yet, so the antenna and fanout margins of
 a real fix are untried. The spare map lists the nets with room but not
 their clock arrivals, which a fix must time.

@@ -123,7 +123,7 @@ differs) beside those of the 160 MHz grade and of release 1.4.
 | control outputs after reset | never unknown | known from release, 4 seeds | `make reset-sim`, `route3`, `b85e146`; the same in `fresh2` (`2509261`) | known from release, 4 seeds | `make g160-own-checks`, `g160_route3` (`0a8c1eb`) | known from release, 4 seeds | `make spare-own-checks`, `spare1` |
 | crossings, equivalence, LVS, antennas | clean | clean | sign-off, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | clean | sign-off, `g160_whole2` (`e5ec08c`) | clean | sign-off, `spare_whole2` (`e271616`) |
 | DRC | clean | 0 markers of the main and extra rules (`whole6`) and of the main rules (`release3`, which leaves the extra rules out), density deck off | sign-off `drc`, runs `whole6` (`3f1a145`) and `release3` (`2509261`) | 0 markers of the main and extra rules, density deck off | sign-off `drc`, `g160_whole2` (`e5ec08c`) | 0 markers of the main and extra rules, density deck off | sign-off `drc`, `spare_whole2` (`e271616`) |
-| metal density | the kit's rules; global ones in the chip's sign-off | on the block's own GDS: Activ 37.9%, GatPoly 24.9%, Metal1 to Metal5 40.2 to 49.5%, TopMetal1 50.1%, no 800 um window under 25%, TopMetal2 0%; global density, TopMetal2 among it, is judged in the chip's sign-off on the merged layout | the kit's density deck, run `whole5`, `b85e146`, and `density1` (`make density-deck`), `3f1a145`; the block's sign-off leaves it off from `whole6` | not run on the grade's GDS |  | not run on the spare layout's GDS |  |
+| metal density | the kit's rules; global ones in the chip's sign-off | on the block's own GDS: Activ 37.9%, GatPoly 24.9%, Metal1 to Metal5 40.2 to 49.5%, TopMetal1 50.1%, no 800 um window under 25%, TopMetal2 0%; global density, TopMetal2 among it, is judged in the chip's sign-off on the merged layout | the kit's density deck, run `whole5`, `b85e146`, and `density1` (`make density-deck`), `3f1a145`; the block's sign-off leaves it off from `whole6` | not run on the grade's GDS |  | on its own GDS: Activ 37.89%, GatPoly 24.59%, Metal1 to Metal5 39.95 to 49.40%, TopMetal1 50.07%; only `TM2.c` fails, as for 1.1 and 1.2 | the kit's density deck, `spare_density1` (`make spare-density-deck`) |
 | hand-off views | LEF, Liberty at three corners, netlists, SPEF, constraints | built and held to their committed copies; the models within 5 ps of flat timing | sign-off `rebuilt`, runs `whole6` (`3f1a145`) and `release3` (`2509261`); `make check-lef`, `make check-liberty`, `route3` | built and held to their committed copies in `handoff/g160/`; the models checked against flat timing | sign-off `rebuilt`, `g160_whole2` (`e5ec08c`); `make g160-own-checks` | built and held to their committed copies in `handoff/spare/`; the models checked against flat timing | sign-off `rebuilt`, `spare_whole2` (`e271616`); `make spare-own-checks`, `spare1` |
 | power on the workload | none | 75.78 mW (1.1), 75.86 mW (1.2) | sign-off `power`, `whole6`, `raw_whole3` | 86.47 mW | sign-off `power`, `g160_whole2` (`e5ec08c`) | 75.86 mW | sign-off `power`, `spare_whole2` (`e271616`) |
 | abstract (1.3, 1.4) | outline and pins of 1.2 | | | equal: outline, 160 pins and their shapes; antenna figures differ | `make g160-compare-lef`, `g160_route3` | equal to 1.2's byte for byte | `make spare-compare-lef`, `spare1` |
@@ -158,8 +158,8 @@ grade: its skew has 42 ps of margin, one macro's clock lead is at its limit
 (0.2001 ns, with +0.293 ns of slack on its read paths), the equivalence checker leaves 6
 compare points of the final netlist undecided in 30 minutes (the chain
 through its synthesis is proved, as for release 1.2), and the density deck
-was not run on its GDS. For release 1.4: the density deck was not run on
-its GDS, no metal-only fix has been made through the spares yet, the core
+was not run on its GDS. For release 1.4: the density deck passed every
+rule but `TM2.c` on its GDS (`spare_density1`), no metal-only fix has been made through the spares yet, the core
 reset has only five copies, all beside the reset unit, and a lane's
 free-running clock leaves lie 97 to 511 um from the cluster at its capture
 box (`runs/spare.rst`).
