@@ -404,7 +404,8 @@ figures. ``final.png`` is the picture of ``route3``
 (``make picture-final``).
 ``spare.rst`` is the record of release 1.4's spare cells, with
 ``spare_try1_signoff.txt``, ``spare_whole1_signoff.txt`` and
-``spare_whole2_signoff.txt`` its sign-off output, ``release11_signoff.txt``
+``spare_whole2_signoff.txt`` its sign-off output, ``spare_density1_signoff.txt``
+that of the density deck on its GDS, ``release11_signoff.txt``
 to ``release14_signoff.txt`` those of the release runs of 1.4; ``spare/`` holds its
 spare map, lane timing sheet, clock tree figures and cell counts, and
 ``spare_marked.png`` and ``spare_final.png`` its pictures (``make
