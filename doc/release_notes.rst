@@ -139,7 +139,12 @@ Rebuilding
 release 1.4: ``make spare-layout spare-handoff``, the sign-off with
 ``signoff/pwlc_spare.toml`` and ``make spare-own-checks``. The spare stage
 starts from release 1.2's final database and DEF, and its plan and layout
-are redone only when their inputs change in content.
+are redone only when their inputs change in content. From a fresh clone of ``43bbcd3``
+with an empty build folder the whole target took 155 minutes on 15 cores,
+layout steps on four threads, beside the release runs (``fresh5``). It
+ended with exit 0: all four releases SIGNOFF PASS (30, 31, 31 and 31
+checks, ``lock`` N/A outside the workspace), own checks 24, 24, 26 and 28
+of as many, and the spare layout's DEF and GDS identical to ``spare1``'s.
 
 Not checked
 ~~~~~~~~~~~

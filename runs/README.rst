@@ -373,6 +373,20 @@ file.
      - as above
      - as above
 
+   * - ``fresh5``: ``make signoff`` from a fresh clone of ``43bbcd3`` with
+       an empty build folder, 155 minutes, four threads a layout step
+     - ``43bbcd3``
+     - 1.1, 1.2, 1.3 and 1.4 rebuilt and signed off (PASS with 30, 31, 31
+       and 31 checks, ``lock`` N/A outside the workspace), own checks 24,
+       24, 26 and 28 of as many; the spare layout identical to ``spare1``
+     - +0.527, +0.521, +0.119 and +0.520
+     - 0.000
+     - +0.052, +0.052, +0.058 and +0.052 (fast)
+     - none
+     - 0
+     - as released
+     - as released
+
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
 density rules, the metal fill and the decap cells, runs ``whole3`` to

@@ -254,6 +254,16 @@ chains proved. The grade's layout came out identical to `g160_route3`
 `ef1608d` before the time limits were doubled, failed the ECO's `equiv`
 alone.
 
+With the spare cells, the whole target from a fresh clone of the release
+commit `43bbcd3` with an empty build folder took 155 minutes on 15 cores,
+each layout step on four threads, with the four release runs of 1.4 one at
+a time beside it for its first 70 minutes (run `fresh5`). It ended with
+exit 0: releases 1.1, 1.2, 1.3 and 1.4 SIGNOFF PASS (30, 31, 31 and 31
+checks, `lock` N/A outside the workspace), own checks 24, 24, 26 and 28 of
+as many, both equivalence chains proved, and the spare layout's DEF and GDS
+identical to `spare1`'s (SHA-256 starting `20a3d7cac55c` and
+`59df8ad96fcc`).
+
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make final`, `make handoff`, `make density-deck`, `make cell-counts`, `make pin-map`,
 `make check-floorplan`, `make check-reset-structure`, `make picture`,
