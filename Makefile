@@ -6,6 +6,8 @@ export PDK_ROOT ?= /opt/pdk
 CLEAN_TARGETS :=
 ECO_DIR := build/eco
 ECO_DESIGN := $(ECO_DIR)/design
+METAL_DIR := build/metal
+METAL_DESIGN := $(METAL_DIR)/design
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -176,6 +178,26 @@ $(ECO_DESIGN)/design.json: $(ECO_SOURCES)
 	mkdir -p $(ECO_DESIGN)
 	rsync -rc --delete $(ECO_DIR)/scratch/ $(ECO_DESIGN)/
 	rm -rf $(ECO_DIR)/scratch
+	touch $@
+
+# Release 1.5 works on a second copy, with the metal-only change's patches
+# applied after release 1.2's.
+METAL_PATCHES := $(ECO_PATCHES) eco/metal_rtl.patch $(wildcard eco/metal_bench.patch)
+METAL_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*/*) $(METAL_PATCHES)
+
+.PHONY: metal-design
+metal-design: $(METAL_DESIGN)/design.json
+
+$(METAL_DESIGN)/design.json: $(METAL_SOURCES)
+	rm -rf $(METAL_DIR)/scratch
+	mkdir -p $(METAL_DIR)/scratch
+	cp -r rtl tb design.json $(METAL_DIR)/scratch/
+	for file in $(METAL_PATCHES); do patch -p1 -s -N -d $(METAL_DIR)/scratch < $$file || exit 1; done
+	! find $(METAL_DIR)/scratch -name "*.rej" -o -name "*.orig" | grep .
+	sed -i 's#"rtl/#"$(METAL_DESIGN)/rtl/#; s#"tb/#"$(METAL_DESIGN)/tb/#' $(METAL_DIR)/scratch/design.json
+	mkdir -p $(METAL_DESIGN)
+	rsync -rc --delete $(METAL_DIR)/scratch/ $(METAL_DESIGN)/
+	rm -rf $(METAL_DIR)/scratch
 	touch $@
 
 # every CI step in turn; a failed step fails the whole run, after the others have run

@@ -1,0 +1,135 @@
+include = "signoff/pwlc_spare.limits.toml"
+design = "build/metal/design/design.json"
+
+# Release 1.2's sign-off needed twice every time limit on a loaded machine
+# (its equivalence check above all), and this layout holds its netlist.
+patience = 2
+
+# release 1.4 with the metal-only change (make metal-layout), and the second
+# patched copy's synthesis by the release's script (make metal-synth)
+[files]
+synth = "build/metal/syn/pwlc.v"
+def = "build/metal/layout/pwlc.def"
+gds = "build/metal/layout/pwlc.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[decks]
+density = false  # the kit's density rules are whole-chip checks (the die is one window, TopMetal2 is the chip's): the chip's sign-off runs them on the merged layout
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pwlc_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/pwlc_scan.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched by location after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.write_gray", "u_align.state", "u_align.align_retry", "u_align.fail_lanes", "u_align.overflow", "u_align.underflow", "u_reset.holding", "u_updater.settled", "u_ring.ack_toggle", "u_ring.request_toggle", "u_ring.ctrl_cal_en", "u_ring.ctrl_tbl_en", "u_ring.dp_req", "u_ring.ctrl_raw", "u_interp0.y_raw"]
+reason = "two-flop synchronizers: the Gray write pointers into the core, the arm level into the lanes, status levels into the ring, the table request and acknowledge toggles, the enables, raw and the datapath reset request into the core, and the output word's raw flag into the ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.g_entry[*].word"]
+reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_op", "u_ring.request_row", "u_ring.request_col", "u_ring.request_wdata", "u_ring.request_phase"]
+reason = "table access fields, held from the request toggle until its acknowledge; the core takes them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.result"]
+reason = "table read result, held by the core until the ring has taken it on the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring.freq", "u_ring.ampl", "u_ring.settle", "u_ring.mu_shift", "u_ring.kp_shift"]
+reason = "FREQ, AMPL, SETTLE, mu_shift and kp_shift must be written only while cal_en is 0 (interface specification, Registers), and the updater reads them only while cal_en is 1"
+
+[[crossing]]
+scheme = "static"
+from = ["u_align.latency"]
+reason = "LATENCY counts only in the 12 cycles before the first dec_valid and then holds until a reset; a ring frame lasts longer, so a read after STATUS has shown aligned finds it still (interface specification, Latency and throughput)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_reset.resetting"]
+modes = ["func"]
+reason = "rst_n and the datapath reset of the lanes assert asynchronously and are released through the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan"]
+reason = "in scan mode scan_mode holds every reset synchronizer released, so rst_n reaches no flop's reset while the tester shifts or captures; the reset is tested in functional mode"
+
+# spares against release 1.2's routed layout
+# metal-only change against release 1.4's routed layout
+[frozen]
+start = "build/spare/layout/pwlc.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["spare_62_flop0", "spare_62_flop1"]
+reason = "the two spare flops of the ring-node cluster become the raw flag's synchronizer and join ring_clk leaves, so they are new sinks of the ring clock tree; logic is not kept because the function changes, and equiv and rtl judge it"
+
+# own targets: no cell added, removed, moved or resized, nets rerouted at
+# most the plan's count, setup and hold within the record's tolerance of
+# release 1.4's figures (2% of the period) and power within 1%
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.3771
+max = 0.6628
+
+[[goal]]
+figure = "hold_slack_ns"
+min = -0.0904
+max = 0.1953
+
+[[goal]]
+figure = "power_mw"
+min = 75.10
+max = 76.62
+
+# hand-off views of the metal layout (make metal-handoff)
+[[rebuilt]]
+committed = "handoff/metal/pwlc.lef"
+built = "build/metal/handoff/pwlc.lef"
+
+[[rebuilt]]
+committed = "handoff/metal/pwlc_*.sdc"
+built = "build/metal/handoff/pwlc_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/metal/pwlc_*.lib"
+built = "build/metal/handoff/pwlc_*.lib"
