@@ -385,6 +385,97 @@ timing), so a host that wants the first corrected word to see a whole
 access, a fill for example, clears ``raw`` only once ``STATUS.tbl_busy``
 reads 0.
 
+Raw status
+~~~~~~~~~~
+
+From release 1.5 on, ``STATUS.raw_active`` (bit 12) tells whether the words
+at the outputs are raw. It is phase 0's raw flag of the output word, which
+stands for the whole word since all four phases switch together, taken
+into ``ring_clk`` by a two-flop synchronizer that the ring domain's reset
+clears. The flag follows the core's copy of ``CTRL.raw`` through the data
+path whether or not ``dec_valid`` is high, so with ``raw`` set and the
+lanes not yet aligned the bit reads 1. It is read-only and a write leaves it
+as it is. Releases 1.1 to 1.4 read bit 12 as 0.
+
+The synchronizer's first stage takes a change of the flag at the first or
+second ``ring_clk`` edge after the ``core_clk`` edge at which it changes,
+the second only when the flag changes less than a setup time before the
+first. ``STATUS`` therefore shows the change from the second or third
+``ring_clk`` edge after that core edge. A read returns bits 15:8 as they
+stand after the ring edge that samples byte 3 of its frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - flag of the output word
+     - ``raw_active`` shows it from
+   * - ``CTRL.raw`` takes a new value at ring edge ``W``
+     - changes at the 6th or 7th core edge after ``W`` (Raw output),
+       35.7 to 50.0 ns later
+     - ring edge ``W+2`` at the earliest, ``W+4`` at the latest
+   * - the core enters a datapath reset
+     - cleared at the edge at which ``dec_valid`` falls
+     - the 2nd or 3rd ring edge after that core edge
+   * - the core leaves a datapath reset
+     - follows ``CTRL.raw`` again from the 4th core edge after
+     - the 2nd or 3rd ring edge after that core edge
+   * - ``rst_n``
+     - cleared with the core
+     - 0 from the assertion, and ``rst_n`` clears ``CTRL.raw``
+
+The bound for a write of ``CTRL.raw`` follows from the clock periods of
+7.1428 and 40 ns: the flag changes in the first or second ring cycle after
+``W``, and the first stage takes it at ring edge ``W+1``, ``W+2`` or
+``W+3``. A read that follows the write starts at ``W+1`` at the earliest
+and takes bit 12 after ``W+4``, so every read of ``STATUS`` after the write
+of ``CTRL`` shows the new value. Once it does, every word at the outputs is
+of the new kind, on all four phases.
+
+The ring domain has no reset source of its own. It is reset by ``rst_n``
+through its own synchronizer, which clears both stages and ``CTRL.raw``,
+while the core clears the flag. In a reset of the ring domain alone the
+core would not be reset, and the flag would follow the cleared
+``CTRL.raw`` within 50 ns, before the first read after the reset takes bit
+12. A read that starts in the first ring cycle after a reset ends returns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - first ring cycle after it
+     - ``raw_active``
+   * - ``rst_n``
+     - the first cycle in which the node works again
+     - 0
+   * - datapath reset
+     - the cycle after the write that clears ``dp_reset``
+     - the value of ``CTRL.raw``
+   * - reset of the ring domain
+     - the first cycle in which the node works again
+     - 0
+
+After a datapath reset with ``raw`` still set, the bit reads 0 once the
+cleared flag has passed and 1 again after the reset ends, before the lanes
+have realigned. The read after the clearing write shows 1 when the core
+entered the reset before that write began, which holds for a reset set by
+one frame and cleared by the next unless a table access held it back. With
+``W`` the ring edge at which the clearing write takes effect, the request
+to the core falls at ``W+1``. The core leaves the reset at the 3rd or 4th
+core edge after ``W+1`` and sets the flag at the 7th or 8th, at most
+57.1 ns after ``W+1`` and well before ``W+3``, so the read's bit 12, taken
+after ``W+4``, shows it.
+
+Firmware that switches ``raw`` reads ``STATUS`` until ``raw_active`` shows
+the value it wrote, rather than waiting a fixed time. The bit follows the
+flag whether or not words are valid, so firmware that needs valid raw words,
+after a datapath reset for example, also waits for ``aligned`` with
+``dp_active`` clear. ``ID`` tells release
+1.5 and later by its value. Releases 1.1 to 1.4 all read 0x7031, and the
+firmware tells 1.1, which has no ``CTRL.raw``, by writing ``CTRL`` with bit
+3 set and reading it back: bit 3 reads 1 from release 1.2 on and 0 in
+release 1.1.
+
 Table timing
 ~~~~~~~~~~~~
 
@@ -560,8 +651,9 @@ Registers
    * - 0x00
      - ``ID``
      - R
-     - 0x7031
-     - block identifier
+     - 0x7032 (0x7031 before release 1.5)
+     - block identifier; from release 1.5 on, bits 3:0 count the metal
+       revisions on release 1.4's base layers
    * - 0x01
      - ``CTRL``
      - RW
@@ -574,7 +666,8 @@ Registers
      - 0x0000
      - bit 0 ``aligned``, bit 1 ``align_retry``, bit 2 ``overflow``, bit 3
        ``underflow``, bits 7:4 ``fail_lanes``, bit 8 ``settled``, bit 9
-       ``tbl_busy``, bit 10 ``dp_active``, bit 11 ``refused``
+       ``tbl_busy``, bit 10 ``dp_active``, bit 11 ``refused``, bit 12
+       ``raw_active`` (release 1.5)
    * - 0x04
      - ``LATENCY``
      - R
@@ -680,6 +773,9 @@ Where requests meet
      - no word mixes raw and corrected phases; the change reaches the
        outputs at the sixth or seventh ``core_clk`` edge after the write
        (Raw output)
+   * - read of ``STATUS`` after a write of ``CTRL.raw``
+     - ``raw_active`` already shows the new value (Raw status, release
+       1.5)
    * - ``CTRL.raw`` and ``cal_en`` both set
      - the updater stays cleared while raw words pass and starts again,
        ``SETTLE`` included, from the first corrected word
