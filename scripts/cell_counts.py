@@ -9,6 +9,7 @@ import sys
 from collections import Counter, defaultdict
 
 from check_utilization import ParseError, core_box, kind_of, read_lefs
+from used_spares import ListError, read_used
 
 UNIT_GROUPS = [
     ("lanes", r"u_lane[0-3]"),
@@ -65,7 +66,7 @@ SPARE_FILL = ("fill", "fill and decap cells", "[ECO_|SPARE_]FILLER_ROW_SITE",
               r"((ECO|SPARE)_)?FILLER_\d+_\d+", r"sg13g2_(fill|decap)_\d+")
 
 
-def kind_table(eco_flops, eco_names, spare_names=None, spare_ties=None):
+def kind_table(eco_flops, eco_names, spare_names=None, spare_ties=None, used_spares=None):
     """The layout kinds, with the ECO's two among the placed ones when an ECO is counted. The ECO fills the
     sites it freed under a prefix of its own. Spare cells are placed cells of a kind of their own, and their
     ties follow the other ties; the spare ECO refills under a prefix of its own too."""
@@ -82,7 +83,14 @@ def kind_table(eco_flops, eco_names, spare_names=None, spare_ties=None):
     if spare_names:
         table = [SPARE_FILL if kind[0] == "fill" else kind for kind in table]
         split = [key for key, *_ in table].index("ties")
-        table = (table[:split] + [("spares", "spare cells", "spare_NN_KINDn", spare_names, SPARE_CELL)]
+        spares = [("spares", "spare cells", "spare_NN_KINDn", spare_names, SPARE_CELL)]
+        if used_spares:
+            used = "|".join(re.escape(name) for name in sorted(used_spares))
+            spares = [("used_spares", "spare cells used by a metal-only change", "the list of used spares", used,
+                       SPARE_CELL),
+                      ("spares", "spare cells still free", "spare_NN_KINDn", f"(?!(?:{used})$)(?:{spare_names})",
+                       SPARE_CELL)]
+        table = (table[:split] + spares
                  + table[split:split + 1]
                  + [("spare_ties", "ties of the spare cells", "spare_NN_tieN", spare_ties, r"sg13g2_tie(hi|lo)")]
                  + table[split + 1:])
@@ -616,7 +624,10 @@ def unit_section(netlist, units, faults):
 def growth_section(netlist, layout, masters, directions, args, faults, eco_flops):
     instances = netlist["instances"]
     components = layout["components"]
-    table_kinds = kind_table(eco_flops, args.eco_names, args.spare_names, args.spare_ties)
+    used = None
+    if args.used_list:
+        used = [name for name, (master, _, _) in args.used_list.items() if not master.startswith("sg13g2_tie")]
+    table_kinds = kind_table(eco_flops, args.eco_names, args.spare_names, args.spare_ties, used)
     kinds, kind_faults = layout_kinds(layout, set(instances), masters, table_kinds)
     faults += kind_faults
     faults += [f"master {master} is in no LEF"
@@ -688,6 +699,8 @@ def growth_section(netlist, layout, masters, directions, args, faults, eco_flops
     for name in sorted(eco_flops or []):
         if name not in components:
             faults.append(f"flip-flop {name} of the patched synthesis is not in the layout")
+    if args.used_list:
+        faults += [f"used spare {name} is not in the layout" for name in sorted(args.used_list) if name not in components]
     if args.spare_names:
         faults += [f"no {label} named {pattern}" for key, label, pattern in
                    (("spares", "spare cells", args.spare_names), ("spare_ties", "spare ties", args.spare_ties))
@@ -774,6 +787,7 @@ def main():
     parser.add_argument("--eco-names", help="name pattern of the ECO's gates and buffers, with --eco-netlist")
     parser.add_argument("--spare-names", help="name pattern of spare cells, counted as placed cells of their own kind")
     parser.add_argument("--spare-ties", help="name pattern of the spare cells' ties, with --spare-names")
+    parser.add_argument("--used-spares", help="list of the spares that a metal-only change uses, with --spare-names")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -795,12 +809,13 @@ def main():
         netlist = read_netlist(args.netlist, directions)
         units = assign_units(netlist)
         layout = read_layout(args.def_path)
+        args.used_list = read_used(args.used_spares) if args.used_spares else None
         eco_flops = None
         if args.eco_netlist:
             patched = read_netlist(args.eco_netlist, directions)["instances"]
             eco_flops = {name for name, cell in patched.items()
                          if classify(cell["master"]) == "flops" and name not in netlist["instances"]}
-    except ParseError as error:
+    except (ParseError, ListError) as error:
         print(f"FAIL {error}")
         return 1
 
@@ -812,6 +827,8 @@ def main():
                      f"{len(eco_flops)} flip-flops more")
     if args.spare_names:
         lines.append(f"spares  {args.spare_names}, ties {args.spare_ties}")
+    if args.used_list:
+        lines.append(f"used    {args.used_spares} (sha256 {digest(args.used_spares)}), {len(args.used_list)} spares")
     lines += [f"layout  {args.def_path} (sha256 {digest(args.def_path)})", ""]
     section, _, _ = unit_section(netlist, units, faults)
     lines += section + [""]

@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+from used_spares import ListError, first_stage, read_used
+
 CHAIN_CLOCKS = ["fclk0", "fclk1", "fclk2", "fclk3", "ring_clk"] + ["core_clk"] * 8
 CORE_CHAINS = range(5, 13)
 MAX_FANOUT = 8
@@ -572,7 +574,11 @@ def main():
                         help="most flops by which the core chains may differ in length")
     parser.add_argument("--spare-flops", metavar="PATTERN",
                         help="name pattern of spare flops, which must be on no chain and are counted apart")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spares a metal-only change uses; a listed spare flop is a flop of the function")
     args = parser.parse_args()
+    if args.used_spares and not args.spare_flops:
+        parser.error("--used-spares needs --spare-flops")
 
     try:
         spare_pattern = re.compile(args.spare_flops) if args.spare_flops else None
@@ -582,10 +588,11 @@ def main():
         return 2
 
     try:
+        used = read_used(args.used_spares) if args.used_spares else {}
         cells = read_liberty(args.lib)
         netlist = Parser(args.netlist).parse()
         design = Design(netlist, cells)
-    except (ReadError, KeyError, ValueError) as error:
+    except (ListError, ReadError, KeyError, ValueError) as error:
         print(f"ERROR {error}")
         print("scan rules: not checked, the inputs could not be read")
         return 2
@@ -611,8 +618,11 @@ def main():
         return any(driver[0] == "pin" and driver[1].cell == "sg13g2_tielo" for driver in drivers) \
             or any(driver[0] == "const" and driver[1] == "1'b0" for driver in drivers)
 
+    # A listed spare flop is a flop of the function whatever its pins, so a
+    # listed flop still tied low is reported as on no chain.
     def is_spare(flop):
         return bool(spare_pattern and spare_pattern.search(display(flop.name))
+                    and display(flop.name) not in used
                     and tied_low(flop, "CLK") and tied_low(flop, "SCE"))
 
     scan_cells = [instance for instance in netlist.instances if design.is_flop(instance)]
@@ -624,6 +634,11 @@ def main():
     if spare_pattern:
         print(f"spare flops: {len(spares)} named by {args.spare_flops}, counted apart from the "
               f"{len(flops)} flops of the function")
+    by_name = {display(instance.name): instance for instance in netlist.instances}
+    used_flops = [by_name[name] for name in used if name in by_name and design.is_flop(by_name[name])]
+    if used:
+        print(f"used spares: {len(used)} listed in {args.used_spares}, {len(used_flops)} of them scan flops, "
+              f"counted with the flops of the function")
 
     chains = trace_chains(design)
     memo = {}
@@ -631,6 +646,23 @@ def main():
         roots = sorted({clock_root(design, design.pin_net(flop, "CLK"), memo) for flop in members})
         state = f"to {end}" if end and not fault else "not complete"
         print(f"chain {chain:2d}: {len(members):4d} flops, clocks {', '.join(roots) or 'none'}, {state}")
+
+    position = {}
+    for chain, (members, _, _) in enumerate(chains):
+        for index, flop in enumerate(members):
+            position[flop.name] = (chain, index)
+    for flop in used_flops:
+        name = display(flop.name)
+        where = position.get(flop.name)
+        if where is None:
+            print(f"used spare flop {name}: on no chain, {used[name][1]}")
+            continue
+        chain, index = where
+        members = chains[chain][0]
+        before = display(members[index - 1].name) if index else f"scan_in[{chain}]"
+        after = display(members[index + 1].name) if index + 1 < len(members) else chains[chain][1] or "nothing"
+        print(f"used spare flop {name}: chain {chain}, flop {index + 1} of {len(members)} from scan_in[{chain}], "
+              f"between {before} and {after}, {used[name][1]}")
 
     report = Report()
 
@@ -659,6 +691,20 @@ def main():
             problems.append(f"no scan flop matches {args.spare_flops}")
         report.rule("spare flops", problems, f"{len(spares)} spare flops, none on a chain")
 
+    # used spares as listed
+    if used:
+        problems = []
+        for name, (cell, use, line) in used.items():
+            instance = by_name.get(name)
+            if instance is None:
+                problems.append(f"{args.used_spares}:{line}: {name} is not in the netlist")
+            elif instance.cell != cell:
+                problems.append(f"{args.used_spares}:{line}: {name} is a {instance.cell}, the list says {cell}")
+            elif design.is_flop(instance) and not spare_pattern.search(name):
+                problems.append(f"{args.used_spares}:{line}: {name} is no spare flop by {args.spare_flops}")
+        report.rule("used spares", problems,
+                    f"{len(used)} listed spares in the netlist as listed, {len(used_flops)} scan flops among them")
+
     # one clock domain a chain
     problems = []
     for chain, (members, _, _) in enumerate(chains):
@@ -669,11 +715,9 @@ def main():
     report.rule("clock domains", problems, "chains 0 to 3 on fclk0 to fclk3, chain 4 on ring_clk, 5 to 12 on core_clk")
 
     # synchronizer pairs
-    position = {}
-    for chain, (members, _, _) in enumerate(chains):
-        for index, flop in enumerate(members):
-            position[flop.name] = (chain, index)
-    first_stages = [flop for flop in flops if FIRST_STAGE.search(display(flop.name))]
+    # A spare flop keeps its spare name, so the list's use tells its first stages.
+    first_stages = [flop for flop in flops if FIRST_STAGE.search(display(flop.name))
+                    or (display(flop.name) in used and first_stage(used[display(flop.name)][1]))]
     problems = []
     ends = []
     for flop in first_stages:

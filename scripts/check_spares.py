@@ -13,6 +13,7 @@ import numpy
 
 from check_utilization import ParseError, kind_of, read_lefs
 from spare_plan import CLUSTER, TIE_HIGH, TIE_LOW, TIE_LOW_COUNT, TIE_PINS, region_of
+from used_spares import ListError, read_used
 
 DOMAINS = ("core_clk", "fclk0", "fclk1", "fclk2", "fclk3", "ring_clk")
 FANOUT_LIMIT = 8
@@ -527,7 +528,7 @@ def gather_clusters(layout, masters, planned, faults):
     return clusters, members, boxes
 
 
-def check_ties(layout, netlist, clusters, members, faults):
+def check_ties(layout, netlist, clusters, members, faults, used=frozenset()):
     components = layout["components"]
     tied = 0
     tie_nets = set()
@@ -535,7 +536,7 @@ def check_ties(layout, netlist, clusters, members, faults):
         low_ties = {found[f"tie{index}"] for index in range(TIE_LOW_COUNT) if f"tie{index}" in found}
         for member, name in sorted(found.items()):
             master = components[name][0]
-            if member.startswith("tie") or master == DIODE:
+            if member.startswith("tie") or master == DIODE or name in used:
                 continue
             for pin, shape in netlist.pins[master].items():
                 if shape["direction"] != "INPUT" or shape["use"] != "SIGNAL":
@@ -566,14 +567,14 @@ def check_ties(layout, netlist, clusters, members, faults):
         if len(sinks) > TIE_PINS:
             faults.add("ties", f"tie net {net} has {len(sinks)} sink pins, more than {TIE_PINS}")
         for owner, pin in layout["nets"][net]:
-            if (owner, pin) == driver:
+            if (owner, pin) == driver or (driver and driver[0] in used):
                 continue
             if owner not in members or members[owner][0] != cluster or members[owner][2] == "tie":
                 faults.add("ties", f"tie net {net} reaches {owner}/{pin}, which is no spare of {cluster}")
 
     for net, net_members in layout["nets"].items():
         for owner, pin in net_members:
-            if owner not in members:
+            if owner not in members or owner in used:
                 continue
             master = components[owner][0]
             direction = netlist.pins[master][pin]["direction"]
@@ -584,6 +585,68 @@ def check_ties(layout, netlist, clusters, members, faults):
             elif direction == "OUTPUT" and not (master == TIE_LOW and pin == "L_LO"):
                 faults.add("outputs", f"spare output {owner}/{pin} is on net {net}")
     return tied, tie_nets, widest
+
+
+def spare_usage(netlist, clusters):
+    """Why each used spare counts as used: an input off its cluster's low ties or an output on a net.
+
+    A diode counts as used once its pin is on a net. A low tie counts as used once its net reaches a cell other than the
+    spares of its cluster, and the high tie once its output is on a net.
+    """
+    usage = {}
+    for cluster, found in sorted(clusters.items()):
+        low_ties = {found[f"tie{index}"] for index in range(TIE_LOW_COUNT) if f"tie{index}" in found}
+        for member, name in sorted(found.items()):
+            master = netlist.master(name)
+            if member.startswith("tie"):
+                pin = "L_LO" if master == TIE_LOW else "L_HI"
+                net = netlist.net_of.get((name, pin))
+                others = [f"{owner}/{sink}" for owner, sink in netlist.sinks.get(net, [])
+                          if master != TIE_LOW or owner not in found.values()]
+                if net is not None and (master != TIE_LOW or others):
+                    usage[name] = [f"output {pin} on {net}" + (f", which reaches {others[0]}" if others else "")]
+                continue
+            reasons = []
+            for pin, shape in sorted(netlist.pins[master].items()):
+                net = netlist.net_of.get((name, pin))
+                if shape["use"] != "SIGNAL" or net is None:
+                    continue
+                if shape["direction"] == "INPUT" and master != DIODE:
+                    driver = netlist.driver(net)
+                    if driver is None or driver[0] not in low_ties or driver[1] != "L_LO":
+                        reasons.append(f"input {pin} on {net}")
+                else:
+                    reasons.append(f"{'pin' if master == DIODE else 'output'} {pin} on {net}")
+            if reasons:
+                usage[name] = reasons
+    return usage
+
+
+def check_used(listed, path, usage, netlist, members, faults):
+    """The used spare list against the layout; the spares that are used or listed."""
+    for name, (cell, use, line) in listed.items():
+        if name not in members:
+            faults.add("used", f"{path}:{line}: listed spare {name} is no spare cell or tie of the layout")
+            continue
+        master = netlist.master(name)
+        if master != cell:
+            faults.add("used", f"{path}:{line}: listed spare {name} is a {master}, the list says {cell}")
+        if name not in usage and members[name][2] == "tie":
+            faults.add("used", f"{path}:{line}: listed tie {name} drives nothing but the spares of its cluster, "
+                               f"so not used")
+            continue
+        if name not in usage:
+            faults.add("used", f"{path}:{line}: listed spare {name} is still wholly tied and open, so not used")
+            continue
+        for pin, shape in sorted(netlist.pins[master].items()):
+            if shape["direction"] == "INPUT" and shape["use"] == "SIGNAL" and master != DIODE \
+                    and (name, pin) not in netlist.net_of:
+                faults.add("used", f"used spare input {name}/{pin} is on no net")
+    for name, reasons in sorted(usage.items()):
+        if name not in listed:
+            faults.add("used", f"spare {name} is used ({', '.join(reasons[:3])}"
+                               f"{', ...' if len(reasons) > 3 else ''}) but not in the used list")
+    return set(usage) | {name for name in listed if name in members}
 
 
 def check_keepouts(layout, masters, members, tie_nets, args, faults):
@@ -613,8 +676,14 @@ def check_keepouts(layout, masters, members, tie_nets, args, faults):
     return len(zones), wires
 
 
-def check_reach(layout, masters, members, args, faults):
+def check_reach(layout, masters, members, args, faults, used=None):
+    """Worst reach of each kind, over the free spares alone once a list of used spares is given.
+
+    With a list, a kind beyond the limit is returned as over, not failed:
+    using spares is what a metal-only change is for, and its cost is shown.
+    """
     components = layout["components"]
+    over = []
     cells = []
     names = []
     for name, (master, x, y, orient) in components.items():
@@ -625,13 +694,17 @@ def check_reach(layout, masters, members, args, faults):
         names.append(name)
     if not cells:
         faults.add("reach", "no cells of the function in the layout")
-        return [], 0
+        return [], 0, over
     cells = numpy.array(cells)
     rows = []
     for kind in dict.fromkeys(kind for kind, master in CLUSTER):
-        spares = sorted(name for name, (cluster, member, found) in members.items() if found == kind)
+        spares = sorted(name for name, (cluster, member, found) in members.items()
+                        if found == kind and not (used and name in used))
         if not spares:
-            faults.add("reach", f"reach of {kind} spares: there are none")
+            if used is None:
+                faults.add("reach", f"reach of {kind} spares: there are none")
+            else:
+                over.append((kind, None))
             rows.append((kind, 0, None, None, None))
             continue
         points = []
@@ -641,11 +714,13 @@ def check_reach(layout, masters, members, args, faults):
         index, distance = nearest(cells, numpy.array(points))
         worst = int(numpy.argmax(distance))
         rows.append((kind, len(spares), float(distance[worst]), names[worst], spares[index[worst]]))
-        if distance[worst] > args.reach_um:
+        if distance[worst] > args.reach_um and used is not None:
+            over.append((kind, float(distance[worst])))
+        elif distance[worst] > args.reach_um:
             beyond = int((distance > args.reach_um).sum())
             faults.add("reach", f"reach of {kind} spares: {names[worst]} is {distance[worst]:.1f} um from the "
                                 f"nearest, {spares[index[worst]]}, above {args.reach_um:g} um ({beyond} cells beyond)")
-    return rows, len(cells)
+    return rows, len(cells), over
 
 
 def inverting(master, pin):
@@ -833,12 +908,19 @@ def main():
     parser.add_argument("--map", required=True, help="spare map to write")
     parser.add_argument("--target", default="check-spares", help="make target, for the title line")
     parser.add_argument("--run", default="", help="layout run, for the title line")
+    parser.add_argument("--used", help="list of the spares a metal-only change uses")
     args = parser.parse_args()
 
     start = time.monotonic()
     if os.path.exists(args.map):
         os.remove(args.map)
     faults = Faults()
+    try:
+        listed = read_used(args.used) if args.used else None
+    except ListError as error:
+        print(f"FAIL {error}")
+        print("FAIL spares: the used spare list could not be read")
+        return 1
     try:
         masters, _ = read_lefs(args.lef)
         pins = read_lef_pins(args.lef)
@@ -851,9 +933,12 @@ def main():
         for fault in netlist.faults:
             faults.add("layout", fault)
         clusters, members, boxes = gather_clusters(layout, masters, planned, faults)
-        tied, tie_nets, widest = check_ties(layout, netlist, clusters, members, faults)
+        used = None
+        if listed is not None:
+            used = check_used(listed, args.used, spare_usage(netlist, clusters), netlist, members, faults)
+        tied, tie_nets, widest = check_ties(layout, netlist, clusters, members, faults, used or frozenset())
         zones, wires = check_keepouts(layout, masters, members, tie_nets, args, faults)
-        reach, function = check_reach(layout, masters, members, args, faults)
+        reach, function, over = check_reach(layout, masters, members, args, faults, used)
         flops, found, notes = domain_nets(netlist, members, faults)
 
         names = sorted(clusters)
@@ -887,6 +972,8 @@ def main():
     on = f" on {args.run}" if args.run else ""
     lines = [f"generated by make {args.target} (scripts/check_spares.py) from {args.def_path}{on}; not edited by hand",
              f"layout {args.def_path} (sha256 {digest(args.def_path)})"]
+    if args.used:
+        lines.append(f"used spares from {args.used} (sha256 {digest(args.used)})")
     if args.plan_report:
         lines.append(f"regions from {args.plan_report}")
     else:
@@ -953,13 +1040,25 @@ def main():
     if notes:
         lines += ["", "Left out: " + ", ".join(f"{text} {count}" for text, count in sorted(notes.items()))]
 
-    lines += ["", f"Reach from the {function} cells of the function to the nearest spare of each kind", "",
+    free = "free " if listed is not None else ""
+    lines += ["", f"Reach from the {function} cells of the function to the nearest {free}spare of each kind", "",
               f"{'kind':<8}{'spares':>7}{'worst um':>10}  {'cell':<48}spare"]
     for kind, count, distance, cell_name, spare in reach:
         if distance is None:
             lines.append(f"{kind:<8}{count:>7}{'-':>10}")
         else:
             lines.append(f"{kind:<8}{count:>7}{distance:10.1f}  {cell_name:<48}{spare}")
+    over_lines = [f"REACH OVER kind {kind} " + (f"{distance:.1f} um" if distance is not None else "with no free spare")
+                  + f" (limit {args.reach_um:g} um)" for kind, distance in over]
+    if over_lines:
+        lines += [""] + over_lines
+
+    # used spares
+    if listed is not None:
+        lines += ["", "Used spares, left out of the tie and output rules and of the reach", "",
+                  f"{'spare':<20}{'cell':<20}use"]
+        for name, (cell, use, line) in listed.items():
+            lines.append(f"{name:<20}{cell:<20}{use}")
 
     with open(args.map, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -974,7 +1073,13 @@ def main():
                    f"tall ({tallest[2]})")
     for kind, count, distance, cell_name, spare in reach:
         if distance is not None:
-            out.append(f"  reach {kind:<6} {distance:6.1f} um, {cell_name} to {spare}")
+            out.append(f"  reach {kind:<6} {distance:6.1f} um, {f'{count} free, ' if listed is not None else ''}"
+                       f"{cell_name} to {spare}")
+    if listed is not None:
+        out.append(f"used spares: {len(listed)} listed in {args.used}")
+        for name, (cell, use, line) in listed.items():
+            out.append(f"  used {name:<16} {cell:<18} {use}")
+    out += over_lines
     for domain, kind, source, distance, cluster in summary:
         out.append(f"  {domain:<9}{kind:<8}{source or '':<12}worst {distance:6.1f} um, at {cluster}")
     out.append(f"map in {args.map}")
@@ -982,20 +1087,27 @@ def main():
         ("layout", "every net has one driver and every pin one net"),
         ("clusters", f"{len(names)} clusters of {len(CLUSTER)} spares and {TIE_LOW_COUNT + 1} ties"
                      + (", as planned" if planned else ", numbered without a gap")),
-        ("ties", f"{tied} spare inputs on {len(tie_nets)} low ties of their own clusters, at most {widest} "
+        ("ties", f"{tied} {free}spare inputs on {len(tie_nets)} low ties of their own clusters, at most {widest} "
                  f"sink pins a net"),
-        ("outputs", "no spare output, tie-high output or diode pin is on a net"),
+        ("outputs", f"no {free}spare output, tie-high output or {free}diode pin is on a net"),
         ("keep-out", f"no spare or tie in the keep-out, a macro halo, a placement blockage or a region "
                      f"({zones} zones), and none of the {wires} tie net wires and vias in a routing blockage"),
-        ("reach", f"every cell of the function within {args.reach_um:g} um of a spare of each kind"),
+        ("reach", f"every cell of the function within {args.reach_um:g} um of a spare of each kind" if listed is None
+         else f"free spares of every kind measured from every cell of the function, {len(over)} "
+              f"kind{'s' if len(over) != 1 else ''} over {args.reach_um:g} um reported"),
         ("nets", f"every domain has a clock leaf, a reset and a scan enable copy with fewer than {args.fanout} "
                  f"sink pins"),
     ]
+    if listed is not None:
+        checks.append(("used", f"{len(listed)} listed spares are used, and every used spare is listed"))
     for rule, text in checks:
         out += faults.lines(rule) if faults.rules.get(rule) else [f"PASS {rule}: {text}"]
     total = faults.total()
-    out.append(f"FAIL spares: {total} fault{'s' if total != 1 else ''}" if total else
+    verdict = (f"FAIL spares: {total} fault{'s' if total != 1 else ''}" if total else
                f"PASS spares: {len(checks)} rules hold")
+    if listed is not None:
+        verdict += f", {len(over)} kind{'s' if len(over) != 1 else ''} of spare over the {args.reach_um:g} um reach"
+    out.append(verdict)
     print("\n".join(out))
     return 1 if total else 0
 
