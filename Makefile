@@ -13,12 +13,13 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: help clean model-test bench-signoff early-signoff ci
 help:
-	@echo "targets: ci signoff layout handoff own-checks density-deck eco-design eco-synth eco-layout eco-handoff eco-own-checks eqcheck-eco eco-density-deck spare-density-deck g160-design g160-synth g160-layout g160-handoff g160-own-checks eqcheck-g160 g160-ci-flow spare-layout spare-handoff spare-own-checks check-spares model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
+	@echo "targets: ci signoff layout handoff own-checks density-deck eco-design eco-synth eco-layout eco-handoff eco-own-checks eqcheck-eco eco-density-deck spare-density-deck g160-design g160-synth g160-layout g160-handoff g160-own-checks eqcheck-g160 g160-ci-flow spare-layout spare-handoff spare-own-checks check-spares metal-design metal-synth metal-layout metal-handoff metal-own-checks model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
 
 SIGNOFF_CONFIG := signoff/pwlc.toml
 SIGNOFF_RAW_CONFIG := signoff/pwlc_raw.toml
 SIGNOFF_160_CONFIG := signoff/pwlc_160.toml
 SIGNOFF_SPARE_CONFIG := signoff/pwlc_spare.toml
+SIGNOFF_METAL_CONFIG := signoff/pwlc_metal.toml
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 # reference model's own tests
@@ -48,6 +49,12 @@ bench-signoff-160: eco-design g160-design
 .PHONY: bench-signoff-spare
 bench-signoff-spare: eco-design
 	signoff run $(SIGNOFF_SPARE_CONFIG) --only lock,design --out build/signoff/ci_function_spare
+
+# the lock, design, bench, mutant and coverage checks of the metal-only
+# change, on the second patched copy
+.PHONY: bench-signoff-metal
+bench-signoff-metal: metal-design
+	signoff run $(SIGNOFF_METAL_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/ci_function_metal
 
 # constraints and taps on the database placed by ci-flow
 early-signoff:
@@ -87,7 +94,8 @@ own-checks:
 
 # every sign-off check and the project's own scripts, for release 1.1, the
 # raw-output ECO built on it (release 1.2), the 160 MHz grade (release 1.3)
-# and the spare cells on release 1.2 (release 1.4); the verdict is each
+# the spare cells on release 1.2 (release 1.4) and the metal-only change on
+# release 1.4 (release 1.5); the verdict is each
 # sign-off run's last line and the own checks' counts. The hand-off views and
 # the pin map are built first, since sign-off holds the committed copies to
 # them.
@@ -106,12 +114,17 @@ signoff: layout
 	$(MAKE) --no-print-directory spare-layout spare-handoff; spare=$$?; \
 	signoff run $(SIGNOFF_SPARE_CONFIG) --out build/signoff/pwlc_spare; spare_signoff=$$?; \
 	$(MAKE) --no-print-directory spare-own-checks; spare_own=$$?; \
+	$(MAKE) --no-print-directory metal-design metal-synth metal-layout metal-handoff; metal=$$?; \
+	signoff run $(SIGNOFF_METAL_CONFIG) --out build/signoff/pwlc_metal; metal_signoff=$$?; \
+	$(MAKE) --no-print-directory metal-own-checks; metal_own=$$?; \
 	echo "release 1.1: sign-off $$status, own checks $$own; ECO: build $$eco, eqcheck $$proof, sign-off $$raw, own checks $$raw_own;" \
 	  "160 MHz grade: build $$grade, eqcheck $$grade_proof, sign-off $$grade_signoff, own checks $$grade_own;" \
-	  "spare cells: build $$spare, sign-off $$spare_signoff, own checks $$spare_own"; \
+	  "spare cells: build $$spare, sign-off $$spare_signoff, own checks $$spare_own;" \
+	  "metal-only change: build $$metal, sign-off $$metal_signoff, own checks $$metal_own"; \
 	test $$status -eq 0 && test $$own -eq 0 && test $$eco -eq 0 && test $$proof -eq 0 && test $$raw -eq 0 && test $$raw_own -eq 0 \
 	  && test $$grade -eq 0 && test $$grade_proof -eq 0 && test $$grade_signoff -eq 0 && test $$grade_own -eq 0 \
-	  && test $$spare -eq 0 && test $$spare_signoff -eq 0 && test $$spare_own -eq 0
+	  && test $$spare -eq 0 && test $$spare_signoff -eq 0 && test $$spare_own -eq 0 \
+	  && test $$metal -eq 0 && test $$metal_signoff -eq 0 && test $$metal_own -eq 0
 
 # the kit's density deck, which the block's sign-off leaves to the chip's
 # (signoff/pwlc.toml, [decks]): the drc check alone, from a copy of the
@@ -202,7 +215,7 @@ $(METAL_DESIGN)/design.json: $(METAL_SOURCES)
 
 # every CI step in turn; a failed step fails the whole run, after the others have run
 CI_STEPS := model-test bench-signoff bench-signoff-raw ci-flow check-reset-structure check-utilization-bad pin-map-bad equiv-ci \
-  early-signoff bench-signoff-160 g160-ci-flow eqcheck-g160 g160-early-signoff bench-signoff-spare
+  early-signoff bench-signoff-160 g160-ci-flow eqcheck-g160 g160-early-signoff bench-signoff-spare bench-signoff-metal
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

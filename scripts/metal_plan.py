@@ -467,7 +467,7 @@ def build(layout, args):
 
     # bit 12 of STATUS is byte 3's bit 4; ID's bits 0 and 1 are byte 4's
     for bit, label, high, uses in ((4, "status", second_q, "STATUS bit 12 raw_active"),
-                                   (0, "id", None, "ID bit 0, now 0"), (1, "id", "tiehi", "ID bit 1, now 1")):
+                                   (0, "id", None, "ID bit 0, now 0"), (1, "id", "select", "ID bit 1, now 1")):
         flop = outputs[bit]
         mux = plan.spare("mux", layout.place(flop))
         plan.use(mux, uses)
@@ -475,15 +475,10 @@ def build(layout, args):
         plan.join(mux, "A0", old)
         plan.load_added[old] -= 1
         plan.join(mux, "S", selects[label])
-        if high == "tiehi":
-            cluster = SPARE.match(mux).group(1)
-            tie = f"spare_{cluster}_tie6"
-            if layout.master(tie) != "sg13g2_tiehi" or layout.net_of.get((tie, "L_HI")):
-                raise PlanError(f"{tie} is no open tiehi")
-            plan.use(tie, f"constant 1 of {uses}")
-            high_net = plan.new_net(f"metal_{tie}_hi")
-            plan.join(tie, "L_HI", high_net)
-            plan.join(mux, "A1", high_net)
+        if high == "select":
+            # A1 on the select itself gives 1 when selected, without the
+            # cluster's tiehi, which has no signal pin in the start.
+            plan.join(mux, "A1", selects[label])
         elif high is not None:
             plan.join(mux, "A1", high)
         else:

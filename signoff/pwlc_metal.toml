@@ -1,4 +1,4 @@
-include = "signoff/pwlc_spare.limits.toml"
+include = "signoff/pwlc_metal.limits.toml"
 design = "build/metal/design/design.json"
 
 # Release 1.2's sign-off needed twice every time limit on a loaded machine
