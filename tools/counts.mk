@@ -16,7 +16,7 @@ COUNTS_ECO_NAMES :=
 # Spare cells and their ties are told by name patterns of their own (tools/spare_checks.mk).
 COUNTS_SPARE_NAMES :=
 COUNTS_SPARE_TIES :=
-COUNTS_SPARES = $(if $(COUNTS_SPARE_NAMES), --spare-names '$(COUNTS_SPARE_NAMES)' --spare-ties '$(COUNTS_SPARE_TIES)')
+COUNTS_SPARES = $(if $(COUNTS_SPARE_NAMES), --spare-names '$(COUNTS_SPARE_NAMES)' --spare-ties '$(COUNTS_SPARE_TIES)')$(if $(COUNTS_USED_SPARES), --used-spares $(COUNTS_USED_SPARES))
 CELL_COUNTS = $(PYTHON) scripts/cell_counts.py $(foreach lef,$(PNR_LEFS),--lef $(lef)) \
   $(if $(COUNTS_ECO_NETLIST),--eco-netlist $(COUNTS_ECO_NETLIST) --eco-names '$(COUNTS_ECO_NAMES)')$(COUNTS_SPARES)
 

@@ -30,7 +30,7 @@ SCAN_PROBES := --probe dp_reset=u_ring.ctrl_dp_reset --probe resetting=u_reset.r
 # broken rule, exit 2 an input it could not read
 # $(1) folder, $(2) netlist
 define scan_check
-	$(PYTHON) scripts/check_scan.py $(2) $(SCAN_LIBS) $(SCAN_RULES)$(if $(SCAN_SPARE_FLOPS), --spare-flops '$(SCAN_SPARE_FLOPS)') \
+	$(PYTHON) scripts/check_scan.py $(2) $(SCAN_LIBS) $(SCAN_RULES)$(if $(SCAN_SPARE_FLOPS), --spare-flops '$(SCAN_SPARE_FLOPS)')$(if $(SCAN_USED_SPARES), --used-spares $(SCAN_USED_SPARES)) \
 	  --include $(1)/chains.svh $(SCAN_PROBES) > $(1)/check.txt
 endef
 
