@@ -608,3 +608,130 @@ on the function, and found them sound.
      - The spares and ties are a kind of their own in the cell counts, and
        the plan states the new totals.
      - ``make spare-own-checks`` (cell counts, utilization)
+
+Metal-only change (release 1.5)
+-------------------------------
+
+The plan's section on the metal-only change was reviewed before the layout
+work from the requirements and the plan, by working the change through in
+ordinary operation, at resets and mode changes, and against the budgets,
+which found T1 to T5. The written section was then reviewed once more,
+from the requirements, the plan and the interface specification alone
+(and the kit's Liberty for cell figures), which found P1 to P5. Both
+recomputed the crossing's timing on the buffered wire, the slews and
+capacitances against the Liberty limits, the antenna ratio of the longest
+new net, the touched-net count and the bit positions of ``ID`` and
+``STATUS``, and found them sound. P6 was found while the layout was
+planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The change was checked only against a rebuild of release 1.4. After
+       a tool update moves a few repair buffers, 1.5 signs off against the
+       rebuild, yet its metal no longer fits the 1.4 wafers.
+     - high
+     - The digests of every layer of release 1.4's released GDS are
+       committed (``handoff/spare/base_layers.txt``), and the stage compares
+       the start with them before any change and stops on a difference
+       below Metal1. The plan is made from that start.
+     - ``make metal-start-check`` and its bad input with one cell moved
+       (``make metal-start-check-bad``); ``make metal-compare-gds``
+   * - T2
+     - The plan named two source registers, the edge-9 select and the
+       edge-12 flag. If the RTL taps one and the layout the other,
+       ``equiv`` fails.
+     - medium
+     - One register in both, the edge-12 flag (see P6 for the phase).
+     - sign-off ``equiv`` and ``rtl``; ``electrical`` for the tapped net;
+       the bench's bound on ``raw_active``
+   * - T3
+     - Used spares keep their names, so the spare check fails on 1.5 and a
+       later fix would take the synchronizer's flops as free.
+     - medium
+     - The stage writes the list of used spares; the spare check leaves
+       them out and reports the free ones and their reach; the scan check
+       counts a used spare flop with the function's flops.
+     - ``make check-spares-metal`` and ``check-scan-metal``, each with its
+       bad input (a used spare missing from the list, a used flop left off
+       its chain)
+   * - T4
+     - In the order A, second stage, first stage, B, the first stage also
+       drives B's scan data, and a cut between the stages of an existing
+       synchronizer gives its first stage a second load.
+     - low
+     - Order A, first stage, second stage, B, with A no first stage; the
+       script checks both before routing.
+     - the stage's chain check; sign-off ``crossings``; the scan check and
+       shift simulation through the ring chain
+   * - T5
+     - Releases 1.1 to 1.4 are four base-layer sets that all read 0x7031,
+       so a revision count from 1.1 on cannot tell 1.1 (no ``CTRL.raw``)
+       from the others.
+     - low
+     - The low bits count revisions on 1.4's base layers; the
+       specification says how firmware tells 1.1 from 1.2 to 1.4.
+     - the bench's ``ID`` checks on the second patched copy; the locked
+       bench's on 1.1 to 1.4
+   * - P1
+     - The interface specification had no ``raw_active`` and the old
+       ``ID``, so a bench written from it had nothing to check, and
+       firmware waiting for the bit on 1.2 to 1.4 would wait for ever.
+     - high
+     - The specification gives the bit, its timing after each event and
+       reset, the read in the first ring cycle after each reset, and that
+       firmware checks ``ID`` first.
+     - the interface specification, Raw status; the bench runs on it
+   * - P2
+     - No bench or model change was named, so the synchronizer and the
+       read muxes would go untested.
+     - medium
+     - ``eco/metal_bench.patch`` with the register reference and the tests
+       of the bit and ``ID``.
+     - sign-off ``bench``, ``mutants`` and ``coverage`` on the second
+       patched copy
+   * - P3
+     - The used flops keep their spare names while the reference names its
+       stages from the RTL, so a pairing by name would leave two registers
+       unmatched.
+     - medium
+     - None needed: sign-off pairs renamed registers by function, so the
+       names stay as the used list gives them. The RTL's synchronizer is
+       reset by the ring domain, as the layout's flops are.
+     - sign-off ``equiv`` and ``rtl`` on the metal layout
+   * - P4
+     - A scan-enable or reset copy behind an odd number of inverters would
+       enable scan in functional mode or hold the flops in reset.
+     - low
+     - The planner traces each scan-enable candidate to ``scan_en`` and
+       accepts even inversion only; reset candidates are ring flops'
+       own reset nets.
+     - ``scripts/metal_plan.py``; the bench at gate level (sign-off
+       ``power`` workload) and the shift simulation
+   * - P5
+     - "Shows whether the words at the outputs are raw" is wrong after a
+       datapath reset with ``raw`` held: the flag returns within a few
+       core cycles while ``dec_valid`` is still low, and ``raw`` set with
+       ``dp_reset`` can read 1, 0, 1.
+     - low
+     - The specification defines the bit as the flag of the output word
+       whatever ``dec_valid`` is, and tells firmware to wait for
+       ``aligned`` with ``dp_active`` clear as well.
+     - the bench's datapath reset cases with ``raw`` set
+   * - P6
+     - Phase 3's edge-12 flag, which the plan named, is not in release
+       1.4's base layers: release 1.2's ECO built the edge-10 to edge-12
+       flags only where they have a load, which is phase 0 alone. A metal
+       change cannot add the three flops.
+     - medium
+     - Phase 0's flag ``y_raw[0]`` is the source, in the RTL patch and the
+       layout. All four phases take ``raw`` at the same edge, so the flags
+       are equal at every cycle.
+     - sign-off ``equiv`` and ``rtl`` on the metal layout; the bench's
+       bound on ``raw_active``

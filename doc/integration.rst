@@ -934,3 +934,48 @@ The changed layout must then pass the sign-off of release 1.4 with a
 ``[frozen]`` table that keeps the base layers (``keep = ["base_layers"]``)
 against release 1.4's routed layout, which shows that the change is in
 metal alone, with timing from the new parasitics.
+
+Metal-only change (release 1.5)
+-------------------------------
+
+Release 1.5 is release 1.4 with two register changes made in metal and
+vias alone, on 12 of its spares: ``STATUS`` bit 12 ``raw_active`` and
+``ID`` 0x7032. Every cell of release 1.4, spares, decap and filler
+included, keeps its master and place, so what these notes say of release
+1.4 holds for release 1.5, apart from what this section lists.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+The outline, pins, pin shapes and obstructions are release 1.4's, and so
+are the constraints, so the block drops into release 1.4's place on the
+chip. The layers below Metal1 are those of release 1.4's released GDS, so
+a wafer made with release 1.4's base masks takes release 1.5 with new masks
+for the metal and via layers that ``runs/metal/mask_layers.txt`` lists. No
+port's timing changes beyond the record's tolerance, and power stays
+within 1% of release 1.4's. The views are committed in ``handoff/metal/``.
+Use them with release 1.5's netlist and SPEF, since the netlists differ by
+the new connections.
+
+What the firmware sees
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0x7032. Its low four bits count metal revisions on release
+1.4's base layers (1 for release 1.4, 2 for release 1.5), and releases 1.1
+to 1.4 all read 0x7031. Firmware tells release 1.1, which has no
+``CTRL.raw``, from releases 1.2 to 1.4 by whether ``CTRL.raw`` reads back
+after a write. ``STATUS`` bit 12 reads 1 while the words at the outputs are
+raw. After setting or clearing ``CTRL.raw``, firmware polls ``STATUS``
+until bit 12 follows, instead of waiting a fixed time. A mask that reads
+``STATUS`` bits 15 to 12 as zero must leave bit 12 out from release 1.5 on.
+The interface specification gives the bit's timing after each reset.
+
+Spares left
+~~~~~~~~~~~
+
+The used spares are listed in ``runs/metal/used_spares.txt``, written by
+the layout stage. A later fix takes its spares from the others: the spare
+check leaves the used ones out and gives the reach of the free spares by
+kind (``runs/metal/spare_map.txt``). The ring node's cluster has no free
+flop left, so the next flop near the ring node comes from ``spare_63``,
+``spare_66`` or ``spare_67``.

@@ -1145,6 +1145,198 @@ and the keep-out, halos and blockages, and lists for each cluster the
 nearest clock leaf, reset and scan-enable nets of each domain that have
 room under the fanout limit.
 
+Metal-only change (release 1.5)
+-------------------------------
+
+Release 1.5 is release 1.4 with two register changes made in metal alone,
+on the spares that 1.4 placed. ``STATUS`` bit 12 ``raw_active`` shows the
+raw flag of the word at the output register, so the firmware can wait for a
+change of ``CTRL.raw`` to take effect instead of waiting a fixed time, and
+``ID`` reads 0x7032, its low four bits counting metal revisions on release
+1.4's base layers. No cell is added, removed, moved or resized, no decap or
+filler cell changes, and every layer below Metal1 stays as released.
+
+Function
+~~~~~~~~
+
+The bit is the raw flag of the output word, through a two-flop
+synchronizer into ``ring_clk``. Every word is wholly raw or wholly corrected
+on all four phases, so one phase's edge-12 flag stands for the word. We
+take phase 0's, ``y_raw[0]`` (``u_interp0.y_raw``). Phase 3's flag does not
+exist in release 1.4's base layers: release 1.2's ECO built the edge-10 to
+edge-12 flags only where they have a load, and only phase 0's feeds the
+updater, so synthesis and the ECO left ``y_raw[1]`` to ``y_raw[3]`` out.
+The RTL patch (``eco/metal_rtl.patch``) and the layout take the same
+register. The edge-9 select that zeroes offset and gain is not used, since
+it leads the word by three edges.
+
+The synchronizer resets with the ring domain, so ``raw_active`` is 0 after
+``rst_n``. A datapath reset clears the flag, and with ``CTRL.raw`` still
+set the flag returns a few core cycles after the reset ends, long before
+the lanes have realigned, so the bit says nothing of ``dec_valid``. The
+interface specification gives the bit's timing after each event.
+
+Layout
+~~~~~~
+
+``make metal-layout`` runs in ``build/metal`` on four threads, from the
+database that ``make spare-layout`` writes.
+
+1. The start's GDS is compared layer by layer with the committed digests of
+   release 1.4's released GDS (``handoff/spare/base_layers.txt``). The
+   stage stops on any difference below Metal1, since the change must fit
+   the released masks, not only a rebuild of them.
+2. ``scripts/metal_plan.py`` reads release 1.4's final DEF and the kit's
+   Liberty and finds every object by query: the flag register by its RTL
+   name, the ring node's cluster from the spare plan's report, the nearest
+   ``ring_clk`` leaf, ring reset copy and scan-enable copy with room for two
+   more sinks, the chain pair, and the read-data terms by their logic
+   function. It stops on anything it does not find.
+3. ``flow/eco_metal.tcl`` checks that the start holds every instance, pin
+   and net as the plan saw it, makes the connections, checks the chain
+   order and the fanout of every touched net, destroys the wires of the 35
+   touched nets and routes them incrementally. Antenna repair stays off.
+   It writes the list of used spares.
+4. The final report, GDS merge, final DEF and metal fill follow as for
+   release 1.4. Decap and filler cells stay as they are.
+
+The flag register sits at (310, 1145) um in the west part, by the updater,
+and the ring node's cluster ``spare_62`` at (192, 1953) um. The tap is a
+spare ``buf_4`` of the nearest cluster, so the flag's own net gains one
+short load (2 sinks before, 3 after). Three more ``buf_4`` repeat it, with
+at most 350 um between cluster centres:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - load
+     - routed wire (um)
+     - capacitance (pF)
+     - slew at the load (ns)
+   * - ``u_interp0.y_raw``
+     - ``u_interp0.y_raw`` (flop)
+     - ``spare_35_buf2`` (tap) and the two old loads
+     - 130.9
+     - 0.036
+     - 0.244
+   * - ``metal_raw_flag_0``
+     - ``spare_35_buf2``
+     - ``spare_36_buf2``
+     - 276.4
+     - 0.058
+     - 0.119
+   * - ``metal_raw_flag_1``
+     - ``spare_36_buf2``
+     - ``spare_46_buf0``
+     - 251.2
+     - 0.049
+     - 0.102
+   * - ``metal_raw_flag_2``
+     - ``spare_46_buf0``
+     - ``spare_52_buf1``
+     - 304.4
+     - 0.037
+     - 0.083
+   * - ``metal_raw_flag_3``
+     - ``spare_52_buf1``
+     - ``spare_62_flop0`` (first stage)
+     - 218.4
+     - 0.046
+     - 0.095
+
+The figures are those of the layout ``metal2`` at the slow corner with the
+parasitics of its sign-off run ``metal_whole2`` (``make
+metal-route-report``).
+The limits are the kit's Liberty's: 2.507 ns of slew, 1.2 pF on a
+``buf_4`` output and 0.3 pF on a flop's. The flag reaches the first stage
+1.455 ns after the core clock edge, against the 7.1428 ns bound (5.337 ns
+of slack with ideal clocks).
+
+The two flops of ``spare_62`` take the clock leaf ``clknet_leaf_12_ring_clk``,
+the ring reset copy ``net15271`` and the scan-enable copy ``net16593``, each
+18 um away with 6 sinks, 8 after. Scan mode holds the ring reset released,
+as for every ring flop. They join the ring chain between
+``u_ring.out_data[7]`` and ``u_ring.out_data[2]``, in the order A, first
+stage, second stage, B. The first stage's output then drives only the
+second stage's data and scan data, which the crossing check requires. The
+reverse order would give the first stage a second load (B's scan data), and
+a cut between the stages of an existing synchronizer would do the same to
+that one, so the script checks the order, and that A is no first stage,
+before routing.
+
+The read value is loaded into the outgoing byte register at frame position
+3 (high byte) and 4 (low byte). Bit 12 is bit 4 of the high byte, and
+``ID``'s bits 0 and 1 are bits 0 and 1 of the low byte. A ``mux2`` in front
+of each of the three byte flops' data inputs keeps the old value and
+substitutes the new one under a select:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte flop
+     - select (``nor2`` of two existing nets)
+     - new value
+   * - ``out_data[4]``
+     - read frame at position 3 and address 0x02
+     - second stage's output
+   * - ``out_data[0]``
+     - read frame at position 4 and address 0x00
+     - 0 (the mux's tie)
+   * - ``out_data[1]``
+     - the same
+     - 1 (the select itself)
+
+The selects' inputs are existing nets found by their truth table over the
+ring node's frame registers (position, in_valid, selected, write_frame and
+the address). The low-active read terms at positions 3 and 4 and the
+low-active decode of address 0x02 exist, and the decode of 0x00 exists high
+only, so a spare ``inv_2`` turns it. Each tapped net has room (3 to 4 sinks
+before). The mux of ``out_data[1]`` takes its select on both ``S`` and
+``A1``, which gives 1 when selected. The cluster's ``tiehi`` would serve as
+well, but sign-off counts a cell without a signal connection as absent from
+the start, so connecting it counts as an added cell (run ``metal_whole1``).
+The change uses 12 spares: 4 ``buf_4`` in ``spare_35``, ``spare_36``,
+``spare_46`` and ``spare_52``, and in ``spare_62`` and ``spare_66`` 2 flops,
+2 ``nor2_1``, 1 ``inv_2`` and 3 ``mux2_1``.
+
+Antennas
+~~~~~~~~
+
+No diode can be added, so the router's antenna repair is off. A net that
+broke the rule would take a spare ``antennanp`` of a cluster that it passes,
+or a jumper to a higher metal. After routing, the check found no violation
+on the touched nets, so no diode is used.
+
+Scan, timing and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The scan check counts the two used spare flops as flops of the function on
+the ring chain, which grows by two. The ring clock has 40 ns, and the flag's
+crossing is held by the existing 7.1428 ns bound on the ``core_clk`` to
+``ring_clk`` pair, so the constraints do not change. The flag's own net
+gains one load and the tapped read nets one each, so setup and hold stay
+within the record's tolerance of release 1.4's figures and power within 1%.
+
+Sign-off uses ``signoff/pwlc_metal.toml``, with the same limits as
+``pwlc`` and the second patched copy's synthesis as the equivalence
+reference. Its ``[frozen]`` table starts from release 1.4's routed DEF and
+keeps ports, pins, pin order, outline, placement, base layers and clock
+tree, with the two synchronizer flops as the only exception, since they
+become ring clock sinks. Logic is not kept, because the function changes,
+and ``equiv`` and ``rtl`` judge it. Its own targets are no cell added,
+removed, moved or resized, setup, hold and power as above, and at most 100
+nets rerouted. The 35 touched nets set that count: the spare ECO rerouted
+0.67 release nets for each tie net it routed, which gives about 60, and the
+bound leaves room for the router's repair near the ring node.
+
+A comparison of release 1.4's and 1.5's GDS lists the layers that differ
+and fails if any layer below Metal1 does, so the change needs new masks
+for metal and via layers alone. Later fixes take their spares from the
+free list: the spare check leaves the used ones out and reports the reach
+of those left.
+
 Verification
 ------------
 

@@ -1,6 +1,131 @@
 pwlc release notes
 ==================
 
+Release 1.5
+-----------
+
+.. list-table::
+   :header-rows: 0
+
+   * - version
+     - 1.5, release 1.4 with a metal-only change
+   * - commit
+     - the commit that adds this section
+   * - layout
+     - ``metal2``: release 1.4's routed layout (``spare1``) with new
+       connections on 12 of its spares made by ``flow/eco_metal.tcl``,
+       ``make metal-layout``
+   * - RTL
+     - release 1.2's with ``eco/metal_rtl.patch`` applied after
+       ``eco/rtl.patch``
+   * - what changed
+     - ``STATUS`` bit 12 ``raw_active`` and ``ID`` 0x7032, in metal and
+       vias alone; base layers, pins, outline, macros, grid and timing as in
+       release 1.4
+   * - whole sign-off run
+     - ``metal_whole2`` (``signoff run signoff/pwlc_metal.toml --record``)
+   * - release runs
+     - ``signoff/pwlc_metal.toml --release`` and the release runs of 1.1 to
+       1.4 on the release commit
+   * - sign-off command
+     - signoff 1.6d
+
+Verdict
+~~~~~~~
+
+The record run ``metal_whole2`` (``signoff/pwlc_metal.toml --record`` on
+``8782e83``) ended SIGNOFF PASS with 31 checks, and the own checks passed
+32 of 32 on ``metal2``. The release runs on the release commit are named
+here once they have ended.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+The firmware switched ``CTRL.raw`` and then waited a fixed time, because
+nothing showed when the words at the outputs had followed. Release 1.5
+shows it: ``STATUS`` bit 12 is the raw flag of the word at the output
+register, through a two-flop synchronizer into ``ring_clk``, and any read of
+``STATUS`` after the write of ``CTRL`` already shows the new value (interface
+specification, Raw status). ``ID`` reads 0x7032, and its low four bits
+count metal revisions on release 1.4's base layers. Both are the first use
+of release 1.4's spares, and show that a fix can be made, timed and signed
+off with every base layer of 1.4 kept.
+
+The flag is phase 0's, not phase 3's as first planned: release 1.4's base
+layers hold the edge-12 flag of phase 0 alone, since release 1.2 built the
+late flags only where the updater loads them, and all four phases switch
+at the same edge. The RTL patch taps the same register, so ``equiv`` holds
+the layout to it.
+
+The change uses 12 spares (4 ``buf_4`` for the 1 mm route from the flag to
+the ring node, the two flops of the ring node's cluster, 2 ``nor2_1``, 1
+``inv_2`` and 3 ``mux2_1``), adds, removes, moves or resizes no cell and
+touches 35 nets. The start was checked against the committed digests of
+release 1.4's released GDS before the change, and release 1.5's GDS differs
+from 1.4's in Metal2 to Metal5 and Via1 to Via4 alone (with their fill),
+so it needs those masks and no others. The synchronizer joins the ring
+chain, which grows from 208 to 210 flops. No antenna violation needed a
+spare diode.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+     - run
+   * - setup, hold
+     - +0.520, +0.052 ns
+     - +0.520, +0.052 ns
+     - ``metal_whole2``
+   * - power on the workload
+     - 75.861 mW
+     - 75.864 mW
+     - ``metal_whole2``
+   * - cells added, removed, moved, resized
+     - spares added
+     - 0, 0, 0, 0
+     - ``metal_whole2``
+   * - nets rerouted
+     - 691
+     - 36
+     - ``metal_whole2``
+   * - layers that differ from release 1.4's GDS
+     -
+     - Metal2 to Metal5 (with fill), Via1 to Via4
+     - ``make metal-compare-gds`` on ``metal2``
+   * - spares used, free
+     - 0, 1,449
+     - 12, 1,437
+     - ``make metal-own-checks`` on ``metal2``
+   * - reach of the free spares
+     - 166.2 to 177.1 um
+     - 166.2 to 205.0 um
+     - ``make check-spares-metal`` on ``metal2``
+
+Still open
+~~~~~~~~~~
+
+- The reach of the free ``mux2_1`` and ``nor2_1`` spares is 205.0 and
+  204.7 um, over the 200 um of release 1.4's rule, because the ring node's
+  cluster gave both of each. A later fix near the ring node takes them from
+  ``spare_63``, ``spare_66`` or ``spare_67``. The ring node cluster's clock
+  leaf, reset copy and scan-enable copy are at 8 sinks now.
+- The ring domain has no reset of its own at the ports. The bench forces
+  the ring domain's reset alone outside sign-off (sign-off refuses a bench
+  that reaches into the design); it passed on 11 seeds.
+- No drawn mutant landed in the new synchronizer; the bench's bad-input
+  runs stand for it.
+- A whole ``make signoff`` from a fresh clone with release 1.5 in it has not
+  been run, so its time is not known.
+- As before: release 1.3's equivalence on the final netlist undecided (the
+  chain proof stands), ``rtl`` on random cycles for part of the points, no
+  scan capture or ATPG, fill not in the parasitics, SRAM black boxes, static
+  IR only.
+
 Release 1.4
 -----------
 

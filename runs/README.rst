@@ -387,6 +387,43 @@ file.
      - as released
      - as released
 
+   * - ``metal1``: release 1.4 with the metal-only change on 13 spares
+       (``make metal-layout``); ``metal_try1`` (``--only`` without the
+       function checks)
+     - ``337b68d``
+     - GDS; ``metal_try1`` passed every logic, timing and layout check it
+       ran; ``power`` and ``ir`` stopped on the release 1.2 bench's ``ID``
+       0x7031
+     - +0.520
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - 38,421 placed without ties and fill, as release 1.4
+     - 688,706
+   * - ``metal_whole1``: ``--record`` on ``metal1`` with its bench
+     - ``cceacb0``
+     - 30 passed; ``goals`` failed on ``cells_added`` 1 (the open tiehi
+       connected); 37 nets rerouted
+     - +0.520
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - as ``metal1``
+     - as ``metal1``
+   * - ``metal2``: the mux of ``ID`` bit 1 on its select, 12 spares;
+       ``metal_whole2``: ``--record``; own checks 32 of 32
+     - ``8782e83``
+     - GDS; SIGNOFF PASS, 31 passed (``record`` written, so N/A); 0 cells added, 36 nets rerouted, 12 metal and via layers changed
+     - +0.520
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0
+     - as ``metal1``
+     - as ``metal1``
+
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
 density rules, the metal fill and the decap cells, runs ``whole3`` to
@@ -425,3 +462,10 @@ spare map, lane timing sheet, clock tree figures and cell counts, and
 ``spare_marked.png`` and ``spare_final.png`` its pictures (``make
 spare-pictures``). ``signoff.csv`` holds ``spare_whole2``'s figures for
 ``pwlc_spare``.
+``metal.rst`` is the record of release 1.5's metal-only change, with
+``metal_try1_signoff.txt``, ``metal_whole1_signoff.txt`` and
+``metal_whole2_signoff.txt`` its sign-off output and ``metal/`` its used
+spares, plan report, spare map of the free spares, mask layers, lane timing
+sheet, clock tree figures and cell counts; ``metal_marked.png`` and
+``metal_final.png`` are its pictures (``make metal-pictures``).
+``signoff.csv`` holds ``metal_whole2``'s figures for ``pwlc_metal``.

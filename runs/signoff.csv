@@ -29,6 +29,21 @@ pwlc_160,setup_slack_ns,0.119145
 pwlc_160,synth_cells,32865
 pwlc_160,timed_endpoints,27808
 pwlc_160,wire_length_um,2.64064e+06
+pwlc_metal,bench_latency_cycles,12
+pwlc_metal,bench_samples_per_cycle,4
+pwlc_metal,cell_area_um2,688706
+pwlc_metal,core_area_um2,2.79713e+06
+pwlc_metal,die_area_um2,2.86953e+06
+pwlc_metal,excepted_endpoints,2877
+pwlc_metal,exceptions,14
+pwlc_metal,hold_slack_ns,0.052453
+pwlc_metal,max_delays_ns,7.1428
+pwlc_metal,period_ns,7.1428
+pwlc_metal,power_mw,75.8644
+pwlc_metal,setup_slack_ns,0.519949
+pwlc_metal,synth_cells,32716
+pwlc_metal,timed_endpoints,27820
+pwlc_metal,wire_length_um,2.63289e+06
 pwlc_raw,bench_latency_cycles,12
 pwlc_raw,bench_samples_per_cycle,4
 pwlc_raw,cell_area_um2,661039

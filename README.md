@@ -9,10 +9,44 @@ least-squares updater refines the grid from a calibration tone, and the host
 loads and reads the tables over a register ring. The block is built in IHP
 SG13G2 from RTL to GDS, with eight two-port SRAMs, and goes to the chip as a
 hard partition, in two speed grades with the same pins and outline: 140 MHz
-for the 560 MS/s converter (releases 1.1, 1.2 and 1.4) and 160 MHz for the
-640 MS/s one (release 1.3).
+for the 560 MS/s converter (releases 1.1, 1.2, 1.4 and 1.5) and 160 MHz for
+the 640 MS/s one (release 1.3).
 
-<img src="runs/spare_final.png" alt="routed layout of release 1.4, with spare cells" height="420">
+<img src="runs/metal_final.png" alt="routed layout of release 1.5" height="420"> <img src="runs/metal_marked.png" alt="nets of the metal-only change" height="420">
+
+**Release 1.5** is release 1.4 with two register changes made in metal and
+vias alone, on its spares: `STATUS` bit 12 `raw_active`, the raw flag of the
+output word through a two-flop synchronizer into `ring_clk`, so the firmware
+can wait for `CTRL.raw` to take effect instead of waiting a fixed time, and
+`ID` 0x7032, whose low four bits count metal revisions on release 1.4's
+base layers. A scripted ECO on release 1.4's routed database (`make
+metal-layout`, `flow/eco_metal.tcl`, plan by `scripts/metal_plan.py`) first
+checks the start against the committed layer digests of release 1.4's
+released GDS, then connects 12 spares (a tap and three repeaters on the
+1 mm route from the flag to the ring node, the ring node cluster's two
+flops as the synchronizer on the ring chain, two `nor2`, an inverter and
+three muxes on the read data) and reroutes the 35 touched nets. No cell is
+added, removed, moved or resized, and release 1.5's GDS differs from 1.4's
+in Metal2 to Metal5 and Via1 to Via4 alone (`make metal-compare-gds`,
+`runs/metal/mask_layers.txt`). The flag is phase 0's edge-12 flag, since
+phase 3's, which the plan first named, is not in 1.4's base layers.
+Its whole run `metal_whole2` (`signoff/pwlc_metal.toml --record`, `8782e83`) ended SIGNOFF PASS with 31 checks: setup +0.520 ns and hold +0.052 ns as release 1.4's, power 75.86 mW, 0 cells added, removed, moved or resized, 36 nets rerouted. Its own checks passed 32 of 32 on `metal2`. The release run of 1.5 and the release runs of 1.1 to 1.4 on its commit are given in the release notes. The run record is `runs/metal.rst`, the used spares are in
+`runs/metal/used_spares.txt`, the views in `handoff/metal/`, and the
+pictures above show the final layout and the touched nets alone.
+
+| figure | limit or goal | release 1.5 (`metal2`) | release 1.4 (`spare1`) | release 1.3 (`g160_route3`) |
+|---|---|---|---|---|
+| setup, both modes, all corners | 0 ns; 1.5 within 2% of the period of 1.4's | +0.520 ns (`metal_whole2`) | +0.520 ns (`spare_whole2`) | +0.119 ns at 6.25 ns (`g160_whole2`) |
+| hold, both modes, all corners | 0 ns; as above | +0.052 ns (`metal_whole2`) | +0.052 ns (`spare_whole2`) | +0.058 ns (`g160_whole2`) |
+| power on the workload | 1.5 within 1% of 1.4's | 75.86 mW (+0.004%) (`metal_whole2`) | 75.86 mW (`spare_whole2`) | 86.47 mW (`g160_whole2`) |
+| cells added, removed, moved, resized | 0 for 1.5 | 0, 0, 0, 0 (`metal_whole2`) | 1,725, 0, 0, 0 (`spare_whole2`) | own layout |
+| nets rerouted | at most 100 for 1.5 | 36 (`metal_whole2`) | 691 (`spare_whole2`) | own layout |
+| layers below Metal1 | equal to 1.4's released GDS | all equal; 12 metal and via layers differ (`make metal-compare-gds`, `metal2`) | | |
+| `raw_active` after a `CTRL.raw` write | shown by every `STATUS` read after the write | 12 of 12 bench runs, bound asserted on every switch (`metal_whole2`) | | |
+| scan | 13 chains, every flop, shift through all | 13 chains, 5,310 flops (ring chain 210), all shift; 136 free spare flops counted apart | 13 chains, 5,308 flops, all shift | 13 chains, 5,308 flops, all shift |
+| free spare reach | 200 um (reported) | 166.2 to 205.0 um; `mux` 205.0 and `nor` 204.7 um over | 166.2 to 177.1 um | no spares |
+| abstract | release 1.4's | byte for byte (`make metal-compare-lef`, `metal2`) | 1.2's byte for byte | 1.2's outline and pins |
+| DRC, LVS, antennas, crossings, equivalence | clean | clean, DRC 0 markers (`metal_whole2`) | clean (`spare_whole2`) | clean (`g160_whole2`) |
 
 **Release 1.4** is release 1.2 with spare cells in its base layers, so that
 a fault found on silicon can be mended in metal alone. A scripted ECO on
