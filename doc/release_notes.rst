@@ -10,7 +10,7 @@ Release 1.5
    * - version
      - 1.5, release 1.4 with a metal-only change
    * - commit
-     - the commit that adds this section
+     - ``039369f``
    * - layout
      - ``metal2``: release 1.4's routed layout (``spare1``) with new
        connections on 12 of its spares made by ``flow/eco_metal.tcl``,
@@ -25,8 +25,8 @@ Release 1.5
    * - whole sign-off run
      - ``metal_whole2`` (``signoff run signoff/pwlc_metal.toml --record``)
    * - release runs
-     - ``signoff/pwlc_metal.toml --release`` and the release runs of 1.1 to
-       1.4 on the release commit
+     - ``release15`` (``signoff/pwlc_metal.toml --release``) and ``release16``
+       (``signoff/pwlc_spare.toml --release``), on ``039369f``
    * - sign-off command
      - signoff 1.6d
 
@@ -35,8 +35,14 @@ Verdict
 
 The record run ``metal_whole2`` (``signoff/pwlc_metal.toml --record`` on
 ``8782e83``) ended SIGNOFF PASS with 31 checks, and the own checks passed
-32 of 32 on ``metal2``. The release runs on the release commit are named
-here once they have ended.
+32 of 32 on ``metal2``. On the release commit ``039369f``, ``release15``
+(``signoff/pwlc_metal.toml --release``) ended **SIGNOFF PASS** with 32
+checks passed, ``record`` 17 of 17 among them, and release 1.4 still signs
+off there: ``release16`` (``signoff/pwlc_spare.toml --release``) ended
+SIGNOFF PASS with 32. The two ran side by side. The release runs of 1.1,
+1.2 and 1.3 (``pwlc``, ``pwlc_raw``, ``pwlc_160``) were not run on this
+commit, so release 1.5's verdict is signed off for its own configuration
+and 1.4's, and not yet shown for the other three on the same commit.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~

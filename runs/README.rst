@@ -424,6 +424,19 @@ file.
      - as ``metal1``
      - as ``metal1``
 
+   * - release runs of 1.5: ``release15``, ``release16``
+     - ``039369f``
+     - ``pwlc_metal --release``: ``release15`` PASS, 32 passed;
+       ``pwlc_spare --release``: ``release16`` PASS, 32 passed; 1.1 to 1.3
+       not run on this commit
+     - +0.520 and +0.520
+     - 0.000
+     - +0.052 and +0.052 (fast)
+     - none
+     - 0
+     - as above
+     - as above
+
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
 density rules, the metal fill and the decap cells, runs ``whole3`` to
@@ -464,7 +477,8 @@ spare-pictures``). ``signoff.csv`` holds ``spare_whole2``'s figures for
 ``pwlc_spare``.
 ``metal.rst`` is the record of release 1.5's metal-only change, with
 ``metal_try1_signoff.txt``, ``metal_whole1_signoff.txt`` and
-``metal_whole2_signoff.txt`` its sign-off output and ``metal/`` its used
+``metal_whole2_signoff.txt`` its sign-off output, ``release15_signoff.txt``
+and ``release16_signoff.txt`` those of the release runs of 1.5, and ``metal/`` its used
 spares, plan report, spare map of the free spares, mask layers, lane timing
 sheet, clock tree figures and cell counts; ``metal_marked.png`` and
 ``metal_final.png`` are its pictures (``make metal-pictures``).
