@@ -25,8 +25,11 @@ Release 1.5
    * - whole sign-off run
      - ``metal_whole2`` (``signoff run signoff/pwlc_metal.toml --record``)
    * - release runs
-     - ``release15`` (``signoff/pwlc_metal.toml --release``) and ``release16``
-       (``signoff/pwlc_spare.toml --release``), on ``039369f``
+     - ``release15`` (``signoff/pwlc_metal.toml --release``), ``release16``
+       (``signoff/pwlc_spare.toml --release``), ``release17``
+       (``signoff/pwlc.toml --release``), ``release19``
+       (``signoff/pwlc_raw.toml --release``) and ``release20``
+       (``signoff/pwlc_160.toml --release``), all on ``039369f``
    * - sign-off command
      - signoff 1.6d
 
@@ -39,10 +42,15 @@ The record run ``metal_whole2`` (``signoff/pwlc_metal.toml --record`` on
 (``signoff/pwlc_metal.toml --release``) ended **SIGNOFF PASS** with 32
 checks passed, ``record`` 17 of 17 among them, and release 1.4 still signs
 off there: ``release16`` (``signoff/pwlc_spare.toml --release``) ended
-SIGNOFF PASS with 32. The two ran side by side. The release runs of 1.1,
-1.2 and 1.3 (``pwlc``, ``pwlc_raw``, ``pwlc_160``) were not run on this
-commit, so release 1.5's verdict is signed off for its own configuration
-and 1.4's, and not yet shown for the other three on the same commit.
+SIGNOFF PASS with 32. The two ran side by side. Releases 1.1, 1.2 and 1.3
+sign off on the same commit too: ``release17`` (``signoff/pwlc.toml
+--release``) SIGNOFF PASS with 31 checks, ``release19``
+(``signoff/pwlc_raw.toml --release``) PASS with 32 and ``release20``
+(``signoff/pwlc_160.toml --release``) PASS with 32, with setup +0.527,
++0.521 and +0.119 ns and hold +0.052, +0.052 and +0.058 ns, as at their
+releases. A first ``pwlc_raw`` run, ``release18``, was stopped unfinished
+after 12 minutes, with no check failed, so that no more than two sign-offs
+shared the machine; it decided nothing.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~

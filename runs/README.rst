@@ -427,8 +427,7 @@ file.
    * - release runs of 1.5: ``release15``, ``release16``
      - ``039369f``
      - ``pwlc_metal --release``: ``release15`` PASS, 32 passed;
-       ``pwlc_spare --release``: ``release16`` PASS, 32 passed; 1.1 to 1.3
-       not run on this commit
+       ``pwlc_spare --release``: ``release16`` PASS, 32 passed
      - +0.520 and +0.520
      - 0.000
      - +0.052 and +0.052 (fast)
@@ -436,6 +435,22 @@ file.
      - 0
      - as above
      - as above
+
+   * - release runs of 1.1 to 1.3 on the release commit of 1.5:
+       ``release17``, ``release18``, ``release19``, ``release20``
+     - ``039369f``
+     - ``pwlc --release``: ``release17`` PASS, 31 passed; ``pwlc_raw
+       --release``: ``release18`` stopped unfinished after 12 minutes (no
+       check failed) to keep two sign-offs on the machine, ``release19``
+       PASS, 32 passed; ``pwlc_160 --release``: ``release20`` PASS, 32
+       passed
+     - +0.527, +0.521 and +0.119
+     - 0.000
+     - +0.052, +0.052 and +0.058 (fast)
+     - none
+     - 0
+     - as released
+     - as released
 
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
@@ -477,8 +492,10 @@ spare-pictures``). ``signoff.csv`` holds ``spare_whole2``'s figures for
 ``pwlc_spare``.
 ``metal.rst`` is the record of release 1.5's metal-only change, with
 ``metal_try1_signoff.txt``, ``metal_whole1_signoff.txt`` and
-``metal_whole2_signoff.txt`` its sign-off output, ``release15_signoff.txt``
-and ``release16_signoff.txt`` those of the release runs of 1.5, and ``metal/`` its used
+``metal_whole2_signoff.txt`` its sign-off output, ``release15_signoff.txt``,
+``release16_signoff.txt``, ``release17_signoff.txt``, ``release19_signoff.txt``
+and ``release20_signoff.txt`` those of the release runs on 1.5's commit
+(``release18`` was stopped unfinished and left no output), and ``metal/`` its used
 spares, plan report, spare map of the free spares, mask layers, lane timing
 sheet, clock tree figures and cell counts; ``metal_marked.png`` and
 ``metal_final.png`` are its pictures (``make metal-pictures``).

@@ -30,7 +30,7 @@ added, removed, moved or resized, and release 1.5's GDS differs from 1.4's
 in Metal2 to Metal5 and Via1 to Via4 alone (`make metal-compare-gds`,
 `runs/metal/mask_layers.txt`). The flag is phase 0's edge-12 flag, since
 phase 3's, which the plan first named, is not in 1.4's base layers.
-Its whole run `metal_whole2` (`signoff/pwlc_metal.toml --record`, `8782e83`) ended SIGNOFF PASS with 31 checks: setup +0.520 ns and hold +0.052 ns as release 1.4's, power 75.86 mW, 0 cells added, removed, moved or resized, 36 nets rerouted. Its own checks passed 32 of 32 on `metal2`. Release 1.5 is commit `039369f`, **signed off** for its own configuration: on that commit `release15` (`signoff/pwlc_metal.toml --release`) ended **SIGNOFF PASS** with 32 checks passed, and release 1.4 still signs off there (`release16`, `signoff/pwlc_spare.toml --release`, PASS with 32). The release runs of 1.1 to 1.3 were not run on this commit. The run record is `runs/metal.rst`, the used spares are in
+Its whole run `metal_whole2` (`signoff/pwlc_metal.toml --record`, `8782e83`) ended SIGNOFF PASS with 31 checks: setup +0.520 ns and hold +0.052 ns as release 1.4's, power 75.86 mW, 0 cells added, removed, moved or resized, 36 nets rerouted. Its own checks passed 32 of 32 on `metal2`. Release 1.5 is commit `039369f`, **signed off** for its own configuration: on that commit `release15` (`signoff/pwlc_metal.toml --release`) ended **SIGNOFF PASS** with 32 checks passed, and release 1.4 still signs off there (`release16`, `signoff/pwlc_spare.toml --release`, PASS with 32). Releases 1.1 to 1.3 still sign off on the same commit: `release17` (`signoff/pwlc.toml --release`, SIGNOFF PASS with 31), `release19` (`signoff/pwlc_raw.toml --release`, PASS with 32) and `release20` (`signoff/pwlc_160.toml --release`, PASS with 32). A first `pwlc_raw` run, `release18`, was stopped unfinished after 12 minutes, with no check failed, so that no more than two sign-offs shared the machine. The run record is `runs/metal.rst`, the used spares are in
 `runs/metal/used_spares.txt`, the views in `handoff/metal/`, and the
 pictures above show the final layout and the touched nets alone.
 
