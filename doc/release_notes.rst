@@ -119,6 +119,10 @@ Figures
      - 166.2 to 177.1 um
      - 166.2 to 205.0 um
      - ``make check-spares-metal`` on ``metal2``
+   * - the kit's density deck on the block's GDS
+     - ``TM2.c`` alone fails; Metal1 to Metal5 39.95 to 49.40%
+     - ``TM2.c`` alone fails; Metal1 to Metal5 39.94 to 49.39%
+     - ``spare_density1``, ``metal_density1`` (``make metal-density-deck``)
 
 Still open
 ~~~~~~~~~~

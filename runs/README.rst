@@ -492,7 +492,8 @@ spare-pictures``). ``signoff.csv`` holds ``spare_whole2``'s figures for
 ``pwlc_spare``.
 ``metal.rst`` is the record of release 1.5's metal-only change, with
 ``metal_try1_signoff.txt``, ``metal_whole1_signoff.txt`` and
-``metal_whole2_signoff.txt`` its sign-off output, ``release15_signoff.txt``,
+``metal_whole2_signoff.txt`` its sign-off output, ``metal_density1_signoff.txt``
+that of the density deck on its GDS, ``release15_signoff.txt``,
 ``release16_signoff.txt``, ``release17_signoff.txt``, ``release19_signoff.txt``
 and ``release20_signoff.txt`` those of the release runs on 1.5's commit
 (``release18`` was stopped unfinished and left no output), and ``metal/`` its used

@@ -220,3 +220,13 @@ of the deck, ``spare_density1`` (``make spare-density-deck``, layout
 the ECO, Activ held at 37.89% and the other layers moved by at most 0.25
 points (GatPoly 24.59%, Metal1 to Metal5 39.95 to 49.40%, TopMetal1
 50.07%), since the spares took the sites of decap cells.
+
+Release 1.5's metal-only change rerouted 35 nets on Metal2 to Metal5 and
+put the metal fill back, so its GDS got one run of the deck,
+``metal_density1`` (``make metal-density-deck``, layout ``metal2``):
+73,792,426 bytes, SHA-256 starting ``25e4dd488545``. ``drc`` failed on
+``TM2.c`` alone, at the same place as before
+(``metal_density1_signoff.txt``). Against release 1.4, Metal2 and Metal4
+fell by 0.01 points (to 39.94% and 49.39%) and every other layer held
+(Activ 37.89%, GatPoly 24.59%, Metal1 43.32%, Metal3 43.57%, Metal5 49.00%,
+TopMetal1 50.07%).

@@ -147,6 +147,22 @@ failing as it must:
   input with a used spare left off the list fails
 - start and mask comparisons and their moved-cell bad inputs
 
+Release runs and density deck
+-----------------------------
+
+On the release commit ``039369f`` all five configurations signed off with
+``--release``: ``release15`` (``pwlc_metal``, 32 checks), ``release16``
+(``pwlc_spare``, 32), ``release17`` (``pwlc``, 31), ``release19``
+(``pwlc_raw``, 32) and ``release20`` (``pwlc_160``, 32), SIGNOFF PASS each
+(``release15_signoff.txt`` to ``release20_signoff.txt``). ``release18``, a
+first ``pwlc_raw`` run, was stopped unfinished after 12 minutes with no
+check failed, so that no more than two sign-offs shared the machine.
+
+``metal_density1`` (``make metal-density-deck``) ran the kit's density deck
+on ``metal2``'s GDS: only the whole-chip rule ``TM2.c`` fails, as on every
+earlier layout; Metal1 to Metal5 39.94 to 49.39%
+(``metal_density1_signoff.txt``, ``density_fill.rst``).
+
 Not run or open
 ---------------
 

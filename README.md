@@ -47,6 +47,7 @@ pictures above show the final layout and the touched nets alone.
 | free spare reach | 200 um (reported) | 166.2 to 205.0 um; `mux` 205.0 and `nor` 204.7 um over | 166.2 to 177.1 um | no spares |
 | abstract | release 1.4's | byte for byte (`make metal-compare-lef`, `metal2`) | 1.2's byte for byte | 1.2's outline and pins |
 | DRC, LVS, antennas, crossings, equivalence | clean | clean, DRC 0 markers (`metal_whole2`) | clean (`spare_whole2`) | clean (`g160_whole2`) |
+| density deck on the block's GDS | the kit's rules; global ones in the chip's sign-off | only `TM2.c` fails, as for 1.1 to 1.4; Metal1 to Metal5 39.94 to 49.39% (`metal_density1`, `make metal-density-deck`) | only `TM2.c` fails (`spare_density1`) | not run |
 
 **Release 1.4** is release 1.2 with spare cells in its base layers, so that
 a fault found on silicon can be mended in metal alone. A scripted ECO on
