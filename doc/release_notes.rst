@@ -81,6 +81,21 @@ so it needs those masks and no others. The synchronizer joins the ring
 chain, which grows from 208 to 210 flops. No antenna violation needed a
 spare diode.
 
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` builds and signs off releases 1.1 to 1.4 as before, then
+release 1.5: ``make metal-design metal-synth metal-layout metal-handoff``,
+the sign-off with ``signoff/pwlc_metal.toml`` and ``make metal-own-checks``.
+From a fresh clone of ``bf3b29e`` (the design, flow and configurations of
+``039369f``) with an empty build folder the whole target took 221 minutes
+on 15 cores, layout steps on four threads, with the release runs of 1.1 to
+1.3 and the density deck one at a time beside it for its first 88 minutes
+(``fresh6``). It ended with exit 0: all five releases SIGNOFF PASS (30, 31,
+31, 31 and 31 checks, ``lock`` N/A outside the workspace), own checks 24,
+24, 26, 28 and 32 of as many, and the metal layout's GDS and DEF identical
+to ``metal2``'s.
+
 Figures
 ~~~~~~~
 
@@ -137,8 +152,6 @@ Still open
   that reaches into the design); it passed on 11 seeds.
 - No drawn mutant landed in the new synchronizer; the bench's bad-input
   runs stand for it.
-- A whole ``make signoff`` from a fresh clone with release 1.5 in it has not
-  been run, so its time is not known.
 - As before: release 1.3's equivalence on the final netlist undecided (the
   chain proof stands), ``rtl`` on random cycles for part of the points, no
   scan capture or ATPG, fill not in the parasitics, SRAM black boxes, static

@@ -452,6 +452,20 @@ file.
      - as released
      - as released
 
+   * - ``fresh6``: ``make signoff`` from a fresh clone of ``bf3b29e`` with
+       an empty build folder, 221 minutes, four threads a layout step
+     - ``bf3b29e``
+     - 1.1 to 1.5 rebuilt and signed off (PASS with 30, 31, 31, 31 and 31
+       checks, ``lock`` N/A outside the workspace), own checks 24, 24, 26,
+       28 and 32 of as many; the metal layout identical to ``metal2``
+     - +0.527, +0.521, +0.119, +0.520 and +0.520
+     - 0.000
+     - +0.052, +0.052, +0.058, +0.052 and +0.052 (fast)
+     - none
+     - 0
+     - as released
+     - as released
+
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
 density rules, the metal fill and the decap cells, runs ``whole3`` to

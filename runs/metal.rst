@@ -163,11 +163,19 @@ on ``metal2``'s GDS: only the whole-chip rule ``TM2.c`` fails, as on every
 earlier layout; Metal1 to Metal5 39.94 to 49.39%
 (``metal_density1_signoff.txt``, ``density_fill.rst``).
 
+Rebuild
+-------
+
+``fresh6``: ``make signoff`` from a fresh clone of ``bf3b29e`` (design,
+flow and configurations of ``039369f``) with an empty build folder, 221
+minutes on 15 cores, layout steps on four threads; exit 0, releases 1.1 to
+1.5 SIGNOFF PASS (30, 31, 31, 31 and 31 checks, ``lock`` N/A outside the
+workspace), own checks 24, 24, 26, 28 and 32 of as many; ``metal2``'s GDS
+(SHA-256 ``25e4dd488545``) and DEF rebuilt byte for byte.
+
 Not run or open
 ---------------
 
-- A whole ``make signoff`` from a fresh clone with release 1.5 in it was not
-  run in this session.
 - The bench's forced reset of the ring domain alone runs outside sign-off,
   since sign-off refuses a bench that reaches into the design; it passed on
   seeds 12, 14 and 21 to 29 in a direct simulation.

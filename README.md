@@ -47,7 +47,7 @@ pictures above show the final layout and the touched nets alone.
 | free spare reach | 200 um (reported) | 166.2 to 205.0 um; `mux` 205.0 and `nor` 204.7 um over | 166.2 to 177.1 um | no spares |
 | abstract | release 1.4's | byte for byte (`make metal-compare-lef`, `metal2`) | 1.2's byte for byte | 1.2's outline and pins |
 | DRC, LVS, antennas, crossings, equivalence | clean | clean, DRC 0 markers (`metal_whole2`) | clean (`spare_whole2`) | clean (`g160_whole2`) |
-| density deck on the block's GDS | the kit's rules; global ones in the chip's sign-off | only `TM2.c` fails, as for 1.1 to 1.4; Metal1 to Metal5 39.94 to 49.39% (`metal_density1`, `make metal-density-deck`) | only `TM2.c` fails (`spare_density1`) | not run |
+| density deck on the block's GDS | the kit's rules; global ones in the chip's sign-off | only `TM2.c` fails, as for 1.1, 1.2 and 1.4; Metal1 to Metal5 39.94 to 49.39% (`metal_density1`, `make metal-density-deck`) | only `TM2.c` fails (`spare_density1`) | not run |
 
 **Release 1.4** is release 1.2 with spare cells in its base layers, so that
 a fault found on silicon can be mended in metal alone. A scripted ECO on
@@ -194,10 +194,16 @@ grade: its skew has 42 ps of margin, one macro's clock lead is at its limit
 compare points of the final netlist undecided in 30 minutes (the chain
 through its synthesis is proved, as for release 1.2), and the density deck
 was not run on its GDS. For release 1.4: the density deck passed every
-rule but `TM2.c` on its GDS (`spare_density1`), no metal-only fix has been made through the spares yet, the core
+rule but `TM2.c` on its GDS (`spare_density1`), the core
 reset has only five copies, all beside the reset unit, and a lane's
 free-running clock leaves lie 97 to 511 um from the cluster at its capture
-box (`runs/spare.rst`).
+box (`runs/spare.rst`). For release 1.5: the free `mux2_1` and `nor2_1`
+spares now reach 205.0 and 204.7 um, over release 1.4's 200 um, since the
+ring node's cluster gave both of each; the ring domain's reset alone is
+forced in a direct simulation outside sign-off (11 seeds), since sign-off
+refuses a bench that reaches into the design; and no drawn mutant landed in
+the new synchronizer, so the bench's bad-input runs stand for it
+(`runs/metal.rst`).
 
 ## Tools
 
@@ -258,8 +264,8 @@ signoff`, and at release 1.4 (commit `e271616`) 8 m 23 s for 14 of 14
 steps, beside a sign-off run and a layout.
 
 `make signoff` builds and signs off release 1.1, then the ECO (release
-1.2), the 160 MHz grade (release 1.3) and the spare cells (release 1.4),
-each with its own checks. For
+1.2), the 160 MHz grade (release 1.3), the spare cells (release 1.4) and
+the metal-only change (release 1.5), each with its own checks. For
 release 1.1 it builds the layout from synthesis to GDS with its decap
 cells and metal fill (`make layout`, 3.5 minutes), the hand-off views
 (`make handoff`, 3.5 minutes) and the pin map, runs the whole sign-off
@@ -298,6 +304,19 @@ checks, `lock` N/A outside the workspace), own checks 24, 24, 26 and 28 of
 as many, both equivalence chains proved, and the spare layout's DEF and GDS
 identical to `spare1`'s (SHA-256 starting `20a3d7cac55c` and
 `59df8ad96fcc`).
+
+With the metal-only change, the whole target from a fresh clone of
+`bf3b29e` (the design, flow and configurations of the release commit
+`039369f`, which it follows with records only) with an empty build folder
+took 221 minutes on 15 cores, each layout step on four threads and the
+sign-off runs at their own defaults, with the release runs of 1.1 to 1.3
+and the density deck on 1.5's GDS one at a time beside it for its first 88
+minutes (run `fresh6`). It ended with exit 0: releases 1.1, 1.2, 1.3, 1.4
+and 1.5 SIGNOFF PASS (30, 31, 31, 31 and 31 checks, `lock` N/A outside the
+workspace), own checks 24, 24, 26, 28 and 32 of as many, both equivalence
+chains proved, and the spare and metal layouts' GDS identical to `spare1`'s
+and `metal2`'s (SHA-256 starting `59df8ad96fcc` and `25e4dd488545`; the
+metal layout's DEF too).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make final`, `make handoff`, `make density-deck`, `make cell-counts`, `make pin-map`,
