@@ -1,0 +1,96 @@
+# pwlc limits from the specification, for the 160 MHz grade's layout streaming a full-scale tone near the Nyquist rate
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+# signals up to Metal5, grid up to TopMetal1; TopMetal2 belongs to the chip
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# functional clocks, 160 MHz and 25 MHz; setup uncertainty 3% of the period
+[[timing.clock]]
+name = ["core_clk", "fclk0", "fclk1", "fclk2", "fclk3"]
+modes = ["func"]
+period_ns = 6.25
+uncertainty_ns = [0.05, 0.1875]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# scan shift, every clock at 25 MHz
+[[timing.clock]]
+name = ["core_clk", "fclk0", "fclk1", "fclk2", "fclk3", "ring_clk"]
+modes = ["scan"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# converter lanes, valid 1.3 ns before to 1.3 ns after the fclk edge at the pins
+[[timing.port]]
+name = ["lane0_data", "lane1_data", "lane2_data", "lane3_data"]
+modes = ["func"]
+input_ns = [1.3, 4.95]
+against = "pin"
+
+# decimation filter
+[[timing.port]]
+name = ["dec_data0", "dec_data1", "dec_data2", "dec_data3", "dec_valid"]
+modes = ["func"]
+output_ns = [0.0, 3.2]
+
+# register ring
+[[timing.port]]
+name = ["ring_in_data", "ring_in_valid"]
+modes = ["func"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["ring_out_data", "ring_out_valid"]
+modes = ["func"]
+output_ns = [0.0, 20.0]
+
+# scan ports idle in functional mode, half a period
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 3.125]
+output_ns = [0.0, 3.125]
+
+# every port in shift
+[[timing.port]]
+name = ["*"]
+modes = ["scan"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# throughput and latency from the bench's workload run
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 13
+
+# eight 256x32 two-port SRAMs
+[[goal]]
+figure = "macro_area_um2"
+min = 770000
+
+# the outline of releases 1.1 and 1.2, kept so that the grade drops into the
+# same place on the chip: 1,339.2 x 2,142.72 um
+[[goal]]
+figure = "die_area_um2"
+min = 2864000
+max = 2875000
