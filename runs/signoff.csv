@@ -44,6 +44,40 @@ pwlc_lp,setup_slack_ns,0.659583
 pwlc_lp,synth_cells,31624
 pwlc_lp,timed_endpoints,28508
 pwlc_lp,wire_length_um,2.45797e+06
+pwlc_lp_peak,bench_latency_cycles,12
+pwlc_lp_peak,bench_samples_per_cycle,4
+pwlc_lp_peak,bench_stream_from_ns,5848.81
+pwlc_lp_peak,bench_stream_to_ns,34409.7
+pwlc_lp_peak,cell_area_um2,703374
+pwlc_lp_peak,core_area_um2,2.79713e+06
+pwlc_lp_peak,die_area_um2,2.86953e+06
+pwlc_lp_peak,excepted_endpoints,2877
+pwlc_lp_peak,exceptions,14
+pwlc_lp_peak,hold_slack_ns,0.054694
+pwlc_lp_peak,max_delays_ns,7.1428
+pwlc_lp_peak,period_ns,7.1428
+pwlc_lp_peak,power_mw,102.116
+pwlc_lp_peak,setup_slack_ns,0.659583
+pwlc_lp_peak,synth_cells,31624
+pwlc_lp_peak,timed_endpoints,28508
+pwlc_lp_peak,wire_length_um,2.45797e+06
+pwlc_lp_tone,bench_latency_cycles,12
+pwlc_lp_tone,bench_samples_per_cycle,4
+pwlc_lp_tone,bench_stream_from_ns,5841.48
+pwlc_lp_tone,bench_stream_to_ns,48686.3
+pwlc_lp_tone,cell_area_um2,703374
+pwlc_lp_tone,core_area_um2,2.79713e+06
+pwlc_lp_tone,die_area_um2,2.86953e+06
+pwlc_lp_tone,excepted_endpoints,2877
+pwlc_lp_tone,exceptions,14
+pwlc_lp_tone,hold_slack_ns,0.054694
+pwlc_lp_tone,max_delays_ns,7.1428
+pwlc_lp_tone,period_ns,7.1428
+pwlc_lp_tone,power_mw,103.687
+pwlc_lp_tone,setup_slack_ns,0.659583
+pwlc_lp_tone,synth_cells,31624
+pwlc_lp_tone,timed_endpoints,28508
+pwlc_lp_tone,wire_length_um,2.45797e+06
 pwlc_metal,bench_latency_cycles,12
 pwlc_metal,bench_samples_per_cycle,4
 pwlc_metal,cell_area_um2,688706

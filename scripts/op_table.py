@@ -145,7 +145,8 @@ def build(cases, whole):
            "Power is the sign-off's ``power`` at its typical corner over the bench's streaming window",
            "alone; the macros' port split is an estimate from the kit's typical SRAM Liberty.", ""]
     header = ["layout", "whole run (mW)", "tone (mW)", "peak (mW)", "supply current at the peak (mA)",
-              "IR drop at the peak, VDD / VSS", "window (ns)", "runs"]
+              "supply current, higher of the two (mA)", "IR drop at the peak, VDD / VSS",
+              "IR drop streaming the tone, VDD / VSS", "window (ns)", "runs"]
     rows = []
     for key, release, config in RELEASES:
         tone = cases[f"{config}_tone"]
@@ -153,14 +154,18 @@ def build(cases, whole):
         if config not in whole:
             raise InputError(f"the record has no power_mw of {config}")
         current = peak["report"]["power"] / peak["report"]["volts"]
+        higher = max(tone["report"]["power"] / tone["report"]["volts"], current)
         drops = peak["report"]["drops"]
+        tone_drops = tone["report"]["drops"]
         rows.append([
             f"release {release} (``{config}``)",
             f"{whole[config]:.3f}",
             f"{tone['report']['power']:.3f}",
             f"{peak['report']['power']:.3f}",
             f"{current:.2f} at {peak['report']['volts']:.2f} V",
+            f"{higher:.2f} ({'tone' if higher > current else 'peak'})",
             f"{drops['VDD'][0]:.3f}% ({drops['VDD'][1]:.3f} mV) / {drops['VSS'][0]:.3f}% ({drops['VSS'][1]:.3f} mV)",
+            f"{tone_drops['VDD'][0]:.3f}% ({tone_drops['VDD'][1]:.3f} mV) / {tone_drops['VSS'][0]:.3f}% ({tone_drops['VSS'][1]:.3f} mV)",
             "tone {:.1f} to {:.1f}; peak {:.1f} to {:.1f}".format(*tone["report"]["window"][:2], *peak["report"]["window"][:2]),
             f"``{tone['run']}``, ``{peak['run']}``"])
     out += ["Whole run, tone and peak", "------------------------", ""]

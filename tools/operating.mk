@@ -103,22 +103,22 @@ OP_ONLY := bench,placement,power,ir,goals
 OP_RECORD ?=
 
 .PHONY: operating-power $(addprefix op-signoff-,$(OP_CONFIGS))
-operating-power: $(addprefix op-signoff-,$(OP_WHOLE) $(OP_PARTIAL))
+operating-power: $(addprefix op-signoff-,$(OP_PARTIAL) $(OP_WHOLE))
 	@for name in $(OP_CONFIGS); do printf '%s: ' $$name; tail -n 1 $(OP_SIGNOFF_DIR)/$$name.log; done
-	@for name in $(OP_WHOLE); do tail -n 1 $(OP_SIGNOFF_DIR)/$$name.log | grep -qx 'SIGNOFF PASS' || exit 1; done
-	@for name in $(OP_PARTIAL); do tail -n 1 $(OP_SIGNOFF_DIR)/$$name.log | grep -qx 'SIGNOFF PARTIAL' || exit 1; done
+	@for name in $(OP_WHOLE); do tail -n 1 $(OP_SIGNOFF_DIR)/$$name.log | grep -q '^SIGNOFF PASS ' || exit 1; done
+	@for name in $(OP_PARTIAL); do tail -n 1 $(OP_SIGNOFF_DIR)/$$name.log | grep -q '^SIGNOFF PARTIAL ' || exit 1; done
 
 $(addprefix op-signoff-,$(OP_WHOLE)): op-signoff-%: $(OP_DIR)/lp/design/design.json
 	mkdir -p $(OP_SIGNOFF_DIR)
 	signoff run signoff/$*.toml $(OP_RECORD) --out $(OP_SIGNOFF_DIR)/$* > $(OP_SIGNOFF_DIR)/$*.log 2>&1; status=$$?; \
 	  tail -n 3 $(OP_SIGNOFF_DIR)/$*.log; test $$status -eq 0
 
-op-signoff-pwlc_metal_%: $(OP_DIR)/metal/design/design.json
+$(addprefix op-signoff-pwlc_metal_,$(OP_POINTS)): op-signoff-pwlc_metal_%: $(OP_DIR)/metal/design/design.json
 	mkdir -p $(OP_SIGNOFF_DIR)
 	signoff run signoff/pwlc_metal_$*.toml --only $(OP_ONLY) --out $(OP_SIGNOFF_DIR)/pwlc_metal_$* > $(OP_SIGNOFF_DIR)/pwlc_metal_$*.log 2>&1; \
 	  status=$$?; tail -n 3 $(OP_SIGNOFF_DIR)/pwlc_metal_$*.log; test $$status -eq 0
 
-op-signoff-pwlc_160_%: $(OP_DIR)/g160/design/design.json
+$(addprefix op-signoff-pwlc_160_,$(OP_POINTS)): op-signoff-pwlc_160_%: $(OP_DIR)/g160/design/design.json
 	mkdir -p $(OP_SIGNOFF_DIR)
 	signoff run signoff/pwlc_160_$*.toml --only $(OP_ONLY) --out $(OP_SIGNOFF_DIR)/pwlc_160_$* > $(OP_SIGNOFF_DIR)/pwlc_160_$*.log 2>&1; \
 	  status=$$?; tail -n 3 $(OP_SIGNOFF_DIR)/pwlc_160_$*.log; test $$status -eq 0
