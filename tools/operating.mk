@@ -141,8 +141,10 @@ $(addprefix op-breakdown-,$(OP_CONFIGS)): op-breakdown-%:
 	test -s $(POWER_DIR)/$*.txt
 
 # The record: the six breakdowns in runs/operating/ and the tables in
-# runs/operating_power.rst, written by scripts/op_table.py.
-OP_TABLE_CASES = $(foreach name,$(OP_CONFIGS),--case $(name)=$(notdir $(call op_run,$(name))):$(POWER_DIR)/$(name).txt:build/signoff/$(call op_run,$(name))/report.json)
+# runs/operating_power.rst, written by scripts/op_table.py. OP_RUN_NAME is
+# the name the record gives the runs.
+OP_RUN_NAME ?= op2
+OP_TABLE_CASES = $(foreach name,$(OP_CONFIGS),--case $(name)=$(OP_RUN_NAME)/$(notdir $(call op_run,$(name))):$(POWER_DIR)/$(name).txt:build/signoff/$(call op_run,$(name))/report.json)
 
 .PHONY: op-table op-table-bad op-record
 op-table: op-breakdown
