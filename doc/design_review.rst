@@ -896,3 +896,42 @@ and the gate counts sound.
      - low
      - The planner's count on the respin is quoted.
      - ``make lp-check-spares``; sign-off on the final layout
+
+Release review of release 1.6 (release 1.6.1)
+---------------------------------------------
+
+The released layout's records and documents were read against the
+requirements after release 1.6, which found O1. It changes the plan and the
+documents, not the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Every power figure is taken over the whole ``workload`` run
+       (1,479.769 us), in which the block streams for 2.9%; the rest is
+       power-up, table fill, alignment and read-back over the ring. Port B
+       measured 0.016 mW there, and release 1.6's 40% comes mostly from
+       reads skipped while the address stands still. The hand-off's "the
+       chip's power budget falls by about 40%" rested on no run in
+       operation, and the plan's estimate of port B (12.5 mW) was never
+       compared with a measured figure.
+     - high
+     - Power in operation over the streaming window alone
+       (``operating/stream_window.patch``), on the calibration tone and on
+       ``cal_edges``, for releases 1.3, 1.5 and 1.6, with the breakdown of
+       each; every document's power claim names its window. Streaming the
+       tone, release 1.6 is 1.6% under release 1.5, and the
+       plan ranks the next measures. Port B measures 6.0 mW in the
+       sign-off and 10.1 mW counted once per net, against the 12.5 mW
+       upper bound.
+     - the six streaming configurations' ``power`` and ``ir`` (run
+       ``op2``, ``make operating-power``); the breakdown of each (``make
+       op-breakdown``); the table of whole-run, tone and peak figures
+       (``runs/operating_power.rst``, ``make op-record``); ``pwlc_lp_tone``
+       and ``pwlc_lp_peak`` whole, SIGNOFF PASS

@@ -101,7 +101,7 @@ cross. The straps can take vias anywhere along their length. Over the
 keep-out there is nothing to land on, because the three western pairs
 start above it.
 
-.. list-table:: Static IR drop (sign-off ``ir``, run ``whole6``; ``whole5`` the same)
+.. list-table:: Static IR drop over the whole workload run (sign-off ``ir``, run ``whole6``; ``whole5`` the same)
    :header-rows: 1
 
    * - rail
@@ -123,7 +123,7 @@ The 92,285 decap cells in the rows (84,681 ``sg13g2_decap_8`` and 7,604
 ``sg13g2_decap_4``) add on-die decoupling between VDD and VSS; their
 capacitance was not measured, and no dynamic drop was judged.
 
-.. list-table:: Power (sign-off ``power``, run ``whole6``, mode ``func``, typical corner, 1.2 V, 25 C; ``whole5`` the same)
+.. list-table:: Power over the whole workload run, 1,479.769 us (sign-off ``power``, run ``whole6``, mode ``func``, typical corner, 1.2 V, 25 C; ``whole5`` the same)
    :header-rows: 1
 
    * - part
@@ -145,6 +145,26 @@ That is about 63 mA from the supply. The workload is the testbench's
 ``workload`` run, the ``cal_tone`` calibration case (seed 1, 1.48 ms). Its
 activity comes from a simulation without cell delays, so glitch power is
 left out.
+
+These figures are the power over the whole run, and the block streams for
+only 2.9% of it. The rest is power-up, table fill, lane alignment and the
+read-back of the table over the ring, with no samples in the data path. They
+are not the power in operation, and the chip's budget must not take them.
+
+Power in operation. Release 1.1 itself was not measured streaming. Release
+1.5 was (release 1.6.1, run ``op2``, ``pwlc_metal_tone`` and ``pwlc_metal_peak``). Its
+layout is release 1.1's with the raw-output ECO, the spare cells and the
+metal-only change, and over the whole run it draws within 0.2% of release
+1.1 (75.864 against 75.776 mW in the record). Over the streaming window
+alone it draws 105.411 mW on the calibration tone and
+103.695 mW on ``cal_edges``, a near full-scale tone near the
+Nyquist rate. The tone is the higher, about 87.8 mA from the
+supply. Its static IR drop at that power is 0.088% (1.060 mV) on VDD
+and 0.051% (0.608 mV) on VSS, and at ``cal_edges`` 0.088% (1.050 mV)
+and 0.051% (0.614 mV). The chip's power budget and supply current for
+releases 1.1, 1.2, 1.4 and 1.5 should take release 1.5's streaming figure
+on the tone. For releases 1.1, 1.2 and 1.4 that is an estimate from a
+layout that shares their cells and wires, not a measurement.
 
 Clocks
 ------
@@ -635,7 +655,12 @@ These were left unchecked or only partly checked:
   above the pins was not modelled, and neither dynamic drop nor current
   density was judged.
 * Power leaves glitches out, as its activity comes from a simulation
-  without cell delays.
+  without cell delays. The figures of releases 1.1 to 1.6 in their own
+  sign-off runs are over the whole workload run, mostly table read-back;
+  the power in operation is that of release 1.6.1's streaming runs, and
+  release 1.1, 1.2 and 1.4 were not measured streaming. The macros' power
+  comes from the kit's typical SRAM Liberty alone, and the power tool counts
+  port B's accesses at the product of two duties on one net.
 * The extraction rules are nominal only. The slow and fast corners take
   their capacitance times 1.12 and 0.88.
 * The router's own checker skips some ``LEF58_ENCLOSURE`` rules, and nets
@@ -807,12 +832,19 @@ Pin timing of the 160 MHz grade).
 Power
 ~~~~~
 
-Power scales with the clock. The grade takes 86.47 mW on the workload at
-160 MHz, about 72 mA from the supply (sign-off ``power``, run
-``g160_whole2``), against 75.86 mW for release 1.2 and the 87 mW that
-scaling predicted. Its static IR drop is 0.067% (0.81 mV, sign-off ``ir``),
-so the chip's share of the 3% is worked out in the same way as for the
-140 MHz layout above.
+Power scales with the clock. Over the whole workload run (1,479.769 us,
+mostly table read-back) the grade takes 86.47 mW at 160 MHz, about 72 mA
+from the supply (sign-off ``power``, run ``g160_whole2``), against 75.86 mW
+for release 1.2 and the 87 mW that scaling predicted. Its static IR drop
+over that run is 0.067% (0.81 mV, sign-off ``ir``). In operation, over the
+streaming window alone (release 1.6.1, run ``op2``), the grade takes 120.512
+mW on the calibration tone (``pwlc_160_tone``) and 118.526 mW on
+``cal_edges`` (``pwlc_160_peak``). The higher, the tone's, is about
+100.4 mA from the supply, and the chip's budget takes that.
+The static IR drop is 0.069% (0.830 mV) on VDD and 0.054% (0.648 mV) on
+VSS streaming the tone, and 0.070% (0.835 mV) and 0.054% (0.650 mV) on
+``cal_edges``. The chip's share of the 3% is worked out in the same way as
+for the 140 MHz layout above.
 
 Abstract and views
 ~~~~~~~~~~~~~~~~~~
@@ -952,8 +984,14 @@ are the constraints, so the block drops into release 1.4's place on the
 chip. The layers below Metal1 are those of release 1.4's released GDS, so
 a wafer made with release 1.4's base masks takes release 1.5 with new masks
 for the metal and via layers that ``runs/metal/mask_layers.txt`` lists. No
-port's timing changes beyond the record's tolerance, and power stays
-within 1% of release 1.4's. The views are committed in ``handoff/metal/``.
+port's timing changes beyond the record's tolerance, and power over the
+whole workload run stays within 1% of release 1.4's. In operation, over
+the streaming window alone, release 1.5 draws 105.411 mW on the
+calibration tone and 103.695 mW on ``cal_edges``, with a
+supply current of about 87.8 mA on the tone (the higher)
+and 86.4 mA on ``cal_edges``, and a static IR drop at
+``cal_edges`` of 0.088% (1.050 mV) on VDD and 0.051% (0.614 mV) on
+VSS (release 1.6.1, run ``op2``, ``pwlc_metal_tone`` and ``pwlc_metal_peak``). The views are committed in ``handoff/metal/``.
 Use them with release 1.5's netlist and SPEF, since the netlists differ by
 the new connections.
 
@@ -994,10 +1032,22 @@ What the chip sees
 The outline, pins, pin order and pin shapes are release 1.4's (the
 abstract compares equal), so the block drops into the same place on the
 chip. The views are committed in ``handoff/lp/``; use them with release
-1.6's netlist and SPEF. The block draws 45.184 mW on the workload at the
-typical corner (``lp_whole3``), against 75.864 mW for release 1.5, so the
-chip's power budget and its supply current fall by about 40%. The static IR
-drop is checked at that power. The ``core_clk`` tree is 1.355 ns deep at
+1.6's netlist and SPEF. Over the whole workload run (1,479.769 us, mostly
+table read-back over the ring) the block draws 45.184 mW at the typical
+corner (``lp_whole3``), against 75.864 mW for release 1.5. That 40% comes
+from port A reads skipped while the address stands still, and it does not
+hold in operation. Over the streaming window alone (release 1.6.1, run ``op2``) release
+1.6 draws 103.687 mW on the calibration tone
+(``pwlc_lp_tone``) and 102.116 mW on ``cal_edges``
+(``pwlc_lp_peak``), against 105.411 and 103.695 mW
+for release 1.5: 1.6% and 1.5% less. The chip's
+power budget and supply current for release 1.6 take the tone's figure,
+about 86.4 mA from the supply (85.1 mA on
+``cal_edges``), only 1.4 mA under release 1.5's. The static IR
+drop at ``cal_edges`` is 0.067% (0.802 mV) on VDD and 0.048% (0.581 mV)
+on VSS, and streaming the tone 0.067% (0.802 mV) and 0.051% (0.608 mV).
+Both streaming runs end SIGNOFF PASS (``op2``), so the layout signs off at its
+activity in operation, IR drop included. The ``core_clk`` tree is 1.355 ns deep at
 the slow corner (1.847 ns in release 1.5), so the mean clock arrival that
 the port budgets count from moves; the hand-off constraints and Liberty
 views carry it.

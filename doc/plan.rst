@@ -1399,7 +1399,10 @@ Measures
 ~~~~~~~~
 
 Each saving below was estimated from ``metal_whole2``'s figures before the
-first sign-off run of the respin, and measured on ``lp3``.
+first sign-off run of the respin, and measured on ``lp3``. Both are over
+the whole workload run (1,479.769 us, mostly table read-back over the
+ring). In operation, over the streaming window alone, the savings are far
+smaller; the section "Power in operation (release 1.6.1)" gives them.
 
 .. list-table::
    :header-rows: 1
@@ -1461,7 +1464,8 @@ that the power figure shows. The first try was 0.21 mW lower, at the cost
 of that miss.
 
 The measured savings come from the breakdown of the signed-off layout
-``lp3`` (``lp_whole3``, 45.184 mW) against release 1.5's. Port A read on
+``lp3`` (``lp_whole3``, 45.184 mW over the whole workload run) against
+release 1.5's over the same run. Port A read on
 9% to 12% of the cycles of the workload (the duty of ``A_MEN``). The
 clock tree did not shrink, since the tree builder put balancing delay above
 the gates (1,241 tree cells against 963), so gating saved in the flops'
@@ -1547,6 +1551,250 @@ routed respin and places them, 21 spares and 7 ties a cluster as in
 release 1.4, every kind within 200 um of every cell of the function. The
 planner needed 71 clusters on ``lp3`` against 69 on release 1.4. The spares count in the
 power and area. Decap and metal fill follow as in the release.
+
+Power in operation (release 1.6.1)
+----------------------------------
+
+Every power figure of releases 1.1 to 1.6 is the sign-off's ``power``
+over the whole ``workload`` run of the bench, 1,479.769 us. In that run the
+block streams for about 6,000 core cycles (2.9%). The rest is power-up,
+table fill, lane alignment and the read-back of the touched words over the
+ring at 25 MHz, with no samples in the data path. Those figures give the
+power during a table read-back, not in operation, and the chip's power
+budget, its supply current and the IR drop need the power in operation.
+Release 1.6.1 measures it. It changes no RTL, layout, GDS or ``ID``.
+
+Window. The power in operation is taken over the bench's streaming
+alone, from the first output after the prefix periods to the last expected
+output. This is the window over which the bench counts throughput.
+``operating/stream_window.patch`` makes the bench print the window's ends
+as ``FIGURE stream_from_ns`` and ``FIGURE stream_to_ns`` in every case run
+and changes nothing else. It is applied on top of each release's bench
+patches (``make op-designs``). At 140 MHz the window runs from 5,841.5
+to 48,686.3 ns on ``cal_tone`` (42.845 us, 5,998 cycles) and from 5,848.8
+to 34,409.7 ns on ``cal_edges`` (28.561 us); at 160 MHz from 5,487.0 to
+42,980.7 ns and from 5,493.4 to 30,487.1 ns.
+
+Inputs. ``cal_tone`` (the ``workload`` run) is the calibration tone at
+0.0431 of the sample rate at about half scale, with calibration on: the
+typical point. ``cal_edges`` is a near full-scale tone at 0.4317 of the
+sample rate, where each phase's cell changes almost every cycle. It was
+chosen as the peak, but it measured lower than the tone on every layout
+(see below), so the budget takes the higher of the two.
+
+Configurations. ``signoff/pwlc_metal_tone.toml`` and ``_peak`` (release
+1.5, layout ``metal2``), ``pwlc_lp_tone`` and ``_peak`` (release 1.6,
+``lp3``) and ``pwlc_160_tone`` and ``_peak`` (release 1.3) each include
+the locked limits of the same name, which are the release's limits without
+a power goal. ``scripts/op_config.py`` writes each one from its release's
+configuration. It changes the limits file, the design copy with the window
+patch and ``[power]`` (the run and the two window figures). It leaves out
+the release's own goals, which judge the release against its predecessor
+over the whole run. ``make op-configs-check`` holds the committed files to
+the script. The respin's two run whole. The other four run ``bench``,
+``placement``, ``power``, ``ir`` and ``goals``: ``goals`` needs the first
+two for throughput, latency and the areas. ``make operating-power`` runs
+all six and is not part of ``make signoff``.
+
+Results
+~~~~~~~
+
+Power is at the typical corner (1.2 V, 25 C), with the activity of a
+simulation without cell delays, so glitches are left out. The macros'
+split between their ports is an estimate from the kit's typical SRAM
+Liberty. ``runs/operating_power.rst`` has the full tables
+(``make op-record``).
+
+.. list-table:: Power in operation and over the whole run (run ``op2``; whole run from each release's record run)
+   :header-rows: 1
+
+   * - layout
+     - whole run (mW)
+     - tone (mW)
+     - peak (mW)
+     - supply current at the peak (mA)
+     - supply current, higher of the two (mA)
+     - IR drop at the peak, VDD / VSS
+     - IR drop streaming the tone, VDD / VSS
+     - window (ns)
+     - runs
+   * - release 1.5 (``pwlc_metal``)
+     - 75.864
+     - 105.411
+     - 103.695
+     - 86.41 at 1.20 V
+     - 87.84 (tone)
+     - 0.088% (1.050 mV) / 0.051% (0.614 mV)
+     - 0.088% (1.060 mV) / 0.051% (0.608 mV)
+     - tone 5841.5 to 48686.3; peak 5848.8 to 34409.7
+     - ``op2/pwlc_metal_tone``, ``op2/pwlc_metal_peak``
+   * - release 1.6 (``pwlc_lp``)
+     - 45.184
+     - 103.687
+     - 102.116
+     - 85.10 at 1.20 V
+     - 86.41 (tone)
+     - 0.067% (0.802 mV) / 0.048% (0.581 mV)
+     - 0.067% (0.802 mV) / 0.051% (0.608 mV)
+     - tone 5841.5 to 48686.3; peak 5848.8 to 34409.7
+     - ``op2/pwlc_lp_tone``, ``op2/pwlc_lp_peak``
+   * - release 1.3 (``pwlc_160``)
+     - 86.469
+     - 120.512
+     - 118.526
+     - 98.77 at 1.20 V
+     - 100.43 (tone)
+     - 0.070% (0.835 mV) / 0.054% (0.650 mV)
+     - 0.069% (0.830 mV) / 0.054% (0.648 mV)
+     - tone 5487.0 to 42980.7; peak 5493.4 to 30487.1
+     - ``op2/pwlc_160_tone``, ``op2/pwlc_160_peak``
+
+The tone draws more than ``cal_edges`` on every layout. The data path
+draws about the same on both inputs (combinational logic 16.10 and 16.20
+mW, interpolators 29.66 and 29.37 mW on release 1.6). The difference is
+port B, which is accessed less often on ``cal_edges``. Its read duty is
+0.077 a cycle against 0.108 on the tone. ``cal_edges`` updates at rows 0
+and 31 and columns 0 and 15, where the corners of an update merge into
+fewer words (tests/cases, ``cal_edges``). That is the likely cause; it was
+not counted word by word. The chip's budget and supply current therefore
+take the tone's figure.
+
+Release 1.6 in operation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Streaming the tone, release 1.6 draws 103.687 mW against release 1.5's
+105.411 mW, 1.6% less. Streaming ``cal_edges`` it draws
+102.116 mW against 103.695 mW (1.5% less). **The
+respin is not 5% under release 1.5 in operation, so it has not reached its
+intent there.** Its 40% saving holds only over the whole run, whose
+read-back leaves the address standing still for most cycles.
+
+.. list-table:: Release 1.6 against release 1.5, streaming the tone (``pwlc_metal_tone``, ``pwlc_lp_tone``)
+   :header-rows: 1
+
+   * - group
+     - release 1.5 (mW)
+     - release 1.6 (mW)
+     - saving (mW)
+   * - registers
+     - 41.959
+     - 39.322
+     - 2.637
+   * - clock network with its gates
+     - 11.846
+     - 12.423
+     - -0.577
+   * - combinational logic
+     - 15.746
+     - 16.097
+     - -0.351
+   * - macro port A (estimate)
+     - 29.790
+     - 29.773
+     - 0.017
+   * - macro port B (estimate)
+     - 5.991
+     - 5.995
+     - -0.004
+   * - leakage
+     - 0.078
+     - 0.078
+     - 0.000
+   * - total
+     - 105.411
+     - 103.687
+     - 1.724
+
+Port A. The read skip depends on the address standing still. In
+streaming the cell address changes on almost every cycle, and ``A_MEN`` is
+high on 99.87% to 99.88% of the cycles of each macro, so the skip saves
+nothing there. Over the whole run it saved 25.99 mW.
+
+Clock gates. The gates save 2.64 mW in the registers. The 168 gates and
+the tree above them (1,409 clock cells against 995) cost 0.58 mW, and the
+combinational logic with the gates' enables rose by 0.35 mW, so gating
+nets about 1.7 mW in operation.
+
+Port B and the updater against the plan. The plan took port B at up to
+three reads and three writes a macro in 16 cycles, 12.5 mW for the eight
+macros. The sign-off gives 6.0 mW streaming the tone. That is low for two
+reasons. The power tool multiplies the duties of ``B_MEN`` and ``B_REN``,
+which share a net, and so counts each access at the square of its rate.
+Counted once per net, the breakdown gives 10.1 mW. The rest of the gap is
+that an update does not always take three words in every macro of its
+phase: at row 31 the even macro is left alone, and at the edges the corners
+merge. The updater itself draws 10.81 mW (release 1.5) and 10.09 mW (1.6)
+in operation, against 9.38 and 8.38 mW over the whole run. The two are
+close because most of the updater's power is the clock pins of its 647
+flops and logic that toggles on ``core_clk`` whether samples stream or not
+(3.20 mW of combinational power over the whole run on release 1.6); its
+port B accesses are what wait for streaming samples.
+
+Next measures
+~~~~~~~~~~~~~
+
+The streaming breakdown of release 1.6 on the tone (``pwlc_lp_tone``)
+ranks what a later respin could take. 5% of release 1.5's
+105.411 mW is 5.27 mW. Each saving is an estimate from the
+unit-by-group table, written before any such change. This release
+implements none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rank
+     - measure
+     - where the power is (``pwlc_lp_tone``)
+     - expected saving
+     - risk
+   * - 1
+     - Operand isolation in the updater: hold the inputs of its
+       multipliers and accumulators in the three cycles of four in which
+       it takes no sample
+     - updater combinational logic 4.51 mW
+     - 1.5 to 3 mW
+     - low to medium: hold gates or enabled registers in front of the
+       multipliers add delay to the updater's paths, whose slack was not
+       read for this estimate; the function is unchanged since those
+       results are not used
+   * - 2
+     - No port B write-back of a word whose update leaves it unchanged (a
+       step that rounds to zero)
+     - port B 6.0 mW in the sign-off, 10.1 mW counted once per net
+     - 1 to 4 mW, depending on how many steps round to zero once the table
+       has settled; the model can count them before any RTL change
+     - medium: the decision comes after the read and the add in the same
+       slot, and a port A read of that word at the same edge must still see
+       the right word (the bank lockstep bench)
+   * - 3
+     - Gating the updater's registers between its slots, beyond the 279
+       flops already gated
+     - updater registers 4.01 mW and its clock 1.57 mW
+     - 0.5 to 1.5 mW: streaming, the outputs of 593 of its 647 flops
+       change on more than 5% of the cycles (the breakdown's register
+       table), so gating pays only where a flop holds between slots
+     - low: gating checks and the tree as in release 1.6
+   * - 4
+     - A clock tree built to the gates' insertion, without balancing delay
+       above the gates
+     - clock network 12.42 mW, 0.58 mW more than release 1.5's
+     - 0.3 to 0.6 mW
+     - medium: the 0.6 ns skew budget over all sinks
+   * - 5
+     - The interpolators' multipliers: narrower partial products or
+       another multiplier structure
+     - interpolators' combinational logic 7.30 mW and registers 18.04 mW,
+       all of it loaded every cycle
+     - 0.5 to 2 mW (glitches, which the figure leaves out, would add to
+       it)
+     - high: 14-bit exactness, the fixed 12-cycle latency and setup at
+       140 MHz
+
+Port A has no further measure in operation: each bank reads one word in
+each of its two macros every cycle, and fewer reads would change the
+table's organization. Together the first three give 3 to 8.5 mW, about 5.8
+mW at their middle, which would reach 5% (5.27 mW) only if the
+estimates hold; the fourth and fifth add 0.8 to 2.6 mW.
 
 Verification
 ------------

@@ -1,6 +1,151 @@
 pwlc release notes
 ==================
 
+Release 1.6.1
+-------------
+
+.. list-table::
+   :header-rows: 0
+
+   * - version
+     - 1.6.1, release 1.6 with its power in operation measured and every
+       power figure corrected
+   * - commit
+     - ``1484fe9``
+   * - layout
+     - ``lp3``, release 1.6's, unchanged: GDS, netlist and ``ID`` byte for
+       byte 1.6's (GDS SHA-256 starting ``7145c06c253a``, netlist ``2f8c2695cd03``, DEF ``4b8bf95f3ecb``, as ``lp3``; no file that the design, synthesis or layout reads changed since ``544acab``)
+   * - RTL
+     - release 1.6's, unchanged
+   * - bench
+     - each release's with ``operating/stream_window.patch``, which prints
+       the streaming window's ends as ``FIGURE stream_from_ns`` and
+       ``FIGURE stream_to_ns`` and changes nothing else
+   * - what changed
+     - six operating-point configurations (``signoff/pwlc_metal_tone``,
+       ``_peak``, ``pwlc_lp_tone``, ``_peak``, ``pwlc_160_tone``,
+       ``_peak``), ``make operating-power``, the records of power in
+       operation and the corrected documents
+   * - sign-off runs
+     - ``op1`` (``make operating-power OP_RECORD=--record``: the record of
+       ``pwlc_lp_tone`` and ``pwlc_lp_peak``), ``op2`` (``make
+       operating-power``, all six), ``release27`` and ``release28``
+       (``pwlc_lp_tone`` and ``pwlc_lp_peak`` with ``--release``)
+   * - sign-off command
+     - signoff 1.6d
+
+Verdict
+~~~~~~~
+
+Release 1.6.1 changes no design file: no file that the design copies,
+synthesis or layout read changed since ``544acab``, and the layout that
+the runs below judged is ``lp3``, with GDS, netlist and DEF byte for byte
+those of release 1.6 (SHA-256 starting ``7145c06c253a``, ``2f8c2695cd03``
+and ``4b8bf95f3ecb``) and ``ID`` 0x7041. Release 1.6's own sign-off
+(``release21`` on ``544acab``) therefore stands.
+
+``make operating-power`` (run ``op2``, on the files of ``035c2fe``, 82 m
+32 s) ran all six configurations. ``pwlc_lp_tone`` and ``pwlc_lp_peak``
+ran whole and ended **SIGNOFF PASS** with 32 checks each, ``record``
+among them (the record rows came from ``op1``, ``make operating-power
+OP_RECORD=--record``, which passed with 31 checks each). The four others
+ran ``bench``, ``placement``, ``power``, ``ir`` and ``goals`` and passed
+5 of 5 each (SIGNOFF PARTIAL, as ``--only`` gives). On the release commit
+``1484fe9``, ``release27`` (``signoff run
+signoff/pwlc_lp_tone.toml --release``) and ``release28``
+(``signoff/pwlc_lp_peak.toml --release``) ended **SIGNOFF PASS** with 32
+checks each, one after the other beside the fresh-clone rebuild. Their
+output is in ``runs/release27_signoff.txt`` and
+``runs/release28_signoff.txt``.
+
+Power in operation
+~~~~~~~~~~~~~~~~~~
+
+Every power figure published up to release 1.6 is the sign-off's
+``power`` over the whole ``workload`` run (1,479.769 us), of which the
+block streams for 2.9%. The rest is power-up, table fill, lane alignment
+and read-back over the ring. Release 1.6.1 measures power over the bench's
+streaming window alone: from the first output after the prefix periods to
+the last expected output, 42.845 us on the calibration tone ``cal_tone``
+and 28.561 us on ``cal_edges``, a near full-scale tone at 0.4317 of the
+sample rate. Power is at the typical corner (1.2 V, 25 C) without glitches;
+the macros' port split is an estimate from the kit's typical SRAM Liberty.
+Run ``op2`` (``runs/operating_power.rst``):
+
+.. list-table:: Power in operation and over the whole run (run ``op2``; whole run from each release's record run)
+   :header-rows: 1
+
+   * - layout
+     - whole run (mW)
+     - tone (mW)
+     - peak (mW)
+     - supply current at the peak (mA)
+     - supply current, higher of the two (mA)
+     - IR drop at the peak, VDD / VSS
+     - IR drop streaming the tone, VDD / VSS
+     - window (ns)
+     - runs
+   * - release 1.5 (``pwlc_metal``)
+     - 75.864
+     - 105.411
+     - 103.695
+     - 86.41 at 1.20 V
+     - 87.84 (tone)
+     - 0.088% (1.050 mV) / 0.051% (0.614 mV)
+     - 0.088% (1.060 mV) / 0.051% (0.608 mV)
+     - tone 5841.5 to 48686.3; peak 5848.8 to 34409.7
+     - ``op2/pwlc_metal_tone``, ``op2/pwlc_metal_peak``
+   * - release 1.6 (``pwlc_lp``)
+     - 45.184
+     - 103.687
+     - 102.116
+     - 85.10 at 1.20 V
+     - 86.41 (tone)
+     - 0.067% (0.802 mV) / 0.048% (0.581 mV)
+     - 0.067% (0.802 mV) / 0.051% (0.608 mV)
+     - tone 5841.5 to 48686.3; peak 5848.8 to 34409.7
+     - ``op2/pwlc_lp_tone``, ``op2/pwlc_lp_peak``
+   * - release 1.3 (``pwlc_160``)
+     - 86.469
+     - 120.512
+     - 118.526
+     - 98.77 at 1.20 V
+     - 100.43 (tone)
+     - 0.070% (0.835 mV) / 0.054% (0.650 mV)
+     - 0.069% (0.830 mV) / 0.054% (0.648 mV)
+     - tone 5487.0 to 42980.7; peak 5493.4 to 30487.1
+     - ``op2/pwlc_160_tone``, ``op2/pwlc_160_peak``
+
+``cal_edges`` draws less than the tone on every layout, because port B is
+accessed less often on it; the budget takes the tone's figure. Release 1.6
+is 1.6% under release 1.5 streaming the tone and
+1.5% streaming ``cal_edges``, not the 5% of its goal: its port
+A read skip needs the address to stand still, which streaming rarely gives
+(``A_MEN`` high on 99.87% to 99.88% of the cycles), and the clock gates net
+about 1.7 mW. The pwlc design plan (Power in operation) ranks the next
+measures; none is implemented.
+
+Corrected statements
+~~~~~~~~~~~~~~~~~~~~
+
+* README, Targets and results: the row "power on the workload" is now
+  "power over the whole workload run (1,479.769 us, mostly read-back)",
+  with two new rows for the power in operation on the tone and on
+  ``cal_edges``, and the IR drop row gives the drop at both.
+* Integration notes, Low-power respin: "the chip's power budget and its
+  supply current fall by about 40%" is withdrawn. The 40% holds over the
+  whole run only; in operation the saving is 1.6% on the tone,
+  and the budget takes 103.687 mW (86.4 mA).
+* Integration notes, Power (release 1.1), Power (160 MHz grade) and
+  Metal-only change: each figure names its window, and each section gives
+  the power, supply current and IR drop in operation (release 1.5's
+  figures stand for releases 1.1, 1.2 and 1.4 as an estimate).
+* Plan, Low-power respin: the measured savings are over the whole run; the
+  new section "Power in operation (release 1.6.1)" gives them in operation.
+* Release notes of 1.3, 1.5 and 1.6: their power figures (86.47, 75.864 and
+  45.184 mW) are over the whole workload run.
+* Design review: row O1.
+
 Release 1.6
 -----------
 
@@ -23,7 +168,8 @@ Release 1.6
      - release 1.5's with ``lp/02_id_bench.patch``, which changes only the
        expected ``ID``
    * - what changed
-     - power on the workload 45.184 mW against 75.864 mW; ``ID`` 0x7041;
+     - power over the whole workload run 45.184 mW against 75.864 mW
+       (in operation 1.6% less, release 1.6.1); ``ID`` 0x7041;
        function, pins, pin order and outline as in releases 1.5 and 1.4
    * - whole sign-off run
      - ``lp_whole3`` (``signoff run signoff/pwlc_lp.toml --record``)

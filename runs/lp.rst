@@ -7,6 +7,13 @@ minutes each from synthesis to filled GDS). Each took the release's
 floorplan, pin, macro and grid scripts, inferred clock gates from
 synthesis and release 1.4's spare flow on the routed database.
 
+Every power figure in this record is over the whole workload run
+(1,479.769 us), which is mostly table read-back over the ring. The power in
+operation, over the bench's streaming window alone, is in
+``operating_power.rst`` (release 1.6.1, run ``op2``): streaming the
+calibration tone, ``lp3`` draws 103.687 mW against ``metal2``'s 105.411 mW,
+1.6% less.
+
 Breakdown before the change
 ---------------------------
 
