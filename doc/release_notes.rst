@@ -58,6 +58,21 @@ checks each, one after the other beside the fresh-clone rebuild. Their
 output is in ``runs/release27_signoff.txt`` and
 ``runs/release28_signoff.txt``.
 
+A fresh clone of ``aa81cf5`` with an empty build folder ran ``make
+signoff`` (``fresh8``, 264 m 36 s on 15 cores, four threads a layout step,
+beside the runs above). It rebuilt releases 1.1 to 1.6 and ended with exit
+0: every sign-off SIGNOFF PASS (30, 31, 31, 31, 31 and 31 checks, ``lock``
+N/A outside the workspace), the own checks 24, 24, 26, 28, 32 and 35 of as
+many, and the equivalence of the ECO's, the grade's and the respin's placed
+netlists with their RTL. Release 1.4's layout was built before the
+respin's ``frozen`` check, which passed. Every GDS came out byte for byte
+as the release layouts' (``runs/fresh8_signoff.txt``). ``aa81cf5``
+differs from ``1484fe9`` only in files that ``make signoff`` does not read:
+the six locked limits and configurations in operation, the window patch,
+``tools/operating.mk``, ``scripts/op_config.py`` and ``scripts/op_table.py``,
+the records, the Makefile's CI step list and help line, and new rows of ``runs/signoff.csv`` for
+``pwlc_lp_tone`` and ``pwlc_lp_peak``.
+
 Power in operation
 ~~~~~~~~~~~~~~~~~~
 
@@ -1728,8 +1743,9 @@ density deck on the GDS, which the block's sign-off leaves to the chip's,
 and only the whole-chip TopMetal2 rule may fail in it (run record "Metal
 density and fill"). Each release's section above gives its fresh-clone
 rebuild, ``fresh2`` under Release 1.1, ``fresh3`` under Release 1.2,
-``fresh4`` under Release 1.3, ``fresh5`` under Release 1.4 and ``fresh6``
-under Release 1.5.
+``fresh4`` under Release 1.3, ``fresh5`` under Release 1.4, ``fresh6``
+under Release 1.5 and ``fresh8`` under Release 1.6.1. ``make signoff`` now
+covers release 1.6 as well; ``make operating-power`` is apart from it.
 
 Other targets are ``make synth``, ``make place``, ``make cts``, ``make
 route``, ``make final``, ``make handoff``, ``make density-deck``, ``make

@@ -569,7 +569,61 @@ file.
      - ``TM2.c`` only
      - as ``lp3``
      - as ``lp3``
-
+   * - ``op1``: ``make operating-power OP_RECORD=--record`` on the files of
+       ``035c2fe``: the record runs of ``pwlc_lp_tone`` and
+       ``pwlc_lp_peak``; the four partial runs did not start (a phony
+       target took no pattern rule, mended in ``035c2fe``)
+     - ``62ce588``
+     - ``pwlc_lp_tone`` SIGNOFF PASS, 31 passed (``record`` written, so
+       N/A), 103.69 mW; ``pwlc_lp_peak`` PASS, 31 passed, 102.12 mW
+     - +0.660
+     - 0.000
+     - +0.055 (fast)
+     - none
+     - 0
+     - as ``lp3``
+     - as ``lp3``
+   * - ``op2``: ``make operating-power``, the six streaming runs, one at a
+       time, into ``build/signoff/op/``
+     - ``035c2fe``
+     - ``pwlc_lp_tone`` SIGNOFF PASS, 32 passed, 103.687 mW; ``pwlc_lp_peak`` SIGNOFF PASS, 32 passed, 102.116 mW;
+       ``pwlc_metal_tone``, ``pwlc_metal_peak``, ``pwlc_160_tone`` and
+       ``pwlc_160_peak`` SIGNOFF PARTIAL, 5 of 5 passed each; power
+       105.411, 103.695, 103.687,
+       102.116, 120.512 and 118.526 mW
+       (``runs/operating_power.rst``)
+     - +0.660 (respin); others not run
+     - 0.000
+     - +0.055 (fast, respin)
+     - none
+     - 0
+     - as released
+     - as released
+   * - release runs of 1.6.1: ``release27`` and ``release28``
+     - ``1484fe9``
+     - ``pwlc_lp_tone --release``: ``release27`` PASS, 32 passed;
+       ``pwlc_lp_peak --release``: ``release28`` PASS, 32 passed
+     - +0.660
+     - 0.000
+     - +0.055 (fast)
+     - none
+     - 0
+     - as ``lp3``
+     - as ``lp3``
+   * - ``fresh8``: ``make signoff`` from a fresh clone of ``aa81cf5`` with
+       an empty build folder, 264 m 36 s, four threads a layout step
+     - ``aa81cf5``
+     - 1.1 to 1.6 rebuilt and signed off (PASS with 30, 31, 31, 31, 31 and
+       31 checks, ``lock`` N/A outside the workspace), own checks 24, 24,
+       26, 28, 32 and 35 of as many, three equivalence proofs passed; every
+       GDS byte for byte as released
+     - +0.527, +0.521, +0.119, +0.520, +0.520 and +0.660
+     - 0.000
+     - +0.052, +0.052, +0.058, +0.052, +0.052 and +0.055 (fast)
+     - none
+     - 0
+     - as released
+     - as released
 
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
@@ -632,3 +686,14 @@ lane timing sheet, clock tree figures, cell counts, gating check and gating
 slack, and ``lp_place.png`` and ``lp_final.png`` its pictures (``make
 lp-pictures``). ``signoff.csv`` holds ``lp_whole3``'s figures for
 ``pwlc_lp``.
+``operating_power.rst`` is the record of power in operation (release
+1.6.1, ``make op-record``): the whole-run, tone and peak figures of
+releases 1.5, 1.6 and 1.3, the supply current and IR drop, and release
+1.6's saving against 1.5 by group and unit. ``operating/`` holds the six
+breakdowns, and ``op1_signoff.txt`` and ``op2_signoff.txt`` the sign-off
+output of ``op1`` and ``op2``, and ``release27_signoff.txt`` and
+``release28_signoff.txt`` those of the release runs of 1.6.1;
+``fresh8_signoff.txt`` is the summary of the fresh-clone rebuild of
+releases 1.1 to 1.6.
+``signoff.csv`` holds ``op1``'s figures for
+``pwlc_lp_tone`` and ``pwlc_lp_peak``.
