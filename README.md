@@ -27,10 +27,9 @@ function, release 1.4's pins and outline and `ID` 0x7041. Port A of the
 macros reads only where its word may have changed, and synthesis gates the
 clocks of 987 flops. That takes the power over the whole workload run,
 which is mostly a table read-back over the ring, from 75.864 to 45.184 mW.
-In operation, streaming the calibration tone, release 1.6 draws
-103.687 mW against release 1.5's 105.411 mW, only
-1.6% less, so the respin has not reached its intent in
-operation. The pwlc design plan (Power in operation) ranks the next
+In operation, streaming the calibration tone, release 1.6 draws 103.687 mW
+against release 1.5's 105.411 mW, only 1.6% less, so the respin has not
+reached its intent in operation. The pwlc design plan (Power in operation) ranks the next
 measures. Release 1.6's streaming runs end SIGNOFF PASS (`op2`, and
 `release27` and `release28` on `1484fe9`), and one fresh-clone `make
 signoff` rebuilt and signed off releases 1.1 to 1.6 with every own check
@@ -54,8 +53,8 @@ streaming window is 42.845 us on the calibration tone and 28.561 us on
 | latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, `lp_whole3`, `release21` |
 | clocks | `core_clk` and `fclk0` to `fclk3` at 140 MHz (7.1428 ns), `ring_clk` and scan shift at 25 MHz | timed at 7.1428 ns, 40 of 40 clock items | sign-off `clocks`, `lp_whole3` |
 | power over the whole workload run (1,479.769 us, mostly read-back) | at most 72.07 mW, 5% under release 1.5's | 45.184 mW | sign-off `power`, `goals`, `lp_whole3`, `release21` |
-| power in operation, streaming the calibration tone (42.845 us) | none; the chip's budget takes it | 103.687 mW, 86.4 mA at 1.2 V (release 1.5: 105.411 mW) | sign-off `power`, `pwlc_lp_tone`, `op2` |
-| power in operation, streaming `cal_edges`, a full-scale tone near the Nyquist rate (28.561 us) | none | 102.116 mW, 85.1 mA (release 1.5: 103.695 mW) | sign-off `power`, `pwlc_lp_peak`, `op2` |
+| power in operation, streaming the calibration tone (42.845 us) | none; the chip's budget takes it | 103.687 mW, 86.4 mA at 1.2 V (release 1.5: 105.411 mW, 87.8 mA; release 1.3 at 160 MHz: 120.512 mW, 100.4 mA) | sign-off `power`, `pwlc_lp_tone`, `op2` |
+| power in operation, streaming `cal_edges`, a full-scale tone near the Nyquist rate (28.561 us) | none | 102.116 mW, 85.1 mA (release 1.5: 103.695 mW, 86.4 mA; release 1.3: 118.526 mW, 98.8 mA) | sign-off `power`, `pwlc_lp_peak`, `op2` |
 | setup, both modes, all corners | 0 ns | +0.660 ns (func, slow) | sign-off `slack`, `lp_whole3` |
 | hold, both modes, all corners | 0 ns | +0.055 ns | sign-off `slack`, `lp_whole3` |
 | clock gating checks | met, both modes, both corners | worst setup 2.489 ns, hold 0.227 ns over 168 gates | sign-off `slack`, `lp_whole3`; `make lp-gating-slack`, `lp3` |
