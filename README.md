@@ -152,7 +152,7 @@ checks where a release's RTL or bench differs, the layout flow of releases
 early sign-off, the bank lockstep bench of release 1.6, `signoff lock`,
 and the operating-point configurations' check and the window patch's
 design and bench checks on `pwlc_lp_tone`, each with its bad input. On
-`035c2fe` it took 13 m 17 s for 24 of 24 steps, from a clean clone
+`7152f56` it took 9 m 36 s for 24 of 24 steps, from a clean clone
 with an empty home folder.
 
 `make operating-power` runs the six sign-offs in operation (releases 1.5,
