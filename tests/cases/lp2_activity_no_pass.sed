@@ -1,0 +1,3 @@
+# a bench run that did not pass
+# expect: no BENCH PASS
+/^BENCH PASS$/d
