@@ -13,7 +13,7 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: help clean model-test bench-signoff early-signoff ci
 help:
-	@echo "targets: ci signoff layout handoff own-checks density-deck eco-design eco-synth eco-layout eco-handoff eco-own-checks eqcheck-eco eco-density-deck spare-density-deck metal-density-deck g160-design g160-synth g160-layout g160-handoff g160-own-checks eqcheck-g160 g160-ci-flow spare-layout spare-handoff spare-own-checks check-spares metal-design metal-synth metal-layout metal-handoff metal-own-checks lp-design lp-synth lp-layout lp-handoff lp-own-checks lp-pictures lp-density-deck eqcheck-lp lp-ci-flow lp-bank-lockstep power-breakdown operating-power op-designs op-configs op-record model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
+	@echo "targets: ci signoff layout handoff own-checks density-deck eco-design eco-synth eco-layout eco-handoff eco-own-checks eqcheck-eco eco-density-deck spare-density-deck metal-density-deck g160-design g160-synth g160-layout g160-handoff g160-own-checks eqcheck-g160 g160-ci-flow spare-layout spare-handoff spare-own-checks check-spares metal-design metal-synth metal-layout metal-handoff metal-own-checks lp-design lp-synth lp-layout lp-handoff lp-own-checks lp-pictures lp-density-deck eqcheck-lp lp-ci-flow lp-bank-lockstep lp2-design lp2-synth lp2-layout lp2-handoff lp2-own-checks lp2-pictures eqcheck-lp2 lp2-ci-flow lp2-bank-lockstep lp2-lockstep lp2-lockstep-bad lp2-signoff lp2-signoff-peak lp2-signoff-whole lp2-configs power-breakdown operating-power op-designs op-configs op-record model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
 
 SIGNOFF_CONFIG := signoff/pwlc.toml
 SIGNOFF_RAW_CONFIG := signoff/pwlc_raw.toml
@@ -95,10 +95,13 @@ own-checks:
 # every sign-off check and the project's own scripts, for release 1.1, the
 # raw-output ECO built on it (release 1.2), the 160 MHz grade (release 1.3),
 # the spare cells on release 1.2 (release 1.4), the metal-only change on
-# release 1.4 (release 1.5) and the low-power respin (release 1.6); the
-# verdict is each sign-off run's last line and the own checks' counts. The
-# hand-off views and the pin map are built first, since sign-off holds the
-# committed copies to them.
+# release 1.4 (release 1.5), the low-power respin (release 1.6) and the second
+# respin (release 1.7); the verdict is each sign-off run's last line and the
+# own checks' counts. The hand-off views and the pin map are built first,
+# since sign-off holds the committed copies to them. Release 1.7's own
+# configuration takes its power streaming the calibration tone, and two
+# partial runs hold its power on cal_edges and over the whole workload run to
+# their locked limits.
 signoff: layout
 	$(MAKE) --no-print-directory handoff pin-map
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pwlc; status=$$?; \
@@ -121,16 +124,23 @@ signoff: layout
 	$(MAKE) --no-print-directory eqcheck-lp LP_NETLIST=$(LP_SYN_DIR)/pwlc.v; lp_proof=$$?; \
 	signoff run $(LP_SIGNOFF_CONFIG) --out build/signoff/pwlc_lp; lp_signoff=$$?; \
 	$(MAKE) --no-print-directory lp-own-checks; lp_own=$$?; \
+	$(MAKE) --no-print-directory lp2-design lp2-synth lp2-layout lp2-handoff; lp2=$$?; \
+	$(MAKE) --no-print-directory eqcheck-lp2 LP_NETLIST=$(LP2_DIR)/syn/pwlc.v; lp2_proof=$$?; \
+	$(MAKE) --no-print-directory lp2-signoff; lp2_signoff=$$?; \
+	$(MAKE) --no-print-directory lp2-signoff-peak lp2-signoff-whole; lp2_partial=$$?; \
+	$(MAKE) --no-print-directory lp2-own-checks; lp2_own=$$?; \
 	echo "release 1.1: sign-off $$status, own checks $$own; ECO: build $$eco, eqcheck $$proof, sign-off $$raw, own checks $$raw_own;" \
 	  "160 MHz grade: build $$grade, eqcheck $$grade_proof, sign-off $$grade_signoff, own checks $$grade_own;" \
 	  "spare cells: build $$spare, sign-off $$spare_signoff, own checks $$spare_own;" \
 	  "metal-only change: build $$metal, sign-off $$metal_signoff, own checks $$metal_own;" \
-	  "low-power respin: build $$lp, eqcheck $$lp_proof, sign-off $$lp_signoff, own checks $$lp_own"; \
+	  "low-power respin: build $$lp, eqcheck $$lp_proof, sign-off $$lp_signoff, own checks $$lp_own;" \
+	  "second respin: build $$lp2, equivalence $$lp2_proof, sign-off $$lp2_signoff, peak and whole runs $$lp2_partial, own checks $$lp2_own"; \
 	test $$status -eq 0 && test $$own -eq 0 && test $$eco -eq 0 && test $$proof -eq 0 && test $$raw -eq 0 && test $$raw_own -eq 0 \
 	  && test $$grade -eq 0 && test $$grade_proof -eq 0 && test $$grade_signoff -eq 0 && test $$grade_own -eq 0 \
 	  && test $$spare -eq 0 && test $$spare_signoff -eq 0 && test $$spare_own -eq 0 \
 	  && test $$metal -eq 0 && test $$metal_signoff -eq 0 && test $$metal_own -eq 0 \
-	  && test $$lp -eq 0 && test $$lp_proof -eq 0 && test $$lp_signoff -eq 0 && test $$lp_own -eq 0
+	  && test $$lp -eq 0 && test $$lp_proof -eq 0 && test $$lp_signoff -eq 0 && test $$lp_own -eq 0 \
+	  && test $$lp2 -eq 0 && test $$lp2_proof -eq 0 && test $$lp2_signoff -eq 0 && test $$lp2_partial -eq 0 && test $$lp2_own -eq 0
 
 # the kit's density deck, which the block's sign-off leaves to the chip's
 # (signoff/pwlc.toml, [decks]): the drc check alone, from a copy of the
@@ -238,8 +248,9 @@ $(METAL_DESIGN)/design.json: $(METAL_SOURCES)
 # every CI step in turn; a failed step fails the whole run, after the others have run
 CI_STEPS := model-test bench-signoff bench-signoff-raw ci-flow check-reset-structure check-utilization-bad pin-map-bad equiv-ci \
   early-signoff bench-signoff-160 g160-ci-flow eqcheck-g160 g160-early-signoff bench-signoff-spare bench-signoff-metal \
-  bench-signoff-lp lp-bank-lockstep lp-ci-flow eqcheck-lp lp-early-signoff signoff-lock op-configs-check \
-  op-configs-check-bad bench-signoff-op
+  bench-signoff-lp lp-bank-lockstep lp-ci-flow eqcheck-lp lp-early-signoff bench-signoff-lp2 lp2-bank-lockstep \
+  lp2-ci-flow eqcheck-lp2 lp2-early-signoff signoff-lock op-configs-check op-configs-check-bad bench-signoff-op \
+  lp2-configs-check lp2-configs-check-bad lp2-lockstep-ci
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

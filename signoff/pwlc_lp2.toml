@@ -1,0 +1,108 @@
+include = "signoff/pwlc_lp2.limits.toml"
+design = "build/lp2/design/design.json"
+
+# The sign-off of releases 1.2 and 1.5 needed twice every time limit on a
+# loaded machine (the equivalence check above all).
+patience = 2
+
+# the second low-power respin (make lp2-layout), and its own synthesis with
+# inferred clock gates (make lp2-synth) as the equivalence reference
+[files]
+synth = "build/lp2/syn/pwlc.v"
+def = "build/lp2/layout/pwlc.def"
+gds = "build/lp2/layout/pwlc.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[decks]
+density = false  # the kit's density rules are whole-chip checks (the die is one window, TopMetal2 is the chip's): the chip's sign-off runs them on the merged layout
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pwlc_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/pwlc_scan.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, "clockgate*/SCE" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched by location after global placement; synthesis ties the test input of the clock gates it infers low, and the layout joins it to scan_mode, as the instantiated gates have it, so that scan mode clocks every flop"
+
+# clock-domain crossings, as release 1.5's
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.write_gray", "u_align.state", "u_align.align_retry", "u_align.fail_lanes", "u_align.overflow", "u_align.underflow", "u_reset.holding", "u_updater.settled", "u_ring.ack_toggle", "u_ring.request_toggle", "u_ring.ctrl_cal_en", "u_ring.ctrl_tbl_en", "u_ring.dp_req", "u_ring.ctrl_raw", "u_interp0.y_raw"]
+reason = "two-flop synchronizers: the Gray write pointers into the core, the arm level into the lanes, status levels into the ring, the table request and acknowledge toggles, the enables, raw and the datapath reset request into the core, and the output word's raw flag into the ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.g_entry[*].word"]
+reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_op", "u_ring.request_row", "u_ring.request_col", "u_ring.request_wdata", "u_ring.request_phase"]
+reason = "table access fields, held from the request toggle until its acknowledge; the core takes them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.result"]
+reason = "table read result, held by the core until the ring has taken it on the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring.freq", "u_ring.ampl", "u_ring.settle", "u_ring.mu_shift", "u_ring.kp_shift"]
+reason = "FREQ, AMPL, SETTLE, mu_shift and kp_shift must be written only while cal_en is 0 (interface specification, Registers), and the updater reads them only while cal_en is 1"
+
+[[crossing]]
+scheme = "static"
+from = ["u_align.latency"]
+reason = "LATENCY counts only in the 12 cycles before the first dec_valid and then holds until a reset; a ring frame lasts longer, so a read after STATUS has shown aligned finds it still (interface specification, Latency and throughput)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_reset.resetting"]
+modes = ["func"]
+reason = "rst_n and the datapath reset of the lanes assert asynchronously and are released through the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan"]
+reason = "in scan mode scan_mode holds every reset synchronizer released, so rst_n reaches no flop's reset while the tester shifts or captures; the reset is tested in functional mode"
+
+# Like the first respin, the second is a new implementation that must drop
+# into release 1.4's place on the chip: ports, pins, pin order and outline as
+# in 1.4's routed layout.
+[frozen]
+start = "build/spare/layout/pwlc.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a full implementation of new base layers behind release 1.4's abstract; the chip's abstract does not change"
+
+# hand-off views of the second respin (make lp2-handoff)
+[[rebuilt]]
+committed = "handoff/lp2/pwlc.lef"
+built = "build/lp2/handoff/pwlc.lef"
+
+[[rebuilt]]
+committed = "handoff/lp2/pwlc_*.sdc"
+built = "build/lp2/handoff/pwlc_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/lp2/pwlc_*.lib"
+built = "build/lp2/handoff/pwlc_*.lib"
+
+# power and IR drop in operation: the bench's run +test=workload +seed=1, the
+# calibration tone cal_tone (0.0431 of the sample rate at about half scale,
+# calibration on), the typical point, over the streaming window alone, from
+# the first output after the prefix periods to the last expected output, as
+# the window patch on the respin's bench prints them
+[power]
+workload = "+test=workload +seed=1"
+from_ns = "stream_from_ns"
+to_ns = "stream_to_ns"
