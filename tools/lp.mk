@@ -2,10 +2,13 @@
 # synthesis with inferred clock gates and the layout flow in a build folder of
 # its own (build/lp)
 
+# A later respin runs these rules in its own folder by giving LP_DIR,
+# LP_BASE_DESIGN and LP_PATCHES on the command line (tools/lp2.mk).
 LP_DIR := build/lp
 LP_DESIGN := $(LP_DIR)/design
 LP_SYN_DIR := $(LP_DIR)/syn
 LP_SDC := constraints/pwlc_func.sdc
+LP_BASE_DESIGN := $(METAL_DESIGN)
 LP_PATCHES := $(sort $(wildcard lp/*.patch))
 LP_RTL_FILES = $(sort $(wildcard $(LP_DESIGN)/rtl/*.sv))
 
@@ -17,11 +20,11 @@ LP_RTL_FILES = $(sort $(wildcard $(LP_DESIGN)/rtl/*.sv))
 .PHONY: lp-design
 lp-design: $(LP_DESIGN)/design.json
 
-$(LP_DESIGN)/design.json: $(METAL_DESIGN)/design.json $(LP_PATCHES)
+$(LP_DESIGN)/design.json: $(LP_BASE_DESIGN)/design.json $(LP_PATCHES)
 	rm -rf $(LP_DIR)/scratch
 	mkdir -p $(LP_DIR)/scratch
-	cp -r $(METAL_DESIGN)/rtl $(METAL_DESIGN)/tb $(METAL_DESIGN)/design.json $(LP_DIR)/scratch/
-	sed -i 's#"$(METAL_DESIGN)/#"#' $(LP_DIR)/scratch/design.json
+	cp -r $(LP_BASE_DESIGN)/rtl $(LP_BASE_DESIGN)/tb $(LP_BASE_DESIGN)/design.json $(LP_DIR)/scratch/
+	sed -i 's#"$(LP_BASE_DESIGN)/#"#' $(LP_DIR)/scratch/design.json
 	for file in $(LP_PATCHES); do patch -p1 -s -N -d $(LP_DIR)/scratch < $$file || exit 1; done
 	! find $(LP_DIR)/scratch -name "*.rej" -o -name "*.orig" | grep .
 	sed -i 's#"rtl/#"$(LP_DESIGN)/rtl/#; s#"tb/#"$(LP_DESIGN)/tb/#' $(LP_DIR)/scratch/design.json
@@ -56,9 +59,12 @@ $(LP_SYN_DIR)/pwlc.sdc: $(LP_SDC) $(LP_SYN_DIR)/pwlc.v
 # The release's rules with the respin's folders, netlist and settings. The
 # respin's own hooks sit in flow/lp and its post-route repair, which also
 # sizes cells down where setup keeps 0.2 ns, in tools/lp_post_route.tcl.
+# The flow takes real paths, so LP_PNR_BUILD is LP_DIR under the real path
+# of build/ (PNR_BUILD, tools/pnr.mk).
 LP_THREADS ?= 4
-LP_PNR_WORK = $(PNR_BUILD)/lp/pnr
-LP_PNR_VARS = PNR_WORK=$(LP_PNR_WORK) PNR_NETLIST=$(PNR_BUILD)/lp/syn/pwlc.v PNR_SDC=$(PNR_BUILD)/lp/syn/pwlc.sdc \
+LP_PNR_BUILD = $(PNR_BUILD)/$(notdir $(LP_DIR))
+LP_PNR_WORK = $(LP_PNR_BUILD)/pnr
+LP_PNR_VARS = PNR_WORK=$(LP_PNR_WORK) PNR_NETLIST=$(LP_PNR_BUILD)/syn/pwlc.v PNR_SDC=$(LP_PNR_BUILD)/syn/pwlc.sdc \
   PNR_CONFIG=flow/config_lp.mk PNR_CONFIG_FILES="flow/config.mk flow/config_lp.mk $(wildcard flow/lp/place_*.tcl) flow/lp/floorplan.tcl" \
   PNR_CTS_EXTRA="$(wildcard flow/lp/cts_*.tcl)" PNR_ROUTE_EXTRA="$(wildcard flow/lp/route_*.tcl)" \
   PNR_POST_ROUTE=tools/lp_post_route.tcl PNR_THREADS=$(LP_THREADS)
@@ -77,21 +83,25 @@ lp-pnr:
 # spares, finishing and fill
 # Release 1.4's spare flow on the routed respin: clusters planned from its
 # final DEF, the spare ECO, the flow's final report and GDS merge, the final
-# DEF and metal fill. The layout lands in build/lp/layout.
+# DEF and metal fill. The layout lands in LP_DIR's layout folder
+# (build/lp/layout).
 LP_LAYOUT := $(LP_DIR)/layout
-LP_SPARE_VARS = ECO_LAYOUT=$(LP_DIR)/pnr/final SPARE_LAYOUT=$(LP_LAYOUT) SPARE_PNR_WORK=$(PNR_BUILD)/lp/spare \
-  SPARE_PLAN_DIR=$(PNR_BUILD)/lp/spare_plan SPARE_THREADS=$(LP_THREADS) PNR_WORK=$(LP_PNR_WORK) \
-  PNR_NETLIST=$(PNR_BUILD)/lp/syn/pwlc.v PNR_SDC=$(PNR_BUILD)/lp/syn/pwlc.sdc
+LP_SPARE_VARS = ECO_LAYOUT=$(LP_DIR)/pnr/final SPARE_LAYOUT=$(LP_LAYOUT) SPARE_PNR_WORK=$(LP_PNR_BUILD)/spare \
+  SPARE_PLAN_DIR=$(LP_PNR_BUILD)/spare_plan SPARE_THREADS=$(LP_THREADS) PNR_WORK=$(LP_PNR_WORK) \
+  PNR_NETLIST=$(LP_PNR_BUILD)/syn/pwlc.v PNR_SDC=$(LP_PNR_BUILD)/syn/pwlc.sdc
 
 .PHONY: lp-layout
 lp-layout: lp-final
 	$(MAKE) --no-print-directory spare-layout $(LP_SPARE_VARS)
 
 # pictures: placement and the final layout, by the release's picture rule
+LP_PLACE_PICTURE ?= runs/lp_place.png
+LP_FINAL_PICTURE ?= runs/lp_final.png
+
 .PHONY: lp-pictures
 lp-pictures:
 	test -s $(LP_PNR_WORK)/results/ihp-sg13g2/pwlc/base/3_place.def
 	mkdir -p $(LP_DIR)/placed
 	cp $(LP_PNR_WORK)/results/ihp-sg13g2/pwlc/base/3_place.def $(LP_DIR)/placed/pwlc.def
-	$(MAKE) --no-print-directory lp-pnr LP_TARGET=picture-final PNR_FINAL=$(CURDIR)/$(LP_DIR)/placed PICTURE_FINAL=runs/lp_place.png
-	$(MAKE) --no-print-directory lp-pnr LP_TARGET=picture-final PNR_FINAL=$(CURDIR)/$(LP_LAYOUT) PICTURE_FINAL=runs/lp_final.png
+	$(MAKE) --no-print-directory lp-pnr LP_TARGET=picture-final PNR_FINAL=$(CURDIR)/$(LP_DIR)/placed PICTURE_FINAL=$(LP_PLACE_PICTURE)
+	$(MAKE) --no-print-directory lp-pnr LP_TARGET=picture-final PNR_FINAL=$(CURDIR)/$(LP_LAYOUT) PICTURE_FINAL=$(LP_FINAL_PICTURE)

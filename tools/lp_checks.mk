@@ -89,7 +89,7 @@ lp-own-checks:
 # layout flow's variables, and the flow settings from the respin's layout
 # configuration. The folders are given after the respin's layout variables,
 # since the last setting wins, so that the checks never write into
-# build/lp/pnr.
+# the layout flow's own folder (build/lp/pnr).
 LP_FLOORPLAN_VARS = $(LP_PNR_VARS) PNR_FINAL=$(LP_FINAL) PNR_WORK=$(LP_CHECKS)/pnr PNR_REPORTS=$(LP_CHECKS)/pnr/reports \
   FLOORPLAN_SPARE_FLOPS='$(subst $$,$$$$,$(SPARE_FLOP_NAMES))'
 
@@ -325,7 +325,7 @@ LP_PNR_RESULTS = $(LP_PNR_WORK)/results/ihp-sg13g2/pwlc/base
 LP_NETLIST ?= $(LP_PNR_RESULTS)/3_3_place_gp.v
 # job folder: eq_ and the netlist's name, or its folder's for a pwlc.v (eq_syn, eq_layout)
 lp_eq_name = $(if $(filter pwlc,$(1)),$(notdir $(patsubst %/,%,$(dir $(LP_NETLIST)))),$(1))
-LP_EQ_DIR = $(if $(realpath build),$(realpath build),$(CURDIR)/build)/lp/eq_$(call lp_eq_name,$(basename $(notdir $(LP_NETLIST))))
+LP_EQ_DIR = $(LP_PNR_BUILD)/eq_$(call lp_eq_name,$(basename $(notdir $(LP_NETLIST))))
 
 define lp_eqcheck_job
 	printf '%s\n' \
@@ -371,16 +371,17 @@ eqcheck-lp:
 # the respin's early sign-off on it. The release's rule starts from the
 # release's synthesis (its prerequisite synth), which the respin does not use,
 # so -o leaves that alone. The lock, design, bench, mutant and coverage
-# checks run on the respin's design copy.
-LP_SIGNOFF_CONFIG := signoff/pwlc_lp.toml
+# checks run on the respin's design copy. Their output folders end in the
+# build folder's name (ci_function_lp, ci_early_lp).
+LP_SIGNOFF_CONFIG ?= signoff/pwlc_lp.toml
 
 .PHONY: bench-signoff-lp lp-ci-flow lp-early-signoff
 bench-signoff-lp: lp-design
-	signoff run $(LP_SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/ci_function_lp
+	signoff run $(LP_SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/ci_function_$(notdir $(LP_DIR))
 
 lp-ci-flow: lp-synth
 	$(MAKE) --no-print-directory ci-flow -o synth $(LP_PNR_VARS)
 
 lp-early-signoff:
 	test -s $(LP_PNR_RESULTS)/3_3_place_gp.def
-	signoff run $(LP_SIGNOFF_CONFIG) --early $(LP_PNR_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_lp
+	signoff run $(LP_SIGNOFF_CONFIG) --early $(LP_PNR_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_$(notdir $(LP_DIR))
