@@ -250,7 +250,7 @@ CI_STEPS := model-test bench-signoff bench-signoff-raw ci-flow check-reset-struc
   early-signoff bench-signoff-160 g160-ci-flow eqcheck-g160 g160-early-signoff bench-signoff-spare bench-signoff-metal \
   bench-signoff-lp lp-bank-lockstep lp-ci-flow eqcheck-lp lp-early-signoff bench-signoff-lp2 lp2-bank-lockstep \
   lp2-ci-flow eqcheck-lp2 lp2-early-signoff signoff-lock op-configs-check op-configs-check-bad bench-signoff-op \
-  lp2-configs-check lp2-configs-check-bad lp2-lockstep-ci
+  lp2-configs-check lp2-configs-check-bad lp2-lockstep-ci lp-bank-lockstep-bad lp2-bank-lockstep-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

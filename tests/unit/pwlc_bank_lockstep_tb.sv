@@ -1,4 +1,4 @@
-// Lockstep of release 1.5's pwlc_bank (renamed pwlc_bank_ref) and the low-power respin's
+// Lockstep of release 1.5's pwlc_bank (renamed pwlc_bank_ref) and release 1.6's or 1.7's
 `timescale 1ns / 1ps
 
 module pwlc_bank_lockstep_tb;
@@ -123,9 +123,19 @@ module pwlc_bank_lockstep_tb;
     .idle           (idle[1])
   );
 
+  // release rules
+  // Release 1.6 reads port A again after every port B write to the standing
+  // word. Release 1.7 leaves out an update's write-back of a word that stays
+  // the same, which then keeps the flag set, and at row 31 it never reads
+  // the even macro and clears the even flag. Host writes and fills are
+  // always written.
+  string bank_release;
+  bit    release_17 = 1'b0;
+
   // macro pins
-  // Port B is the same in both banks, so release 1.5's pins tell what the
-  // macros latch at the coming edge.
+  // Release 1.5's port B writes every word of a request, so its pins tell
+  // what the macros latch at the coming edge, and its macro model tells
+  // whether a write leaves the word as it is.
   function automatic bit port_b_writes(int m);
     if (m == 0) begin
       return u_release.u_even.b_men === 1'b1 && u_release.u_even.b_wen === 1'b1;
@@ -142,6 +152,32 @@ module pwlc_bank_lockstep_tb;
 
   function automatic logic [7:0] port_b_address(int m);
     return m == 0 ? u_release.u_even.b_addr : u_release.u_odd.b_addr;
+  endfunction
+
+  function automatic logic [31:0] port_b_data(int m);
+    return m == 0 ? u_release.u_even.b_din : u_release.u_odd.b_din;
+  endfunction
+
+  function automatic logic [31:0] release_word(int m, logic [7:0] address);
+    if (m == 0) begin
+      return u_release.u_even.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+    end
+    return u_release.u_odd.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+  endfunction
+
+  function automatic bit port_b_unchanged(int m);
+    return port_b_writes(m) && port_b_data(m) === release_word(m, port_b_address(m));
+  endfunction
+
+  function automatic bit port_b_update();
+    return u_release.run_upd === 1'b1;
+  endfunction
+
+  function automatic bit respin_port_b_writes(int m);
+    if (m == 0) begin
+      return u_respin.u_even.b_men === 1'b1 && u_respin.u_even.b_wen === 1'b1;
+    end
+    return u_respin.u_odd.b_men === 1'b1 && u_respin.u_odd.b_wen === 1'b1;
   endfunction
 
   function automatic logic respin_a_men(int m);
@@ -183,6 +219,7 @@ module pwlc_bank_lockstep_tb;
     logic       lo_odd;
     logic       clamp_row;
     bit         b_write [2];
+    bit         b_unchanged [2];
     bit         b_read [2];
     logic [7:0] b_addr [2];
   } history_t;
@@ -193,18 +230,31 @@ module pwlc_bank_lockstep_tb;
   bit reset_seen = 1'b0;
   bit started = 1'b0;
   bit last_srst = 1'b0;
+  bit last_clamp = 1'b0;
   logic [7:0] last_a [2];
   bit         last_write [2];
+  bit         last_kept [2];
+  bit         last_unchanged [2];
   logic [7:0] last_write_addr [2];
   logic [7:0] recent_write [2];
   int         recent_write_edge [2] = '{-100, -100};
+  bit         fresh [2] = '{1'b0, 1'b0};
 
   int skips = 0;
+  int row31_skips = 0;
   int write_then_same = 0;
+  int unchanged_writes = 0;
+  int unchanged_host_writes = 0;
+  int unchanged_then_same = 0;
   int moves_onto_written = 0;
   int collisions = 0;
   int moves_into_collision = 0;
+  int row31_edges = 0;
+  int same_after_row31 = 0;
   int respin_skips = 0;
+  int respin_left_out = 0;
+  int port_a_off = 0;
+  int port_b_off = 0;
   int updates = 0;
   int host_writes = 0;
   int host_reads = 0;
@@ -218,40 +268,43 @@ module pwlc_bank_lockstep_tb;
   int         host_waited = 0;
   int         host_gap = 0;
 
+  task automatic off_rule(string port, int m, string respin_does, string rule_does);
+    if (port_a_off + port_b_off == 0) begin
+      show_history();
+    end
+    if (port == "A") begin
+      port_a_off++;
+    end else begin
+      port_b_off++;
+    end
+    if (port_a_off + port_b_off <= MAX_SHOWN) begin
+      $display("RULE edge %0d %s macro port %s: the respin %s where release %s's rule %s",
+               edge_no, m == 0 ? "even" : "odd", port, respin_does, bank_release, rule_does);
+    end
+  endtask
+
   always @(posedge core_clk) begin
     history_t h;
-    logic [7:0] a;
+    logic [7:0] a [2];
+    bit unused [2];
+    bit write [2];
+    bit unchanged [2];
+    bit unchanged_host [2];
+    bit kept [2];
+    bit skip [2];
+    bit same [2];
     edge_no++;
 
+    // what each rule makes of this edge
     for (int m = 0; m < 2; m++) begin
-      a = port_a_address(m);
-      if (started) begin
-        if (a == last_a[m]) begin
-          if (last_write[m] && last_write_addr[m] == a) begin
-            write_then_same++;
-          end else if (!last_srst) begin
-            skips++;
-          end
-        end else if (last_write[m] && last_write_addr[m] == a) begin
-          moves_onto_written++;
-        end
-        if (port_b_writes(m) && port_b_address(m) == a) begin
-          collisions++;
-          if (a != last_a[m]) begin
-            moves_into_collision++;
-          end
-        end
-        if (respin_a_men(m) === 1'b0) begin
-          respin_skips++;
-        end
-      end
-      last_a[m] = a;
-      last_write[m] = port_b_writes(m);
-      last_write_addr[m] = port_b_address(m);
-      if (last_write[m]) begin
-        recent_write[m] = last_write_addr[m];
-        recent_write_edge[m] = edge_no;
-      end
+      a[m] = port_a_address(m);
+      unused[m] = release_17 && m == 0 && clamp_row === 1'b1;
+      write[m] = port_b_writes(m);
+      unchanged[m] = port_b_unchanged(m) && port_b_update();
+      unchanged_host[m] = port_b_unchanged(m) && !port_b_update();
+      kept[m] = write[m] && !(release_17 && unchanged[m]);
+      same[m] = a[m] == last_a[m];
+      skip[m] = unused[m] || (fresh[m] && same[m]);
     end
 
     h.edge_no = edge_no;
@@ -262,13 +315,82 @@ module pwlc_bank_lockstep_tb;
     h.lo_odd = lo_odd;
     h.clamp_row = clamp_row;
     for (int m = 0; m < 2; m++) begin
-      h.a_addr[m] = port_a_address(m);
+      h.a_addr[m] = a[m];
       h.a_men[m] = respin_a_men(m);
-      h.b_write[m] = port_b_writes(m);
+      h.b_write[m] = write[m];
+      h.b_unchanged[m] = unchanged[m] || unchanged_host[m];
       h.b_read[m] = port_b_reads(m);
       h.b_addr[m] = port_b_address(m);
     end
     history[edge_no % HISTORY] = h;
+
+    for (int m = 0; m < 2; m++) begin
+      if (started) begin
+        if (same[m]) begin
+          if (last_kept[m] && last_write_addr[m] == a[m]) begin
+            write_then_same++;
+          end
+          if (last_unchanged[m] && last_write_addr[m] == a[m]) begin
+            unchanged_then_same++;
+          end
+        end else if (last_write[m] && last_write_addr[m] == a[m]) begin
+          moves_onto_written++;
+        end
+        if (unused[m]) begin
+          row31_skips++;
+        end else if (skip[m]) begin
+          skips++;
+        end
+        if (unchanged[m]) begin
+          unchanged_writes++;
+        end
+        if (unchanged_host[m]) begin
+          unchanged_host_writes++;
+        end
+        if (write[m] && port_b_address(m) == a[m]) begin
+          collisions++;
+          if (!same[m]) begin
+            moves_into_collision++;
+          end
+        end
+        if (respin_a_men(m) === 1'b0) begin
+          respin_skips++;
+        end
+        if (write[m] && !respin_port_b_writes(m)) begin
+          respin_left_out++;
+        end
+
+        if (respin_a_men(m) !== !skip[m]) begin
+          off_rule("A", m, respin_a_men(m) === 1'b1 ? "reads" : respin_a_men(m) === 1'b0 ? "skips" : "drives A_MEN unknown",
+                   skip[m] ? "skips" : "reads");
+        end
+        if (respin_port_b_writes(m) != kept[m]) begin
+          off_rule("B", m, kept[m] ? "leaves the write out" : "writes", kept[m] ? "writes" : "leaves it out");
+        end
+      end
+
+      // A reset and a row-31 edge clear the flag, and so does a write to the
+      // standing word, counting only the writes that the release makes.
+      fresh[m] = !dp_srst && !unused[m] && !(kept[m] && port_b_address(m) == a[m]);
+      last_a[m] = a[m];
+      last_write[m] = write[m];
+      last_kept[m] = kept[m];
+      last_unchanged[m] = unchanged[m];
+      last_write_addr[m] = port_b_address(m);
+      if (write[m]) begin
+        recent_write[m] = last_write_addr[m];
+        recent_write_edge[m] = edge_no;
+      end
+    end
+
+    if (started) begin
+      if (clamp_row === 1'b1) begin
+        row31_edges++;
+      end else if (last_clamp && same[0] && !dp_srst) begin
+        same_after_row31++;
+      end
+    end
+    last_clamp = clamp_row === 1'b1;
 
     if (started && !dp_srst && u_release.start_upd === 1'b1) begin
       updates++;
@@ -306,17 +428,24 @@ module pwlc_bank_lockstep_tb;
   int mismatches = 0;
   int first_mismatch = 0;
 
+  function automatic string port_b_letter(history_t h, int m);
+    if (h.b_unchanged[m]) begin
+      return "U";
+    end
+    return h.b_write[m] ? "W" : h.b_read[m] ? "R" : "-";
+  endfunction
+
   task automatic show_history();
     history_t h;
-    $display("inputs at the last %0d edges (a: port A address and respin A_MEN; b: port B write W or read R and address):",
+    $display("inputs at the last %0d edges (a: port A address and respin A_MEN; b: port B write W, unchanged word U, read R, and address):",
              HISTORY);
     for (int i = HISTORY - 1; i >= 0; i--) begin
       if (edge_no - i > 0) begin
         h = history[(edge_no - i) % HISTORY];
         $display("  edge %0d: dp_srst %b hold %b upd_req %b host_req %b lo_odd %b clamp_row %b even a %h/%b b %s %h odd a %h/%b b %s %h",
                  h.edge_no, h.srst, h.hold, h.upd_req, h.host_req, h.lo_odd, h.clamp_row,
-                 h.a_addr[0], h.a_men[0], h.b_write[0] ? "W" : h.b_read[0] ? "R" : "-", h.b_addr[0],
-                 h.a_addr[1], h.a_men[1], h.b_write[1] ? "W" : h.b_read[1] ? "R" : "-", h.b_addr[1]);
+                 h.a_addr[0], h.a_men[0], port_b_letter(h, 0), h.b_addr[0],
+                 h.a_addr[1], h.a_men[1], port_b_letter(h, 1), h.b_addr[1]);
       end
     end
   endtask
@@ -390,14 +519,27 @@ module pwlc_bank_lockstep_tb;
         dwell[m] = dwell_length();
       end
     end
-    addr_even = port_a[0];
-    addr_odd = port_a[1];
     if (chance(30)) begin
       lo_odd = 1'($urandom_range(0, 1));
     end
     if (chance(30)) begin
       clamp_row = chance(100);
     end
+
+    // row 31
+    // We drive row 31 only as the index does, with lo_odd high and both
+    // macros at row 15 in one column: release 1.7 leaves the even word
+    // stale there, and only lo_odd low would use it. Off row 31 the two
+    // addresses and lo_odd move on their own, wider than the index, since
+    // the bank treats the macros apart there. The even address stays
+    // after row 31 until it moves, as at row 30.
+    if (clamp_row) begin
+      lo_odd = 1'b1;
+      port_a[1][7:4] = 4'd15;
+      port_a[0] = port_a[1];
+    end
+    addr_even = port_a[0];
+    addr_odd = port_a[1];
   endtask
 
   // port B stimulus
@@ -482,6 +624,9 @@ module pwlc_bank_lockstep_tb;
         host_col = 4'($urandom());
       end
       host_wdata = 16'($urandom());
+      if (host_op == OP_WRITE && chance(150)) begin
+        host_wdata = 16'(release_word(host_row[0], {host_row[4:1], host_col}));
+      end
       host_req = 1'b1;
       host_waiting = 1'b1;
       host_waiting_op = host_op;
@@ -555,6 +700,13 @@ module pwlc_bank_lockstep_tb;
     if (!$value$plusargs("cycles=%d", cycles)) begin
       cycles = 100000;
     end
+    if (!$value$plusargs("bank_release=%s", bank_release)
+        || !(bank_release == "1.6" || bank_release == "1.7")) begin
+      $display("FAIL lp bank lockstep: no rule for +bank_release=%s, give 1.6 or 1.7", bank_release);
+      $error("unknown release rule");
+      $finish;
+    end
+    release_17 = bank_release == "1.7";
     load_tables();
     for (int m = 0; m < 2; m++) begin
       port_a[m] = 8'($urandom());
@@ -591,11 +743,22 @@ module pwlc_bank_lockstep_tb;
     end else begin
       $display("events:");
       require("same-address reads skipped", skips);
+      if (release_17) begin
+        require("even reads left out at row 31", row31_skips);
+      end
       require("same address after a write to it", write_then_same);
+      require("unchanged update write-backs", unchanged_writes);
+      require("same address after an unchanged write-back to it", unchanged_then_same);
+      require("unchanged words of host writes and fills", unchanged_host_writes);
       require("moves onto the word just written", moves_onto_written);
       require("same-edge collisions", collisions);
       require("moves into a same-edge collision", moves_into_collision);
+      require("row-31 edges", row31_edges);
+      require("same even address after row 31", same_after_row31);
       require("respin edges with A_MEN low", respin_skips);
+      if (release_17) begin
+        require("port B writes the respin left out", respin_left_out);
+      end
       require("updates", updates);
       require("host writes", host_writes);
       require("host reads", host_reads);
@@ -603,13 +766,15 @@ module pwlc_bank_lockstep_tb;
       require("resets, abrupt and requested", resets);
       require("requested resets", requested_resets);
       require("holds", holds);
-      // The respin must skip exactly the reads its rule allows, or the
-      // outputs could agree with no power saved.
-      if (respin_skips != skips) begin
-        $display("FAIL lp bank lockstep: the respin skips %0d reads where its rule skips %0d", respin_skips, skips);
-        $error("respin port A enable off its rule");
+      // The respin must skip exactly the reads and writes its rule allows,
+      // or the outputs could agree with no power saved.
+      if (port_a_off > 0 || port_b_off > 0) begin
+        $display("FAIL lp bank lockstep: %0d port A and %0d port B edges off release %s's rule, %0d reads skipped where the rule skips %0d",
+                 port_a_off, port_b_off, bank_release, respin_skips, skips + row31_skips);
+        $error("respin enables off its rule");
       end else if (missing == 0) begin
-        $display("PASS lp bank lockstep: %0d cycles, respin equal to release 1.5 at every output", compared);
+        $display("PASS lp bank lockstep: %0d cycles, release %s's bank equal to release 1.5 at every output and on its rule",
+                 compared, bank_release);
       end
     end
     $finish;
