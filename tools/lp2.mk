@@ -16,8 +16,7 @@ LP2_VARS = LP_DIR=$(LP2_DIR) LP_BASE_DESIGN=$(LP_DESIGN) LP_PATCHES="$(LP2_PATCH
 
 # stages
 LP2_STAGES := synth place cts route final layout pnr pictures handoff handoff-commit own-checks results-commit \
-  gating-slack gating-slack-bad clock-tree compare-lef compare-lef-bad ci-flow early-signoff \
-  bank-lockstep bank-lockstep-bad
+  gating-slack gating-slack-bad clock-tree compare-lef compare-lef-bad ci-flow early-signoff
 
 .PHONY: lp2-design $(addprefix lp2-,$(LP2_STAGES)) eqcheck-lp2 bench-signoff-lp2
 lp2-design: lp-design
@@ -26,6 +25,17 @@ lp2-design: lp-design
 
 $(addprefix lp2-,$(LP2_STAGES)): lp2-%:
 	$(MAKE) --no-print-directory lp-$* $(LP2_VARS)
+
+# bank lockstep
+# The bench holds release 1.7's bank to that release's rule for skipped
+# port A reads and port B writes, on its own planted faults. Two of them
+# only cost power, so the bench must fail on the rule there.
+LP2_BANK_VARS = LP_BANK_RELEASE=1.7 LP_BANK_FAULTS="$(sort $(wildcard tests/cases/lp2_bank_*.patch))" \
+  LP_BANK_RULE_FAULTS="lp2_bank_row31_even_read_kept lp2_bank_write_back_kept"
+
+.PHONY: lp2-bank-lockstep lp2-bank-lockstep-bad
+lp2-bank-lockstep lp2-bank-lockstep-bad: lp2-%:
+	$(MAKE) --no-print-directory lp-$* $(LP2_VARS) $(LP2_BANK_VARS)
 
 eqcheck-lp2 bench-signoff-lp2: %-lp2:
 	$(MAKE) --no-print-directory $*-lp $(LP2_VARS)

@@ -8,7 +8,12 @@ LP_BANK_CYCLES ?= 1000000
 LP_BANK_BAD_CYCLES ?= 100000
 LP_BANK_TIMEOUT_S ?= 120
 LP_BANK_BENCH := tests/unit/pwlc_bank_lockstep_tb.sv
-LP_BANK_FAULTS := $(sort $(wildcard tests/cases/lp_bank_*.patch))
+
+# The bench holds the respin to its own release's rule for skipped port A
+# reads and port B writes. tools/lp2.mk gives release 1.7's rule and faults.
+LP_BANK_RELEASE ?= 1.6
+LP_BANK_FAULTS ?= $(sort $(wildcard tests/cases/lp_bank_*.patch))
+LP_BANK_RULE_FAULTS ?=
 LP_BANK_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LP_BANK_RENAME := -e 's/\<pwlc_bank\>/pwlc_bank_ref/g' -e 's/\<sram_2p_256x32\>/sram_2p_256x32_ref/g'
 
@@ -35,7 +40,7 @@ endef
 # one run: $(1) folder, $(2) seed, $(3) cycles
 define lp_bank_run
 	timeout $(LP_BANK_TIMEOUT_S) $(POPPY) sim -f $(1)/files.f --top pwlc_bank_lockstep_tb --seed $(2) \
-	  --threads 1 --build-threads 1 +cycles=$(3) > $(1)/seed_$(2).log 2>&1
+	  --threads 1 --build-threads 1 +cycles=$(3) +bank_release=$(LP_BANK_RELEASE) > $(1)/seed_$(2).log 2>&1
 endef
 
 .PHONY: lp-bank-lockstep lp-bank-lockstep-bad clean-lp-bank
@@ -64,11 +69,25 @@ lp-bank-lockstep: metal-design lp-design
 	test $$failed -eq 0
 
 # Each planted fault in tests/cases goes into a copy of the respin's bank,
-# and the bench must fail on it with a mismatch.
+# and the bench must fail on it with an output mismatch. A fault named in
+# LP_BANK_RULE_FAULTS only costs power: the outputs stay equal, and the
+# bench must fail on the release's rule instead.
 LP_BANK_FAULT_NAMES = $(patsubst tests/cases/%.patch,%,$(LP_BANK_FAULTS))
+
+define lp_bank_output_failed
+	grep -q "^MISMATCH cycle [0-9]* (after edge [0-9]*) [a-z_0-9]*: release 1.5 .*, respin " $(1)
+	grep -q "^FAIL lp bank lockstep: [0-9]* mismatches" $(1)
+endef
+
+define lp_bank_rule_failed
+	grep -q "^RULE edge [0-9]* \(even\|odd\) macro port [AB]: the respin .* where release $(LP_BANK_RELEASE)'s rule " $(1)
+	grep -q "^FAIL lp bank lockstep: [0-9]* port A and [0-9]* port B edges off release $(LP_BANK_RELEASE)'s rule" $(1)
+	! grep -q "^MISMATCH" $(1)
+endef
 
 lp-bank-lockstep-bad: $(addprefix lp-bank-fault-,$(LP_BANK_FAULT_NAMES))
 	test -n "$(LP_BANK_FAULTS)"
+	test -z "$(filter-out $(LP_BANK_FAULT_NAMES),$(LP_BANK_RULE_FAULTS))"
 	@echo "the lockstep failed on each of the $(words $(LP_BANK_FAULTS)) planted faults, as it must"
 
 lp-bank-fault-%: tests/cases/%.patch metal-design lp-design
@@ -76,8 +95,7 @@ lp-bank-fault-%: tests/cases/%.patch metal-design lp-design
 	patch -s $(LP_BANK_DIR)/$*/pwlc_bank.sv < $<
 	! $(call lp_bank_run,$(LP_BANK_DIR)/$*,1,$(LP_BANK_BAD_CYCLES))
 	head -12 $(LP_BANK_DIR)/$*/seed_1.log
-	grep -q "^MISMATCH cycle [0-9]* (after edge [0-9]*) [a-z_0-9]*: release 1.5 .*, respin " $(LP_BANK_DIR)/$*/seed_1.log
-	grep -q "^FAIL lp bank lockstep: [0-9]* mismatches" $(LP_BANK_DIR)/$*/seed_1.log
+	$(call $(if $(filter $*,$(LP_BANK_RULE_FAULTS)),lp_bank_rule_failed,lp_bank_output_failed),$(LP_BANK_DIR)/$*/seed_1.log)
 	! grep -q "^PASS" $(LP_BANK_DIR)/$*/seed_1.log
 	@echo "the lockstep failed on the planted fault $*, as it must"
 
