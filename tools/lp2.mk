@@ -15,7 +15,7 @@ LP2_VARS = LP_DIR=$(LP2_DIR) LP_BASE_DESIGN=$(LP_DESIGN) LP_PATCHES="$(LP2_PATCH
   LP_PLACE_PICTURE=runs/lp2_place.png LP_FINAL_PICTURE=runs/lp2_final.png
 
 # stages
-LP2_STAGES := synth place cts route final layout pnr pictures handoff handoff-commit own-checks results-commit \
+LP2_STAGES := synth place cts route final layout pnr pictures handoff handoff-commit own-checks results-commit cell-counts \
   gating-slack gating-slack-bad clock-tree compare-lef compare-lef-bad ci-flow early-signoff
 
 .PHONY: lp2-design $(addprefix lp2-,$(LP2_STAGES)) eqcheck-lp2 bench-signoff-lp2
@@ -83,3 +83,22 @@ lp2-configs-check-bad:
 	cat $(LP2_DIR)/bad/check.out
 	grep -q "^FAIL .* differs from what scripts/op_config.py writes from $(LP2_SIGNOFF_CONFIG)$$" $(LP2_DIR)/bad/check.out
 	@echo "the configuration check failed on the whole-run configuration with the tone's limits, as it must"
+
+# breakdowns of the three power runs by group and unit (tools/power.mk) and
+# their record in runs/lp2
+LP2_POWER_RUNS := tone peak whole
+LP2_RUN_tone ?= pwlc_lp2
+LP2_RUN_peak ?= pwlc_lp2_peak
+LP2_RUN_whole ?= pwlc_lp2_whole
+
+.PHONY: lp2-breakdown lp2-breakdown-commit $(addprefix lp2-breakdown-,$(LP2_POWER_RUNS))
+lp2-breakdown: $(addprefix lp2-breakdown-,$(LP2_POWER_RUNS))
+
+$(addprefix lp2-breakdown-,$(LP2_POWER_RUNS)): lp2-breakdown-%:
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(LP2_RUN_$*) POWER_NAME=pwlc_lp2_$* \
+	  POWER_NETLIST=$(LP2_DIR)/layout/pwlc.v > /dev/null
+	test -s $(POWER_DIR)/pwlc_lp2_$*.txt
+
+lp2-breakdown-commit: lp2-breakdown
+	mkdir -p runs/lp2
+	for point in $(LP2_POWER_RUNS); do cp $(POWER_DIR)/pwlc_lp2_$$point.txt runs/lp2/power_breakdown_pwlc_lp2_$$point.txt; done
