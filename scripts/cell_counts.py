@@ -100,8 +100,9 @@ def kind_table(eco_flops, eco_names, spare_names=None, spare_ties=None, used_spa
 
 def unit_of(name):
     head = name.split(".", 1)[0]
+    # named cells of the top module itself, such as the delay line slots
     if head == name:
-        return None
+        return TOP
     for _, pattern in UNIT_GROUPS:
         if re.fullmatch(pattern, head):
             return head

@@ -18,10 +18,11 @@ TOLERANCE_SHARE = 0.005
 # OpenSTA carries the slowest slew at a gate output over all of its inputs. The lane reset gates also take the
 # core's datapath reset request (u_reset.resetting), whose arc gives the output about 2.5 times the slew of the arc
 # from rst_n. The model writer carries the path's own slew, so rst_n's recovery into the lane domains reads 47 ps
-# shorter in the model than flat at the slow corner and 17 ps at the fast one. rst_n is bounded by one core period
-# and has about 4 ns to spare, so the difference is taken rather than mended.
+# shorter in the model than flat at the slow corner and 17 ps at the fast one, and 62 and 29 ps in release 1.7's
+# layout, alike on all four lanes. rst_n is bounded by one core period and has about 4 ns to spare, so the
+# difference is taken rather than mended.
 ALLOWED = [
-    ("rst_n", "setup", r"fclk[0-3]", (-0.050, 0.0),
+    ("rst_n", "setup", r"fclk[0-3]", (-0.070, 0.0),
      "flat timing takes the lane reset gates' slower slew from the datapath reset input"),
 ]
 
