@@ -186,6 +186,14 @@ lp-density-deck:
 	grep -qx 'density = true' build/signoff/pwlc_lp_density.toml
 	signoff run build/signoff/pwlc_lp_density.toml --only drc --out build/signoff/lp_density
 
+# and on the GDS of the second respin
+.PHONY: lp2-density-deck
+lp2-density-deck:
+	mkdir -p build/signoff
+	sed 's/^density = false .*/density = true/' $(LP2_SIGNOFF_CONFIG) > build/signoff/pwlc_lp2_density.toml
+	grep -qx 'density = true' build/signoff/pwlc_lp2_density.toml
+	signoff run build/signoff/pwlc_lp2_density.toml --only drc --out build/signoff/lp2_density
+
 # The grade must drop into release 1.2's place on the chip, so its abstract
 # must have 1.2's outline, pins and pin shapes. The check must fail on 1.2's
 # abstract with the core_clk pin moved by one track.

@@ -935,3 +935,83 @@ documents, not the design.
        op-breakdown``); the table of whole-run, tone and peak figures
        (``runs/operating_power.rst``, ``make op-record``); ``pwlc_lp_tone``
        and ``pwlc_lp_peak`` whole, SIGNOFF PASS
+
+Second low-power respin (release 1.7)
+-------------------------------------
+
+The plan's section on the second respin was reviewed once, from the
+requirements and the plan, working the respin through in operation, at
+resets and mode changes and against the budgets. Five findings changed the
+plan before any RTL was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Operand isolation in the updater, first in release 1.6.1's ranking,
+       has no idle cycles to use. The two multipliers serve a four-slot
+       schedule (the tone, both loops and three corner products) and work
+       on every cycle. Holding their inputs after the first product would
+       feed the tone's product into the next three slots, so corners 11
+       and 01 would get wrong steps, the bank would write wrong words, and
+       the outputs would leave release 1.5's nine edges later. Products go
+       unused only while no update is made, 256 of the tone window's 5,998
+       cycles.
+     - high
+     - Dropped from the measures; the plan says why.
+     - the lockstep bench against release 1.5's RTL (``make
+       lp2-lockstep``, 43 of 43 runs in each simulator); the locked bench
+       in ``lp2_whole1``
+   * - P2
+     - Without the delay lines the measures give at most about 1.3 mW on
+       the tone and 1.0 mW on ``cal_edges``, against 3.55 and 3.61 mW
+       needed, so the goal rests on the delay lines, which had no written
+       figure.
+     - high
+     - Every measure gets a written estimate on both inputs, with 4.2 uW
+       for each new gate, before it is built, ranked by its bound; where
+       the estimates fall short, the register table is searched for more
+       before any layout.
+     - ``runs/lp2/estimates.rst`` (4.5 and 5.7 mW estimated) and the
+       measured table in the pwlc design plan (Second low-power respin,
+       Figures); signoff ``goals`` on ``pwlc_lp2`` (99.041 mW,
+       ``lp2_whole1``) and ``pwlc_lp2_peak`` (97.301 mW, ``lp2_peak1``)
+   * - P3
+     - The clock tree has nothing to recover. From release 1.5 to 1.6 the
+       clock buffers' power fell from 11.726 to 11.721 mW while their
+       count rose, and the whole 0.58 mW rise was the 136 new gates' own
+       power. New gates for the delay lines add their own power too.
+     - medium
+     - The clock tree is no measure; insertion and skew over all sinks stay
+       as checks, and every estimate charges its new gates.
+     - the clock tree check (``make lp2-own-checks``, ``lp2_3``: 1.900 ns
+       and 0.497 ns at the slow corner over 4,867 sinks); the breakdown by
+       group (clock buffers 11.629 mW, gates 1.044 mW on the tone)
+   * - P4
+     - On ``cal_edges`` 10.7% to 11.8% of each phase's samples reach row
+       31, where the even macro's read is unused, about 1.6 mW of the 3.61
+       mW needed, so port A is not without a measure. A skip there that
+       leaves release 1.6's standing-address flag set gives a later read of
+       the same even word a stale word.
+     - medium
+     - The row-31 even read is left out in a patch of its own, which
+       clears the flag.
+     - the planted fault ``lp2_lockstep_row31_flag`` (``make
+       lp2-lockstep-bad``) and ``lp2_bank_row31_flag_kept`` (``make
+       lp2-bank-lockstep-bad``); ``power`` on ``pwlc_lp2_peak`` (port A
+       1.64 mW under release 1.6's, ``lp2_peak1``)
+   * - P5
+     - The lockstep bench as planned fails on the first ``ID`` read,
+       because release 1.5 reads 0x7032 and the respin 0x7051 on
+       ``ring_out_data``.
+     - low
+     - The ``ID`` bytes are left out of the comparison and each side is
+       held to its own release's value.
+     - the lockstep's ``ID`` check (644 ``ID`` bytes in each simulator)
+       and its bad input with the new copy held to 0x7032, which fails
+       (``make lp2-lockstep-bad``)

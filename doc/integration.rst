@@ -1073,3 +1073,65 @@ The spare flow of release 1.4 placed 71 clusters of 21 spares and 7 ties
 on the respin, each kind within 200 um of every cell of the function
 (``make lp-own-checks``, spare check), with the worst planned reach at
 170.4 um.
+
+Second low-power respin (release 1.7)
+-------------------------------------
+
+Release 1.7 is another new set of base layers for the 140 MHz block, with
+release 1.5's function and release 1.4's abstract. It needs a full mask
+set, and its netlist, parasitics and timing views are its own; they are
+committed in ``handoff/lp2/``.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+The outline, pins, pin order and pin shapes are release 1.4's (the
+abstract compares equal), so the block drops into the same place. The
+chip's power budget takes the power streaming the calibration tone, the
+higher of the two streaming inputs, at the typical corner without glitches
+and with the macros from the kit's typical SRAM Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - power
+     - supply current at 1.2 V
+     - static IR drop, VDD / VSS
+     - run
+   * - streaming the calibration tone (42.845 us)
+     - 99.041 mW (release 1.5: 105.411 mW)
+     - 82.5 mA (87.8 mA)
+     - 0.076% (0.914 mV) / 0.046% (0.554 mV)
+     - ``lp2_whole1``
+   * - streaming ``cal_edges`` (28.561 us)
+     - 97.301 mW (103.695 mW)
+     - 81.1 mA (86.4 mA)
+     - 0.077% (0.918 mV) / 0.047% (0.559 mV)
+     - ``lp2_peak1``
+   * - whole workload run (1,479.769 us, mostly table read-back)
+     - 43.108 mW (release 1.6: 45.184 mW)
+     - 35.9 mA
+     - 0.064% (0.768 mV) / 0.042% (0.499 mV)
+     - ``lp2_wholerun1``
+
+The ``core_clk`` tree is 1.403 to 1.900 ns deep at the slow corner over all
+4,867 sinks, the 1,647 gated flops included (release 1.6: 1.355 ns at its
+deepest), so the mean clock arrival that the port budgets count from
+moves again; the hand-off constraints and Liberty views carry it. In scan
+mode all 255 clock gates are open through ``scan_mode``, as before, and
+the 13 chains keep their ports.
+
+What the firmware sees
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0x7051; a first metal fix on it reads 0x7052. Registers,
+function and timing at the ports are release 1.5's, ``STATUS.raw_active``
+included, and the latency is 12 cycles.
+
+Spares
+~~~~~~
+
+The spare flow of release 1.4 placed 68 clusters of 21 spares and 7 ties,
+each kind within 200 um of every cell of the function, with the worst
+planned reach at 181.2 um (``make lp2-own-checks``, ``lp2_3``).

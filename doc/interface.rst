@@ -502,6 +502,12 @@ code 4 starts with the low-power respin.
    * - 0x7042
      - a first metal revision of release 1.6
      - by ``ID`` alone
+   * - 0x7051
+     - 1.7, the second low-power respin
+     - by ``ID`` alone; registers and function are those of release 1.5
+   * - 0x7052
+     - a first metal revision of release 1.7
+     - by ``ID`` alone
 
 Firmware that accepts an ``ID`` should compare bits 15:4 and read bits 3:0 as
 a revision, so that a later metal revision of a known set of base layers is
@@ -682,10 +688,11 @@ Registers
    * - 0x00
      - ``ID``
      - R
-     - 0x7041 (0x7032 in release 1.5, 0x7031 before)
+     - 0x7051 (0x7041 in release 1.6, 0x7032 in release 1.5, 0x7031
+       before)
      - block identifier; bits 7:4 name the family of base layers (3 for
-       releases 1.1 to 1.5, 4 from release 1.6 on) and bits 3:0 count metal
-       revisions from 1 for the base layers themselves
+       releases 1.1 to 1.5, 4 for release 1.6, 5 from release 1.7 on) and
+       bits 3:0 count metal revisions from 1 for the base layers themselves
    * - 0x01
      - ``CTRL``
      - RW

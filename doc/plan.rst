@@ -1796,6 +1796,163 @@ table's organization. Together the first three give 3 to 8.5 mW, about 5.8
 mW at their middle, which would reach 5% (5.27 mW) only if the
 estimates hold; the fourth and fifth add 0.8 to 2.6 mW.
 
+Second low-power respin (release 1.7)
+-------------------------------------
+
+Release 1.7 is a new set of base layers for the 140 MHz block that aims at
+the power in operation. Streaming the calibration tone it may draw at most
+100.14 mW and streaming ``cal_edges`` at most 98.51 mW, each 95% of
+release 1.5's figure on that input (``op2``), and over the whole workload
+run at most 47.44 mW, release 1.6's 45.184 mW plus 5%. It keeps release
+1.5's function, registers and 12-cycle latency, release 1.4's pins, pin
+order and outline, and spares as in release 1.4. The RTL is release 1.6's
+copy with the patches in ``lp2/``: ``ID`` 0x7051 and its expected bench
+value, each in a patch of its own, then one patch for each measure. The
+bench is release 1.6's with the streaming window patch, which the
+configuration ``signoff/pwlc_lp2.toml`` needs for its power window.
+
+Measures
+~~~~~~~~
+
+We wrote the estimates of each measure before its RTL
+(``runs/lp2/estimates.rst``), from release 1.6's streaming breakdowns and
+an activity count of release 1.6 in the same windows (``make
+lp2-activity``, ``runs/lp2/activity.txt``).
+
+*Delay lines* (``lp2/03_delay_lines.patch``). The interpolators shifted
+the sample ``x`` from edge 3 to 9, ``fa`` to 7 and ``fs`` to 5, 124 flops a
+phase loading every cycle. Now ``x`` waits in seven entries and ``fs`` in
+three, and one entry of each is written a cycle, from one-hot slot
+registers at the top level that all four phases share. The entry that the
+next edge overwrites is the one written as many edges back as the shift
+had stages, so it is the one read. The index forms ``fa`` from the
+sample's bits 6 to 2, so ``fa`` is taken from the ``x`` entry written five
+edges back and its own 25 flops a phase go, and synthesis drops the
+index's ``fa`` register since nothing reads it. Under ``rst_n`` every entry
+loads (``delay_fill``, one cycle behind the core reset), so when the reset
+ends all entries hold the zeros of the reset, as the shift would. A
+datapath reset leaves the rotation running, so the entries always carry
+exactly what the shift carried. ``delay_fill`` is a register of its own
+because synthesis leaves an enable that contains a reset ungated.
+
+*Port B write skips* (``lp2/04_port_b_write_skip.patch``). An update's
+write-back of a word that it leaves equal in both halves keeps ``B_MEN``
+and ``B_WEN`` low. The old halves pass the port B read register one step
+before their write, so the bank keeps the high half of words c-1 and c and
+whether the low half of word c changes, and compares word c+1 in the read
+register itself. Whole words are compared, so a word whose two copies of a
+point differ after an interrupted update is still written. The macro, a
+port A read at the same edge and the standing-address flag then all see
+the word that the write would have left. Host writes always go through:
+the host may write a word that was never filled, and in a four-state run
+the comparison with an unknown word gave unknown write enables.
+
+*Port A at row 31* (``lp2/05_row31_even_read.patch``). At row 31 the even
+macro's word is not used, so its ``A_MEN`` stays low, and the
+standing-address flag of that macro is cleared, because its read register
+no longer holds the word at the standing address.
+
+*Updater registers*. ``phi``, ``random_state``, ``base``, ``chat`` and
+``remaining`` change on under a quarter of the cycles and have no gate,
+because each enable holds the datapath reset and synthesis leaves such an
+enable ungated. The estimate is at most 0.28 mW. It was not built: the
+three measures above met both goals, and an instantiated gate for each
+byte of these registers would add 16 gates to the updater's tree. Operand
+isolation in the updater saves nothing, since its two multipliers serve a
+four-slot schedule, and the clock tree has nothing to recover, since
+release 1.6's clock rise was its gates' own power.
+
+Hazards
+~~~~~~~
+
+A rotating entry must be read exactly when the shift would have delivered
+it, after every reset and from the first sample after alignment. The
+locked bench measures the latency (12 cycles), and the lockstep bench
+holds every output to release 1.5's on every cycle, including the words
+between valid outputs after each kind of reset. A skipped write must leave
+the same word as the write, for the macro, the bypass and the flag, and
+the row-31 skip must clear the flag, or a later read of the same even word
+would keep a stale one. The bank lockstep bench checks both rules on every
+edge against release 1.5's macro model, and the whole-block lockstep bench
+catches a planted fault of each. No multicycle path is used. The gating
+check, the scan chains, the crossings and the equivalence check are as in
+release 1.6.
+
+Figures
+~~~~~~~
+
+Power is the sign-off's ``power`` at the typical corner from a run
+without cell delays, so glitches are not counted, and the macros' share
+comes from the kit's typical SRAM Liberty, so it is an estimate. The tool
+takes a macro port's access probability as the product of its pins'
+duties, and ``B_MEN`` and ``B_REN`` share one net, so we also give port B
+with each control net counted once (``make lp2-breakdown``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - whole run
+     - streaming the tone
+     - streaming ``cal_edges``
+   * - release 1.5 (``metal2``)
+     - 75.864
+     - 105.411
+     - 103.695 mW
+   * - release 1.6 (``lp3``)
+     - 45.184
+     - 103.687
+     - 102.116 mW
+   * - release 1.7 (``lp2_3``)
+     - 43.108
+     - 99.041
+     - 97.301 mW
+   * - limit
+     - 47.44
+     - 100.14
+     - 98.51 mW
+
+Release 1.7 is 6.0% under release 1.5 on the tone and 6.2% on
+``cal_edges``. Counted with each control net once, the macros draw 37.753
+mW on the tone in release 1.7 against 40.607 mW in release 1.5, and the
+saving counted that way is 6.0% on both inputs, so it stays over 5%.
+
+Each measure's saving is read from the unit-by-group breakdowns of
+release 1.6 and 1.7 (``runs/lp2/power_breakdown_*``); the measures were
+built together, so the split goes by the units each one touches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - where
+     - expected, tone / ``cal_edges``
+     - measured, tone / ``cal_edges``
+   * - delay lines
+     - interpolators and indexers
+     - 3.8 / 3.8 mW
+     - 2.78 / 2.83 mW (interpolators 2.40 / 2.44, indexers 0.39 / 0.39)
+   * - port B write skips
+     - macro port B, less the banks' new logic and clock
+     - 0.40 / -0.02 mW
+     - 1.71 / 0.22 mW (port B 2.59 / 1.06, banks' cells -0.88 / -0.84)
+   * - port A at row 31
+     - macro port A
+     - 0 / 1.67 mW
+     - 0.03 / 1.64 mW
+   * - all, against release 1.6
+     -
+     - 4.5 / 5.7 mW
+     - 4.65 / 4.82 mW
+
+The delay lines gave less than expected: the interpolators' registers fell
+by 3.19 mW, as estimated, but their read multiplexers added 1.00 mW of
+logic against the 0.40 mW expected, and the clock tree gave back only 0.21
+mW. Port B fell by more than the writes left out, since the tool's
+product of duties falls twice when ``B_MEN`` falls; counted once per net it
+fell by 2.52 mW on the tone. The banks' clock rose by 0.53 mW with the 36
+gates of the old halves.
+
 Verification
 ------------
 
@@ -1812,3 +1969,131 @@ Sign-off is the ``signoff`` command, configured in ``signoff/pwlc.toml``.
 The project's own scripts cover what it does not measure: lane spread and
 insertion delay, ``core_clk`` insertion and skew, utilization, the
 floorplan and scan rules, scan shift and the four-state reset check.
+
+Bank lockstep bench
+~~~~~~~~~~~~~~~~~~~
+
+The bank lockstep bench (``tests/unit/pwlc_bank_lockstep_tb.sv``) compares
+every output of release 1.5's bank with a respin's on every cycle, and
+holds every port A read and port B write of the respin to that release's
+rule. On release 1.7's bank (``make lp2-bank-lockstep``) the rule leaves
+out an update's write-back of a word it leaves unchanged, which keeps the
+standing-address flag set, and never reads the even macro at row 31, which
+clears it; we tell an unchanged word from release 1.5's macro model. Row 31
+now comes only as the index drives it, with ``lo_odd`` high and both macros
+at row 15 in one column: with ``lo_odd`` high and any addresses, three
+seeds of 1,000,000 cycles still agreed, and only ``lo_odd`` low, which the
+index never drives there, uses the even word that the respin no longer
+reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - runs
+     - result
+     - time
+   * - release 1.7's (``make lp2-bank-lockstep`` and ``-bad``)
+     - 8 seeds of 1,000,000 cycles; 7 planted faults
+     - no mismatch and no edge off the rule; 15,052,257 port A reads
+       skipped (790,904 of them at row 31) and 42,608 write-backs left
+       out; the 5 faults of the function failed on an output, the 2 that
+       only cost power on the rule
+     - 4.3 s; 1.4 s
+
+Lockstep bench of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 must behave like release 1.5 on every port and every cycle,
+except the ``ID`` register. We run both RTL copies in one simulation:
+release 1.5's modules are renamed with the suffix ``_ref``, the new top
+becomes ``pwlc_respin``, and a wrapper named ``pwlc``
+(``tests/unit/pwlc_lockstep_wrapper.sv``) drives the pins from the new copy
+while the project's own bench, the new copy's ``tb/`` unchanged, drives it.
+The wrapper samples every output of both copies at the falling edge of its
+clock, half a period before the edge that takes the next value:
+``dec_data0`` to ``dec_data3``, ``dec_valid`` and ``scan_out[12:5]`` on
+``core_clk``, ``ring_out_data``, ``ring_out_valid`` and ``scan_out[4]`` on
+``ring_clk``, and ``scan_out[3:0]`` on the lane clocks. In the team's
+simulator the comparison takes four states, so an unknown on one side only
+is a mismatch; Verilator has two. Bytes 3 and 4 of an ``ID`` read addressed
+to the node are the one exception: there each side must carry its own
+release's value, 0x7032 for release 1.5 and the new copy's as given to the
+run. The first mismatch ends the run with its time, port and both values,
+and a run passes only with exit 0, the bench's PASS line and the lockstep's.
+Where the bench resets the ring domain alone, the wrapper forces the same
+reset in both copies at once.
+
+On release 1.7's copy (``make lp2-lockstep``, on the files of ``7542c79``)
+all 43 runs passed in each simulator, with 5,343,761 ``core_clk`` and
+954,094 ``ring_clk`` cycles compared in the team's simulator and 644
+``ID`` bytes held to each release's own value, in 106 s of wall time.
+``make lp2-lockstep-bad`` caught its three planted faults in both
+simulators: the ``x`` entry of edge 9 read a cycle late at ``core_clk``
+cycle 753 of ``workload``, the write of a word whose low half alone
+changes at cycle 1,038 of ``workload``, and the row-31 skip that leaves
+the flag set only on ``table`` (cycle 406,904), since the streaming cases
+never come back to the stale word. A fourth fault, the entries left
+unfilled under ``rst_n`` (the sign-off's one surviving mutant, ``delay_fill``
+stuck at 0), was caught on ``resets_together``. The new copy held to 0x7032
+failed at the first ``ID`` read. An earlier copy, which left out unchanged host
+writes too, failed the four ``table`` runs in the team's simulator: a host
+write of a word never filled compared against an unknown word and gave
+unknown write enables, so patch 04 now leaves host writes alone.
+
+Before release 1.7's copy existed we ran the rules on release 1.6's copy
+(``ID`` 0x7041), which has release 1.5's function by design, with two
+stand-in faults on its ``pwlc_interp.sv``: the output register keeps its
+last word through a datapath reset, which the bench does not see since it
+reads ``dec_data`` only with ``dec_valid`` high, and the gain's low sample
+bits are taken from the delay line one entry early, which the bench also
+catches. The table below is from that copy, four jobs at a time (``make
+lp2-lockstep LP2_LOCKSTEP_RELEASE=1.6`` and its ``-ci`` and ``-bad``
+targets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run set
+     - runs
+     - result
+     - time
+   * - whole set, team's simulator
+     - the 12 runs of ``design.json``, 4 ring domain resets and 27 more
+       seeds (43)
+     - 43 passed; 5,343,761 ``core_clk`` and 954,094 ``ring_clk`` cycles
+       compared, 322 ``ID`` reads
+     - 45.7 s of simulation
+   * - whole set, Verilator
+     - the same 43
+     - 43 passed; 5,344,023 and 954,175 cycles
+     - two builds of 17 s, 93.7 s of simulation
+   * - CI subset
+     - the 12 runs and one ring domain reset in the team's simulator,
+       ``workload`` and that reset in Verilator, the wrong ``ID``, a thin
+       summary
+     - 15 passed, both bad inputs failed
+     - 41.8 s
+   * - planted faults
+     - output held through a datapath reset; delay-line entry one early
+     - caught in both simulators; the held output on ``workload`` in the
+       team's simulator (an unknown at the first reset) and on ``table`` in
+       Verilator, the delay line at ``core_clk`` cycle 1,038 of ``workload``
+     - 71.0 s with the wrong ``ID`` and the thin summary
+   * - wrong ``ID`` (new copy held to 0x7032)
+     - ``workload`` seed 1
+     - mismatch at byte 4 of the first ``ID`` read, 729 ns, in both
+     - under 1 s of simulation
+
+The whole set covers the calibration tone and ``cal_edges`` on four clock
+phases each, host table writes during traffic, calibration on and off, raw
+operation, and 292 ``rst_n`` pulses, 240 datapath resets and 2,072 lane
+resets with words passing, and 60 resets of the ring domain alone. Each
+simulator's runs together must show every one of these, or the set fails.
+The second copy costs little time. Run alone, the tone takes 1.2 to 1.3 s
+in lockstep against 1.1 to 1.5 s for the bench on one copy in the team's
+simulator, and 3.5 s against 2.3 s in Verilator, whose build takes 17 s
+against 13 s. The team's simulator is the faster, so it runs every set;
+Verilator runs beside it because sign-off uses it. ``make
+lp2-lockstep-bad`` needs at least three planted faults for release 1.7 and
+fails with fewer.

@@ -1,6 +1,85 @@
 pwlc release notes
 ==================
 
+Release 1.7
+-----------
+
+.. list-table::
+   :header-rows: 0
+
+   * - version
+     - 1.7, a second low-power respin of the 140 MHz block, ``ID`` 0x7051
+   * - commit
+     - ``64adb1e``
+   * - layout
+     - ``lp2_3`` (``make lp2-layout``), GDS SHA-256 starting ``ba056a0fc31a``, netlist ``38269373232a``
+   * - RTL
+     - release 1.6's with ``lp2/01`` to ``05``: ``ID``, its expected bench
+       value, the delay lines, port B write skips and the row-31 even read
+   * - bench
+     - release 1.6's with the streaming window patch; the only change is
+       the expected ``ID``
+   * - sign-off runs
+     - ``lp2_whole1`` (``--record``), ``lp2_peak1`` and ``lp2_wholerun1``
+       (``--only bench,placement,power,ir,goals``), ``release29``
+       (``--release``), and ``release30`` to ``release35`` (releases 1.1 to
+       1.6 on the release commit)
+   * - sign-off command
+     - signoff 1.6d
+
+Verdict
+~~~~~~~
+
+``signoff run signoff/pwlc_lp2.toml --record`` (``lp2_whole1``) ended
+**SIGNOFF PASS** with 31 checks, and on the release commit ``release29``
+(``--release``) ended **SIGNOFF PASS** with 32 checks. Streaming the calibration tone the
+block draws 99.041 mW against the goal of at most 100.14 mW, 6.0% under
+release 1.5. The same layout streaming ``cal_edges`` (``lp2_peak1``)
+draws 97.301 mW against at most 98.51 mW, and over the whole workload run
+(``lp2_wholerun1``) 43.108 mW against at most 47.44 mW; both partial runs
+passed 5 of 5 checks. On ``64adb1e`` releases 1.1 to 1.6 signed off again:
+``release30`` (``pwlc_lp``) 32, ``release31`` (``pwlc``) 31, ``release32`` (``pwlc_raw``) 32, ``release33`` (``pwlc_160``) 32, ``release34`` (``pwlc_spare``) 32 and ``release35`` (``pwlc_metal``) 32 checks, every one **SIGNOFF PASS**. ``release31`` to ``release35`` ran on ``746db38``, which adds only records under ``runs/`` that sign-off does not read, and all seven ran with this release's document changes not yet committed. The 35 own checks of ``lp2_3`` passed (``make
+lp2-own-checks``), the lockstep bench passed 43 of 43 runs in each
+simulator against release 1.5's RTL, and the bank lockstep bench passed 8
+seeds against release 1.5's bank. The one mutant that survived the
+locked bench in ``lp2_whole1`` and ``release29`` (``delay_fill`` stuck at 0,
+which leaves the entries unfilled under ``rst_n``) is caught by the
+lockstep bench on ``resets_together`` (planted fault
+``lp2_lockstep_no_fill``).
+
+No fresh clone has run ``make signoff`` with release 1.7 in it. The last
+such rebuild, ``fresh8``, covered releases 1.1 to 1.6.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 saved 40% over the whole workload run but only 1.6% in
+operation (release 1.6.1). The streaming breakdown put the interpolators'
+registers, port B's writes and, on ``cal_edges``, port A's even reads at
+row 31 first, and the estimates (``runs/lp2/estimates.rst``) came to 4.5
+mW on the tone and 5.7 mW on ``cal_edges`` against 3.55 and 3.61 mW
+needed. The measured savings against release 1.6 are 4.65 and 4.82 mW:
+
+- delay lines, 2.78 and 2.83 mW (3.8 mW expected; the read multiplexers
+  cost 1.0 mW of logic);
+- port B write skips, 1.71 and 0.22 mW net of the banks' new logic and
+  clock (0.40 and -0.02 mW expected; port B is an estimate of the product
+  of duties, and counted once per net it fell by 2.52 mW on the tone);
+- the row-31 even read, 0.03 and 1.64 mW (0 and 1.67 mW expected).
+
+The updater's ungated registers were left as they are. The pwlc design
+plan (Second low-power respin) gives the measures and their hazards, and
+``runs/lp2.rst`` the layouts.
+
+Checks of its own
+~~~~~~~~~~~~~~~~~
+
+Two own checks changed with this release. The cell counts now count named
+registers of the top module, the delay line slots, as top-level glue; no
+count of release 1.6 changes. The Liberty check's known difference for
+rst_n's recovery into the lane domains is taken up to 70 ps, since
+``lp2_3`` shows 62 ps at the slow corner on all four lanes.
+
 Release 1.6.1
 -------------
 

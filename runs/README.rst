@@ -624,6 +624,54 @@ file.
      - 0
      - as released
      - as released
+   * - ``lp2_try1_tone``, ``lp2_try1_peak``: layout ``lp2_2`` of release
+       1.7, ``--only bench,placement,power,ir,goals``
+     - ``710dca7``
+     - PARTIAL, 5 of 5 each; 99.469 and 97.716 mW
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - 33,791 (synthesis)
+     - not reported
+   * - ``lp2_whole1``: ``pwlc_lp2 --record`` on layout ``lp2_3``
+     - ``7542c79``
+     - SIGNOFF PASS, 31 passed; 99.041 mW streaming the tone
+     - +0.624
+     - 0.000
+     - +0.060
+     - none
+     - 0
+     - 33,732 (synthesis)
+     - 739,272
+   * - ``lp2_peak1``, ``lp2_wholerun1``: ``pwlc_lp2_peak`` and
+       ``pwlc_lp2_whole`` on ``lp2_3``, ``--only
+       bench,placement,power,ir,goals``
+     - ``7542c79``
+     - PARTIAL, 5 of 5 each; 97.301 and 43.108 mW
+     - as ``lp2_whole1``
+     - as ``lp2_whole1``
+     - as ``lp2_whole1``
+     - none
+     - as ``lp2_whole1``
+     - as ``lp2_whole1``
+     - as ``lp2_whole1``
+   * - release runs of 1.7: ``release29`` (``pwlc_lp2``) and ``release30``
+       to ``release35`` (``pwlc_lp``, ``pwlc``, ``pwlc_raw``,
+       ``pwlc_160``, ``pwlc_spare``, ``pwlc_metal``), ``--release``
+     - ``64adb1e``
+     - all SIGNOFF PASS: ``release29`` 32, ``release30`` 32, ``release31``
+       31, ``release32`` 32, ``release33`` 32, ``release34`` 32 and
+       ``release35`` 32 checks; ``release31`` to ``release35`` on
+       ``746db38``, which adds records only
+     - as each release's record run
+     - 0.000
+     - as each release's record run
+     - none
+     - 0
+     - as released
+     - as released
 
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
@@ -697,3 +745,14 @@ output of ``op1`` and ``op2``, and ``release27_signoff.txt`` and
 releases 1.1 to 1.6.
 ``signoff.csv`` holds ``op1``'s figures for
 ``pwlc_lp_tone`` and ``pwlc_lp_peak``.
+``lp2.rst`` is the record of the second low-power respin (release 1.7),
+with ``lp2_try1_tone_signoff.txt``, ``lp2_try1_peak_signoff.txt``,
+``lp2_whole1_signoff.txt``, ``lp2_peak1_signoff.txt`` and
+``lp2_wholerun1_signoff.txt`` its sign-off output and
+``release29_signoff.txt`` to ``release35_signoff.txt`` those of the
+release runs on its commit. ``lp2/`` holds the activity count and the
+estimates written before its RTL, the three power breakdowns, the lane
+timing sheet, clock tree figures, cell counts, gating check and gating
+slack, and ``lp2_place.png`` and ``lp2_final.png`` are its pictures
+(``make lp2-pictures``). ``signoff.csv`` holds ``lp2_whole1``'s figures
+for ``pwlc_lp2``.

@@ -138,7 +138,11 @@ The locked bench passed 20 of 20 items in ``lp2_whole1``, with latency 12.
 ``make lp2-lockstep`` ran release 1.7's RTL beside release 1.5's in 43 runs
 in each simulator (5,343,761 ``core_clk`` cycles compared in the four-state
 one, 644 ``ID`` bytes), all passing; ``make lp2-lockstep-bad`` caught the
-three planted faults and the wrong ``ID``. ``make lp2-bank-lockstep``
+four planted faults and the wrong ``ID``. The sign-off's mutants left one
+survivor, ``delay_fill`` stuck at 0 (``lp2_whole1``, ``release29``): the
+locked bench reads ``dec_data`` only with ``dec_valid`` high, so it cannot
+see the unfilled entries after ``rst_n``. The lockstep catches it on
+``resets_together`` as the planted fault ``lp2_lockstep_no_fill``. ``make lp2-bank-lockstep``
 passed 8 seeds of 1,000,000 cycles against release 1.5's bank, and its
 seven planted faults failed.
 
