@@ -748,7 +748,8 @@ releases 1.1 to 1.6.
 ``lp2.rst`` is the record of the second low-power respin (release 1.7),
 with ``lp2_try1_tone_signoff.txt``, ``lp2_try1_peak_signoff.txt``,
 ``lp2_whole1_signoff.txt``, ``lp2_peak1_signoff.txt`` and
-``lp2_wholerun1_signoff.txt`` its sign-off output and
+``lp2_wholerun1_signoff.txt`` its sign-off output,
+``lp2_density1_signoff.txt`` that of the density deck on its GDS, and
 ``release29_signoff.txt`` to ``release35_signoff.txt`` those of the
 release runs on its commit. ``lp2/`` holds the activity count and the
 estimates written before its RTL, the three power breakdowns, the lane

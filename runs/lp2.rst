@@ -146,8 +146,17 @@ see the unfilled entries after ``rst_n``. The lockstep catches it on
 passed 8 seeds of 1,000,000 cycles against release 1.5's bank, and its
 seven planted faults failed.
 
+The kit's density deck on ``lp2_3``'s GDS (``make lp2-density-deck``,
+``lp2_density1``) failed on ``TM2.c`` alone, the whole-chip TopMetal2 rule,
+as on every earlier layout; the block's sign-off leaves that deck to the
+chip.
+
 Not done
 --------
 
-The updater's ungated registers (at most 0.28 mW) were not gated. Power
-has no glitches and uses the SRAM Liberty at the typical corner alone.
+The updater's ungated registers (at most 0.28 mW) were not gated. The
+measures were judged on the routed layout's sign-off power, not at
+placement or global route, since a layout takes five minutes and power
+needs the routed database. No fresh clone has run ``make signoff`` with
+release 1.7 in it. Power has no glitches and uses the SRAM Liberty at the
+typical corner alone.

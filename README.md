@@ -91,7 +91,7 @@ The sign-off's list of open items is empty. These are left unchecked or only
 partly checked, and the integration notes (What sign-off did not check) give
 them in full.
 
-- Global density is judged in the chip's sign-off, and on the block's GDS only `TM2.c` fails (`whole5`, `density1`, `raw_density1`, `spare_density1`, `metal_density1`, `lp_density1`).
+- Global density is judged in the chip's sign-off, and on the block's GDS only `TM2.c` fails (`whole5`, `density1`, `raw_density1`, `spare_density1`, `metal_density1`, `lp_density1`, `lp2_density1`).
 - The SRAMs are black boxes to DRC and LVS.
 - The `rtl` check rests on random cycles for part of its compare points (548 of 18,424 in `whole6`, 551 of 18,460 in `release15`).
 - Scan capture and fault coverage are not simulated, and no test patterns exist.
