@@ -149,7 +149,7 @@ design and bench checks on `pwlc_lp_tone`, and for release 1.7 its bench,
 its flow through global placement with equivalence and early sign-off,
 its configurations' check and a short whole-block lockstep against
 release 1.5, each with its bad input. On `746db38` it took 16 m 32 s for
-34 of 34 steps, beside a sign-off run, from a clean clone with an empty home folder.
+34 of 34 steps beside a sign-off run, and on `b7ae1ee` 18 m 0 s alone, from a clean clone with an empty home folder.
 
 `make operating-power` runs the six sign-offs in operation (releases 1.5,
 1.6 and 1.3, each streaming the calibration tone and `cal_edges`) into
