@@ -24,6 +24,7 @@ module pwlc_bank_lockstep_tb;
   logic        clamp_row;
   logic        hold;
   logic        upd_req;
+  logic        release_upd_req;
   logic        upd_even_en;
   logic        upd_odd_en;
   logic [3:0]  upd_even_addr;
@@ -69,7 +70,7 @@ module pwlc_bank_lockstep_tb;
     .diff_o1        (diff_o1[0]),
     .diff_g1        (diff_g1[0]),
     .hold           (hold),
-    .upd_req        (upd_req),
+    .upd_req        (release_upd_req),
     .upd_even_en    (upd_even_en),
     .upd_odd_en     (upd_odd_en),
     .upd_even_addr  (upd_even_addr),
@@ -131,6 +132,11 @@ module pwlc_bank_lockstep_tb;
   // always written.
   string bank_release;
   bit    release_17 = 1'b0;
+
+  // Release 1.7 takes no update request while it runs a fill, from the edge
+  // after the fill starts to the edge that ends it, so release 1.5's bank
+  // sees none there either.
+  assign release_upd_req = upd_req && !(release_17 && u_release.run && u_release.fill_run);
 
   // macro pins
   // Release 1.5's port B writes every word of a request, so its pins tell
