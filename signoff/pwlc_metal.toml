@@ -36,7 +36,7 @@ reason = "scan flops are swapped after the floorplan and the chains stitched by 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane*.write_gray", "u_align.state", "u_align.align_retry", "u_align.fail_lanes", "u_align.overflow", "u_align.underflow", "u_reset.holding", "u_updater.settled", "u_ring.ack_toggle", "u_ring.request_toggle", "u_ring.ctrl_cal_en", "u_ring.ctrl_tbl_en", "u_ring.dp_req", "u_ring.ctrl_raw", "u_interp0.y_raw"]
-reason = "two-flop synchronizers: the Gray write pointers into the core, the arm level into the lanes, status levels into the ring, the table request and acknowledge toggles, the enables, raw and the datapath reset request into the core, and the output word's raw flag into the ring"
+reason = "two-flop synchronizers: the Gray write pointers into the core, the arm level into the lanes, status levels into the ring (align_retry and the four fail_lanes bits change together at a retry and cross bit by bit, so firmware takes them from two reads that agree, interface specification, Alignment), the table request and acknowledge toggles, the enables, raw and the datapath reset request into the core, and the output word's raw flag into the ring"
 
 [[crossing]]
 scheme = "qualified"
@@ -56,7 +56,7 @@ reason = "table read result, held by the core until the ring has taken it on the
 [[crossing]]
 scheme = "static"
 from = ["u_ring.freq", "u_ring.ampl", "u_ring.settle", "u_ring.mu_shift", "u_ring.kp_shift"]
-reason = "FREQ, AMPL, SETTLE, mu_shift and kp_shift must be written only while cal_en is 0 (interface specification, Registers), and the updater reads them only while cal_en is 1"
+reason = "FREQ, AMPL, SETTLE, mu_shift and kp_shift change only while cal_en is 0, and the write that clears cal_en keeps both shifts (interface specification, Registers). cal_en reaches the updater through a two-flop synchronizer, so AMPL, SETTLE and the shifts change only while the updater holds its loops and requests cleared and reloads its settle count from SETTLE in every cycle, and each comes in a frame of its own, steady for a frame or more before cal_en is next set. FREQ enters the tone phase sum in every fourth core cycle whatever cal_en is, so a write during traffic can be taken bit by bit at the core edge at which it lands and shifts the tone phase once; the phase loop, which starts from zero when cal_en is set, takes up that shift as it does the tone's own phase (interface specification, Tone model)"
 
 [[crossing]]
 scheme = "static"
