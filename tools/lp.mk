@@ -62,10 +62,11 @@ $(LP_SYN_DIR)/pwlc.sdc: $(LP_SDC) $(LP_SYN_DIR)/pwlc.v
 # The flow takes real paths, so LP_PNR_BUILD is LP_DIR under the real path
 # of build/ (PNR_BUILD, tools/pnr.mk).
 LP_THREADS ?= 4
+LP_PNR_CONFIG ?= flow/config_lp.mk
 LP_PNR_BUILD = $(PNR_BUILD)/$(notdir $(LP_DIR))
 LP_PNR_WORK = $(LP_PNR_BUILD)/pnr
 LP_PNR_VARS = PNR_WORK=$(LP_PNR_WORK) PNR_NETLIST=$(LP_PNR_BUILD)/syn/pwlc.v PNR_SDC=$(LP_PNR_BUILD)/syn/pwlc.sdc \
-  PNR_CONFIG=flow/config_lp.mk PNR_CONFIG_FILES="flow/config.mk flow/config_lp.mk $(wildcard flow/lp/place_*.tcl) flow/lp/floorplan.tcl" \
+  PNR_CONFIG=$(LP_PNR_CONFIG) PNR_CONFIG_FILES="flow/config.mk flow/config_lp.mk $(filter-out flow/config_lp.mk,$(LP_PNR_CONFIG)) $(wildcard flow/lp/place_*.tcl) flow/lp/floorplan.tcl" \
   PNR_CTS_EXTRA="$(wildcard flow/lp/cts_*.tcl)" PNR_ROUTE_EXTRA="$(wildcard flow/lp/route_*.tcl)" \
   PNR_POST_ROUTE=tools/lp_post_route.tcl PNR_THREADS=$(LP_THREADS)
 

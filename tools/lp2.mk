@@ -10,7 +10,7 @@ LP2_PATCHES := $(sort $(wildcard lp2/*.patch)) operating/stream_window.patch
 
 # The lp rules read these on the command line, and every make below them
 # gets them too.
-LP2_VARS = LP_DIR=$(LP2_DIR) LP_BASE_DESIGN=$(LP_DESIGN) LP_PATCHES="$(LP2_PATCHES)" \
+LP2_VARS = LP_DIR=$(LP2_DIR) LP_BASE_DESIGN=$(LP_DESIGN) LP_PATCHES="$(LP2_PATCHES)" LP_PNR_CONFIG=flow/config_lp2.mk \
   LP_COMMITTED=handoff/lp2 LP_RESULTS=runs/lp2 LP_SIGNOFF_CONFIG=$(LP2_SIGNOFF_CONFIG) \
   LP_PLACE_PICTURE=runs/lp2_place.png LP_FINAL_PICTURE=runs/lp2_final.png
 
