@@ -13,7 +13,7 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: help clean model-test bench-signoff early-signoff ci
 help:
-	@echo "targets: ci signoff layout handoff own-checks density-deck eco-design eco-synth eco-layout eco-handoff eco-own-checks eqcheck-eco eco-density-deck spare-density-deck metal-density-deck g160-design g160-synth g160-layout g160-handoff g160-own-checks eqcheck-g160 g160-ci-flow spare-layout spare-handoff spare-own-checks check-spares metal-design metal-synth metal-layout metal-handoff metal-own-checks lp-design lp-synth lp-layout lp-handoff lp-own-checks lp-pictures lp-density-deck eqcheck-lp lp-ci-flow lp-bank-lockstep lp2-design lp2-synth lp2-layout lp2-handoff lp2-own-checks lp2-pictures eqcheck-lp2 lp2-ci-flow lp2-bank-lockstep lp2-lockstep lp2-lockstep-bad lp2-signoff lp2-signoff-peak lp2-signoff-whole lp2-configs power-breakdown operating-power op-designs op-configs op-record model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
+	@echo "targets: ci signoff layout handoff own-checks density-deck eco-design eco-synth eco-layout eco-handoff eco-own-checks eqcheck-eco eco-density-deck spare-density-deck metal-density-deck g160-design g160-synth g160-layout g160-handoff g160-own-checks eqcheck-g160 g160-ci-flow spare-layout spare-handoff spare-own-checks check-spares metal-design metal-synth metal-layout metal-handoff metal-own-checks lp-design lp-synth lp-layout lp-handoff lp-own-checks lp-pictures lp-density-deck eqcheck-lp lp-ci-flow lp-bank-lockstep lp2-design lp2-synth lp2-layout lp2-handoff lp2-own-checks lp2-pictures eqcheck-lp2 lp2-ci-flow lp2-bank-lockstep lp2-lockstep lp2-lockstep-bad lp2-mend-tests lp2-mend-tests-bad lp2-signoff lp2-signoff-peak lp2-signoff-whole lp2-configs power-breakdown operating-power op-designs op-configs op-record model-test bench-signoff synth place cts route final ci-flow check-reset-structure early-signoff check-floorplan cell-counts pin-map picture picture-final clean"
 
 SIGNOFF_CONFIG := signoff/pwlc.toml
 SIGNOFF_RAW_CONFIG := signoff/pwlc_raw.toml
@@ -258,7 +258,8 @@ CI_STEPS := model-test bench-signoff bench-signoff-raw ci-flow check-reset-struc
   early-signoff bench-signoff-160 g160-ci-flow eqcheck-g160 g160-early-signoff bench-signoff-spare bench-signoff-metal \
   bench-signoff-lp lp-bank-lockstep lp-ci-flow eqcheck-lp lp-early-signoff bench-signoff-lp2 lp2-bank-lockstep \
   lp2-ci-flow eqcheck-lp2 lp2-early-signoff signoff-lock op-configs-check op-configs-check-bad bench-signoff-op \
-  lp2-configs-check lp2-configs-check-bad lp2-lockstep-ci lp-bank-lockstep-bad lp2-bank-lockstep-bad
+  lp2-configs-check lp2-configs-check-bad lp2-lockstep-ci lp-bank-lockstep-bad lp2-bank-lockstep-bad \
+  lp2-mend-tests-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
