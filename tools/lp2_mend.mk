@@ -5,9 +5,9 @@ LP2_MEND_PERIOD := 7.1428
 LP2_MEND_TIMEOUT_S ?= 60
 LP2_MEND_TESTS := fill_updates tbl_cmd_reserved
 
-# runs as design.json lists them
-LP2_MEND_RUN_fill_updates := +test=fill_updates +seed=13
-LP2_MEND_RUN_tbl_cmd_reserved := +test=tbl_cmd_reserved +seed=14
+# runs as design.json lists them, each test after one of the design's own
+LP2_MEND_RUN_fill_updates := +test=table,fill_updates +seed=2
+LP2_MEND_RUN_tbl_cmd_reserved := +test=ring,tbl_cmd_reserved +seed=10
 
 # the mend each test stands for, and its message without it
 LP2_MEND_WITHOUT_fill_updates := 06
