@@ -48,19 +48,19 @@ pwlc_lp2,bench_latency_cycles,12
 pwlc_lp2,bench_samples_per_cycle,4
 pwlc_lp2,bench_stream_from_ns,5841.48
 pwlc_lp2,bench_stream_to_ns,48686.3
-pwlc_lp2,cell_area_um2,739272
+pwlc_lp2,cell_area_um2,743313
 pwlc_lp2,core_area_um2,2.79713e+06
 pwlc_lp2,die_area_um2,2.86953e+06
 pwlc_lp2,excepted_endpoints,2901
 pwlc_lp2,exceptions,14
-pwlc_lp2,hold_slack_ns,0.059791
+pwlc_lp2,hold_slack_ns,0.052456
 pwlc_lp2,max_delays_ns,7.1428
 pwlc_lp2,period_ns,7.1428
-pwlc_lp2,power_mw,99.0411
-pwlc_lp2,setup_slack_ns,0.623774
-pwlc_lp2,synth_cells,33732
+pwlc_lp2,power_mw,99.0199
+pwlc_lp2,setup_slack_ns,0.426096
+pwlc_lp2,synth_cells,33776
 pwlc_lp2,timed_endpoints,29456
-pwlc_lp2,wire_length_um,2.59913e+06
+pwlc_lp2,wire_length_um,2.84691e+06
 pwlc_lp_peak,bench_latency_cycles,12
 pwlc_lp_peak,bench_samples_per_cycle,4
 pwlc_lp_peak,bench_stream_from_ns,5848.81
