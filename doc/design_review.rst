@@ -1015,3 +1015,65 @@ plan before any RTL was written.
      - the lockstep's ``ID`` check (644 ``ID`` bytes in each simulator)
        and its bad input with the new copy held to 0x7032, which fails
        (``make lp2-lockstep-bad``)
+
+Faults in release 1.7 (release 1.7.1)
+-------------------------------------
+
+Release 1.7's RTL, which keeps the bank's request slot and the ring node's
+command decode of every earlier release, breaks two rules of the interface
+specification, and two reasons of the sign-off's crossing waivers did not
+hold for the design. Release 1.7.1 mends them in a new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A fill started with ``cal_en`` clear and ``cal_en`` set in the next
+       frame: each bank keeps the first update request of the fill's
+       window in its one waiting slot and drops the next ones, each a
+       one-cycle pulse, so after the fill the tables hold one update of
+       about 13 per phase.
+     - medium
+     - A bank takes no update request from the edge after it starts a fill
+       to the edge that ends it (``lp2/06``), and the specification lists
+       this drop beside the others (Updater).
+     - ``fill_updates`` (``make lp2-mend-tests``; it fails without
+       ``lp2/06``, ``make lp2-mend-tests-bad``); the bank lockstep's
+       planted fault ``lp2_bank_fill_takes_update``
+   * - F2
+     - ``TBL_CMD`` = 0x000C starts a fill, 0x0009 a point write and 0x000B
+       a word read, and with bit 8 each steps ``TBL_ADDR``, where the
+       specification starts nothing.
+     - medium
+     - The node starts an access only with bits 15:9 and 7:3 zero
+       (``lp2/07``).
+     - ``tbl_cmd_reserved`` (16 values; it fails on 13 of them without
+       ``lp2/07``)
+   * - F3
+     - The static crossing of ``FREQ``, ``AMPL``, ``SETTLE`` and the shifts
+       was waived because the updater reads them only while ``cal_en`` is
+       1. It adds ``FREQ`` into the tone phase whatever ``cal_en`` is,
+       reloads its settle count from ``SETTLE`` while ``cal_en`` is 0, and
+       takes ``mu_shift`` at once while ``cal_en`` passes a synchronizer, so
+       a ``CTRL`` write that clears ``cal_en`` with a new ``mu_shift`` gives
+       the last request steps at the new shift.
+     - low
+     - The specification has the write that clears ``cal_en`` keep both
+       shifts and the tone phase sum ``FREQ`` as it stands (Registers, Tone
+       model), and the waiver's reason states what then holds, in every
+       release's configuration.
+     - ``crossings`` (reason only); no test holds firmware to the rule
+   * - F4
+     - The synchronizer waiver called ``align_retry`` and ``fail_lanes``
+       status levels. They change together at a retry and cross bit by
+       bit, so a read at a retry can mix two records.
+     - low
+     - Firmware takes them from two reads that agree (Sync pattern and
+       alignment), and the waiver's reason says so.
+     - ``crossings`` (reason only)

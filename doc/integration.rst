@@ -252,7 +252,9 @@ All six clocks are asynchronous to each other, and every crossing is made
 and bounded inside the block, so the chip has no timing path between them
 through the block. Note that ``core_clk`` must come from the same source as
 the converter's clocks (the sampling clock divided by four). Each lane FIFO
-absorbs any phase and a slow drift, but not a frequency difference.
+absorbs any phase at alignment and, after it, a drift of the lane against
+``core_clk`` of less than 2 core periods earlier or 3 later (interface
+specification, Sync pattern and alignment), but not a frequency difference.
 
 In test all six pins are driven from one 25 MHz source (see Scan).
 
@@ -439,7 +441,9 @@ status byte with bit 0 served, bit 1 refused or bit 2 bad address.
 
 To load the tables and start calibration:
 
-#. Release ``rst_n`` and read ``ID`` (0x00), which must return 0x7031.
+#. Release ``rst_n`` and read ``ID`` (0x00). Compare its bits 15:4 with
+   the table in the interface specification (Telling releases apart) and
+   read bits 3:0 as the metal revision.
 #. With ``cal_en`` still 0, write ``CTRL`` (0x01) with ``mu_shift`` (bits
    7:4) and ``kp_shift`` (bits 11:8), and write ``FREQ_LO`` (0x08),
    ``FREQ_HI`` (0x09), ``AMPL`` (0x0A) and ``SETTLE`` (0x0B). The core
@@ -461,7 +465,9 @@ To load the tables and start calibration:
    and ``settled`` (bit 8) that the tables have started to learn.
    ``align_retry``, ``overflow``, ``underflow`` and ``fail_lanes`` report
    faults, and ``LATENCY`` (0x04) reads 12.
-#. Clear ``cal_en`` to stop, after which the tables can be read back.
+#. Clear ``cal_en`` to stop, after which the tables can be read back. The
+   write that clears ``cal_en`` carries the same ``mu_shift`` and
+   ``kp_shift``, and a later frame changes them.
 
 Only one table access runs at a time (``STATUS.tbl_busy``, bit 9). The node
 refuses a new one while ``tbl_busy`` is set, while the datapath reset is
@@ -1074,13 +1080,15 @@ on the respin, each kind within 200 um of every cell of the function
 (``make lp-own-checks``, spare check), with the worst planned reach at
 170.4 um.
 
-Second low-power respin (release 1.7)
--------------------------------------
+Second low-power respin (releases 1.7 and 1.7.1)
+------------------------------------------------
 
 Release 1.7 is another new set of base layers for the 140 MHz block, with
-release 1.5's function and release 1.4's abstract. It needs a full mask
-set, and its netlist, parasitics and timing views are its own; they are
-committed in ``handoff/lp2/``.
+release 1.5's function and release 1.4's abstract. Release 1.7.1 is a new
+set again, laid out from release 1.7's RTL with two faults mended, and
+replaces it: the chip takes release 1.7.1's views, which are committed in
+``handoff/lp2/``. Release 1.7's own views are those of its commit
+``64adb1e``. Both need a full mask set.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~
@@ -1095,43 +1103,52 @@ and with the macros from the kit's typical SRAM Liberty.
    :header-rows: 1
 
    * - window
-     - power
+     - power, release 1.7.1
      - supply current at 1.2 V
      - static IR drop, VDD / VSS
      - run
    * - streaming the calibration tone (42.845 us)
-     - 99.041 mW (release 1.5: 105.411 mW)
-     - 82.5 mA (87.8 mA)
-     - 0.076% (0.914 mV) / 0.046% (0.554 mV)
-     - ``lp2_whole1``
+     - 99.020 mW (release 1.7: 99.041 mW, release 1.5: 105.411 mW)
+     - 82.5 mA
+     - 0.059% (0.706 mV) / 0.044% (0.530 mV)
+     - ``lp2_whole2``
    * - streaming ``cal_edges`` (28.561 us)
-     - 97.301 mW (103.695 mW)
-     - 81.1 mA (86.4 mA)
-     - 0.077% (0.918 mV) / 0.047% (0.559 mV)
-     - ``lp2_peak1``
+     - 97.404 mW (97.301 mW, 103.695 mW)
+     - 81.2 mA
+     - 0.058% (0.700 mV) / 0.043% (0.520 mV)
+     - ``lp2_peak2``
    * - whole workload run (1,479.769 us, mostly table read-back)
-     - 43.108 mW (release 1.6: 45.184 mW)
-     - 35.9 mA
-     - 0.064% (0.768 mV) / 0.042% (0.499 mV)
-     - ``lp2_wholerun1``
+     - 42.901 mW (43.108 mW, release 1.6: 45.184 mW)
+     - 35.8 mA
+     - 0.047% (0.558 mV) / 0.039% (0.469 mV)
+     - ``lp2_wholerun2``
 
-The ``core_clk`` tree is 1.403 to 1.900 ns deep at the slow corner over all
-4,867 sinks, the 1,647 gated flops included (release 1.6: 1.355 ns at its
-deepest), so the mean clock arrival that the port budgets count from
-moves again; the hand-off constraints and Liberty views carry it. In scan
-mode all 255 clock gates are open through ``scan_mode``, as before, and
-the 13 chains keep their ports.
+The ``core_clk`` tree of release 1.7.1 is 1.281 to 1.847 ns deep at the
+slow corner over all 4,867 sinks, the 1,647 gated flops included (release
+1.7: 1.403 to 1.900 ns), so the mean clock arrival that the port budgets
+count from moves again; the hand-off constraints and Liberty views carry
+it. The hand-off constraints count from one register 12 to 19 ps before
+that mean, so the chip times the ports up to 25 ps apart from the block's
+sign-off, which picks its register at each corner alone. In scan mode all
+255 clock gates are open through ``scan_mode``, as before, and the 13
+chains keep their ports.
 
 What the firmware sees
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``ID`` reads 0x7051; a first metal fix on it reads 0x7052. Registers,
-function and timing at the ports are release 1.5's, ``STATUS.raw_active``
-included, and the latency is 12 cycles.
+``ID`` reads 0x7051 in both releases; a first metal fix on either reads
+0x7052. Registers, function and timing at the ports are release 1.5's,
+``STATUS.raw_active`` included, and the latency is 12 cycles. Release 1.7.1
+adds two rules of the interface specification: ``TBL_CMD`` starts nothing
+unless its bits 15:9 and 7:3 are zero (Registers), and a bank drops an
+update request that falls due while it runs a fill (Updater). Firmware that
+writes ``TBL_CMD`` only with those bits zero and sets ``cal_en`` only while
+no fill runs sees both releases alike.
 
 Spares
 ~~~~~~
 
-The spare flow of release 1.4 placed 68 clusters of 21 spares and 7 ties,
-each kind within 200 um of every cell of the function, with the worst
-planned reach at 181.2 um (``make lp2-own-checks``, ``lp2_3``).
+The spare flow of release 1.4 placed 68 clusters of 21 spares and 7 ties in
+release 1.7.1, each kind within 200 um of every cell of the function, with
+the worst planned reach at 173.2 um (``make lp2-own-checks``, ``lp2_6``;
+release 1.7: 68 clusters, 181.2 um).

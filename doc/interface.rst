@@ -221,12 +221,25 @@ cycle late and two words of skew look like three, and alignment then
 retries until the synchronizers resolve otherwise. Further apart, the
 leading lane reaches level 4 first, alignment flushes and re-arms, sets ``STATUS.align_retry`` and
 records in ``STATUS.fail_lanes`` which lanes had their marker at that
-moment. A lane that never sends its marker shows as a zero there.
+moment. A lane that never sends its marker shows as a zero there. Each
+retry rewrites ``fail_lanes``. Both fields cross into ``ring_clk`` bit by
+bit, so a read in the ring cycle of a retry can mix two records, and
+firmware takes them from two reads that agree.
 
 In RUN, a read with a level of 0 sets ``STATUS.underflow``, and a level of 8
 or more sets ``STATUS.overflow``. The level is 4 bits wide and wraps, so a
 lane that has run dry reads as overflowing too. Both are sticky until a reset. The data
 path goes on running; the host realigns by a datapath reset.
+
+Alignment leaves every word 3 to 6 core periods in its FIFO between its
+write and its read, and an entry is written again 8 periods after its
+previous write. After alignment a lane's phase may therefore drift by less
+than 2 core periods earlier or 3 later before a word is lost. A lane that
+drifts earlier loses 8 words at once when that time reaches 8 periods, with
+its level at 7, and sets ``STATUS.overflow`` only once the level reaches 8,
+one period of drift later, or never if the drift stops before. A lane that
+drifts later sets ``STATUS.underflow`` once the time falls to 2 periods,
+before any word is read ahead of its write.
 
 The first word read is the marker. With all lanes read in one cycle, output
 cycle ``n`` carries the samples ``x[4n+p]`` of phases ``p = 0..3``, where
@@ -319,9 +332,9 @@ edge 1. The corrected words of that cycle appear at the outputs after edge
 latency is 12 core cycles, constant, and ``dec_valid`` stays high from then
 until a reset. ``LATENCY`` counts edges from edge 1 to the edge that raises
 ``dec_valid``, both included, and reads 12. It is read over the ring without
-a handshake and holds still from then until a reset. A ring frame lasts
-longer than those 12 cycles, so a read that follows a read of ``STATUS``
-with ``aligned`` set finds it still.
+a handshake and holds still from then on, and ``rst_n`` and a datapath reset
+clear it. A ring frame lasts longer than those 12 cycles, so a read that
+follows a read of ``STATUS`` with ``aligned`` set finds it still.
 
 Raw output
 ~~~~~~~~~~
@@ -401,8 +414,8 @@ The synchronizer's first stage takes a change of the flag at the first or
 second ``ring_clk`` edge after the ``core_clk`` edge at which it changes,
 the second only when the flag changes less than a setup time before the
 first. ``STATUS`` therefore shows the change from the second or third
-``ring_clk`` edge after that core edge. A read returns bits 15:8 as they
-stand after the ring edge that samples byte 3 of its frame.
+``ring_clk`` edge after that core edge, and a read takes bit 12 after the
+ring edge that samples byte 3 of its frame (Frames).
 
 .. list-table::
    :header-rows: 1
@@ -503,8 +516,9 @@ code 4 starts with the low-power respin.
      - a first metal revision of release 1.6
      - by ``ID`` alone
    * - 0x7051
-     - 1.7, the second low-power respin
-     - by ``ID`` alone; registers and function are those of release 1.5
+     - 1.7, the second low-power respin, and 1.7.1
+     - by ``ID`` alone; registers and function are those of release 1.5,
+       and 1.7.1 differs from 1.7 only as the paragraph below says
    * - 0x7052
      - a first metal revision of release 1.7
      - by ``ID`` alone
@@ -512,6 +526,15 @@ code 4 starts with the low-power respin.
 Firmware that accepts an ``ID`` should compare bits 15:4 and read bits 3:0 as
 a revision, so that a later metal revision of a known set of base layers is
 recognised.
+
+Two rules of this specification hold from release 1.7.1 on. Earlier
+releases start a table access on any ``TBL_CMD`` value whose bits 2:0 are 1
+to 4, whatever bits 15:9 and 7:3 hold, and a bank there keeps the first
+update request that falls due while it runs a fill, completes it after the
+fill and drops every other one that falls due before that update has ended
+(Registers, Updater). Firmware that writes
+``TBL_CMD`` only with those bits zero and sets ``cal_en`` only while no
+fill runs sees every release alike.
 
 Table timing
 ~~~~~~~~~~~~
@@ -535,7 +558,9 @@ Updater
 
 The updater runs while ``CTRL.cal_en`` is set. It uses the calibration tone
 described by ``FREQ`` (phase step per converter sample, 2^32 a turn) and
-``AMPL`` (amplitude in output units).
+``AMPL`` (amplitude in output units). ``cal_en`` and ``tbl_en`` reach the
+updater through one two-flop synchronizer, from the 2nd or 3rd ``core_clk``
+edge after the ring edge at which ``CTRL`` takes the write.
 
 Output cycles are counted from the first cycle with ``dec_valid`` high
 (``n = 0``). In cycle ``n`` with ``n % 4 == 0`` the updater takes the sample
@@ -554,14 +579,21 @@ cycle whose word is raw the updater takes no sample, its state is cleared
 and every taken sample whose request has not yet been issued is dropped. A
 request is issued at edge ``m + 11`` for a sample taken at output edge
 ``m``, so it is dropped exactly when a raw word is loaded at one of the
-edges ``m + 1`` to ``m + 10`` (the same holds for ``cal_en`` cleared); a
-request issued goes to its bank, waits there behind a host access if need
-be, and completes. Sampling starts again at the first output cycle ``n``
-with ``n % 4 == 0`` whose word is corrected: that sample, of phase ``(n >>
-2) % 4``, is ``k = 0``, the random generator starts from its seed, and
-table updates wait ``SETTLE`` samples again. The rule above that sample 0
-is phase 0 of output cycle 0 holds only when no raw word comes first. No
-state of the updater and no table write depends on a raw word.
+edges ``m + 1`` to ``m + 10`` (the same holds for ``cal_en`` cleared).
+Sampling starts again at the first output cycle ``n`` with ``n % 4 == 0``
+whose word is corrected: that sample, of phase ``(n >> 2) % 4``, is
+``k = 0``, the random generator starts from its seed, and table updates wait
+``SETTLE`` samples again. The rule above that sample 0 is phase 0 of output
+cycle 0 holds only when no raw word comes first. No state of the updater and
+no table write depends on a raw word.
+
+While its bank runs a fill, the updater issues no request to that bank. A
+request falls due at its bank at edge ``m + 12`` (Table updates), and one
+that falls due at an edge after the one at which the bank starts the fill,
+up to and including the edge at which the fill ends, is dropped while the
+updater's state runs on. One that falls due at the edge at which the fill
+starts waits and completes after the fill. A request issued goes to its
+bank, waits there behind a host access if need be, and completes.
 
 Tone model
 ~~~~~~~~~~
@@ -576,6 +608,12 @@ Tone model
    sine(t)       = T[t>>24] + (((T[(t>>24)+1] - T[t>>24]) * ((t>>16) & 255)) >> 8)
    mi            = (AMPL * sine(theta)) >> 15
    mq            = (AMPL * sine(theta + 2^30)) >> 15
+
+``theta_base`` adds ``16*FREQ`` at one edge in every four cycles, with
+``FREQ`` as it stands then and whatever ``cal_en`` is, and only ``rst_n``
+and a datapath reset clear it. ``FREQ`` may be written while ``cal_en`` is 0
+and the outputs run, but the model is then bit-exact only when ``FREQ`` has
+not changed since the last reset.
 
 Loops
 ~~~~~
@@ -602,8 +640,9 @@ Table updates
 Table updates are made for sample ``k`` when ``CTRL.tbl_en`` is set and
 ``k >= SETTLE``, so that the phase loop has settled before the tables learn.
 ``STATUS.settled`` is set in a cycle whose output word is corrected, with
-``cal_en`` set, once ``k >= SETTLE``. It is 0 while ``cal_en`` is clear
-and while raw words pass, also with ``SETTLE`` at 0. It reaches ``STATUS``
+``cal_en`` set, once ``SETTLE`` samples have been taken (at once with
+``SETTLE`` 0). It is 0 while ``cal_en`` is clear and while raw words pass,
+also with ``SETTLE`` at 0. It reaches ``STATUS``
 through a two-flop synchronizer, so a read of ``STATUS`` shows it three
 ``ring_clk`` cycles late at most. With ``W = 2^F``:
 
@@ -633,9 +672,9 @@ point is ``sat8(old + delta)`` on its primary copy, written to every copy.
 
 For sample ``k`` taken at output edge ``m``, the bank of phase ``p`` accepts
 the update request at edge ``m + 12`` (see Table timing), so its writes land
-at ``m + 17``, ``m + 18`` and ``m + 19``. A host table access in progress
-delays it; the model is bit-exact only when no host table access overlaps
-calibration.
+at ``m + 17``, ``m + 18`` and ``m + 19``. A host point access in progress
+delays it and a fill drops it (Updater), so the model is bit-exact only when
+no host table access overlaps calibration.
 
 Register ring
 -------------
@@ -667,12 +706,17 @@ another node passes unchanged. A frame addressed to this node (address
 ``0x3C``) is executed and passed on with the served bit set. A read
 replaces bytes 3 and 4 with the register's value; a write passes them
 unchanged and takes effect once the whole frame, byte 5 included, has
-arrived. A table access that the
+arrived. A read returns bits 15:8 as they stand after the ring edge that
+samples byte 3 and bits 7:0 as they stand after the edge that samples
+byte 4. A table access that the
 node refuses sets the refused bit, and an unknown register sets the bad
 address bit. A frame cut short by ``valid`` falling is forwarded as far as
 it came and has no effect. Bytes after the sixth are forwarded unchanged,
 and a new frame starts only after ``valid`` has been low. While the ring
 domain is in reset, ``ring_out_valid`` is low and nothing is forwarded.
+After its reset the node takes the first byte with ``valid`` high as byte 0,
+so a frame in progress when the reset ends is taken as a frame that starts
+at its first byte after the reset.
 
 Registers
 ~~~~~~~~~
@@ -721,7 +765,7 @@ Registers
      - ``AMPL``
      - RW
      - 0
-     - tone amplitude in output units
+     - tone amplitude in output units, unsigned
    * - 0x0B
      - ``SETTLE``
      - RW
@@ -741,8 +785,9 @@ Registers
      - ``TBL_CMD``
      - W
      -
-     - starts a table access: 1 point write, 2 point read, 3 word read,
-       4 fill; bit 8 set increments ``TBL_ADDR`` when the access ends
+     - bits 2:0 start a table access (1 point write, 2 point read, 3 word
+       read, 4 fill) and bit 8 set increments ``TBL_ADDR`` when the access
+       ends
    * - 0x13
      - ``TBL_WDATA_GO``
      - W
@@ -753,17 +798,26 @@ Registers
      - ``TBL_RDATA_LO``, ``TBL_RDATA_HI``
      - R
      - 0
-     - result of the last read: a point read gives ``{g, o}`` in
-       ``TBL_RDATA_LO``; a word read gives the whole word
+     - result of the last read, the whole word for a point read as for a
+       word read: ``{g, o}`` of point ``(r, c)`` in ``TBL_RDATA_LO`` and of
+       point ``(r, c+1)``, or at column 15 of the point itself, in
+       ``TBL_RDATA_HI``
 
 Unlisted addresses read as 0 and set the bad address bit. A read of a
 write-only register returns 0 and a write to a read-only register is
-ignored; neither sets the bad address bit. A ``TBL_CMD`` value other than 1
-to 4 starts nothing and is not refused. ``STATUS`` bits 1 to 7 are
-cleared by a datapath reset or ``rst_n``; writing ``STATUS`` with bit 11 set
-clears ``refused``. ``FREQ``, ``AMPL``, ``SETTLE``, ``mu_shift`` and
-``kp_shift`` are read by the core without a handshake and must be written
-only while ``cal_en`` is 0.
+ignored; neither sets the bad address bit. Bits that no field names read as
+0, and writes to them are ignored (``CTRL`` 15:12, ``STATUS`` 15:13,
+``LATENCY`` 15:8, ``TBL_ADDR`` 15:14 and 11:9). ``TBL_CMD`` starts an
+access only when bits 15:9 and 7:3 are zero and bits 2:0 are 1 to 4. Any
+other value starts nothing, is not refused and leaves the tables and
+``TBL_ADDR`` as they were. ``STATUS`` bits 1 to 7 are cleared by a datapath
+reset or ``rst_n``; writing ``STATUS`` with bit 11 set clears ``refused``.
+``FREQ``, ``AMPL``, ``SETTLE``, ``mu_shift`` and ``kp_shift`` are read by
+the core without a handshake and must be written only while ``cal_en`` is 0.
+The write that clears ``cal_en`` carries the same ``mu_shift`` and
+``kp_shift``, and a later frame changes them. The shifts reach the updater
+at once and ``cal_en`` two or three core edges later, so other shifts in
+that write would apply to the last updates.
 
 Table accesses
 ~~~~~~~~~~~~~~
@@ -771,8 +825,9 @@ Table accesses
 ``TBL_ADDR`` increments column first, then row, then phase. A point write
 updates every copy of the point. A point read returns the primary copy, and
 a word read the 32-bit word of macro ``row % 2`` at address
-``16*(row >> 1) + col``. A fill writes ``{TBL_WDATA, TBL_WDATA}`` into every
-word of all eight macros, in 256 cycles.
+``16*(row >> 1) + col``. A fill writes ``{v, v}`` into every word of all
+eight macros, in 256 cycles, with ``v`` the value that ``TBL_WDATA`` held
+when the fill started.
 
 One access is in progress at a time, shown by ``STATUS.tbl_busy``. The node
 refuses a new access (the frame's refused bit and ``STATUS.refused``) while
@@ -783,6 +838,18 @@ sends it again. Results are in ``TBL_RDATA`` once ``tbl_busy`` has
 cleared. A point written by the host during traffic is seen by the data path
 at some cycle while ``tbl_busy`` is set: each output uses either the old or
 the new value of each corner.
+
+With ``W`` the ring edge at which the frame takes effect, the bank takes the
+request at the 5th or 6th ``core_clk`` edge after ``W``, or up to 7 edges
+later when an update is in progress. Its acknowledge toggles 5 (read), 7
+(write) or 257 (fill) core edges after that and clears ``tbl_busy`` at the
+2nd or 3rd ring edge after the toggle. At 140 and 25 MHz ``tbl_busy``
+therefore falls at ring edge ``W+5`` at the latest for a point access,
+200 ns after ``W``, and at ``W+48`` (1.92 us) for a fill, which never waits
+for an update because it is refused while ``cal_en`` is set. A read of
+``STATUS`` whose byte 3 is sampled at that edge or later shows it clear. The
+address step adds one ring edge, and in the 160 MHz grade a fill ends by
+``W+42``.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -796,7 +863,8 @@ Where requests meet
      - the read returns the written word
    * - host access and updater request for one bank
      - the host goes first unless an update is in progress; the update
-       waits and is never split
+       waits and is never split, except that an update request that falls
+       due while the bank runs a fill is dropped (Updater)
    * - host access while one is in progress
      - refused
    * - table access with ``dp_reset`` set or the datapath in reset
@@ -850,10 +918,14 @@ Resets
 domain resets synchronously: ``rst_n`` is synchronized on both edges into
 ``core_clk`` before it acts, so that every register that drives a macro
 input, and every register on the port B request path, changes only at a
-clock edge. An update in flight when ``rst_n`` falls can stop between its
-writes and leave the copies of its points unequal; the next write of such a
-point, by the host or the updater, makes them equal again. Table words are
-never written with a wrong address or data.
+clock edge. The core acts on each edge of ``rst_n`` at the 4th ``core_clk``
+edge after it, or the 5th when the synchronizer's first stage misses the
+1st, so ``dec_valid`` is low from that edge after ``rst_n`` falls and the
+core runs from that edge after ``rst_n`` rises. An update in flight when
+``rst_n`` falls can stop between its writes and leave the copies of its
+points unequal; the next write of such a point, by the host or the updater,
+makes them equal again. Table words are never written with a wrong address
+or data.
 
 The datapath reset works as follows. The ring node passes the request to
 the core only once no table access is in progress. The core then stops
@@ -861,9 +933,12 @@ taking new update requests, lets the bank finish an update in progress,
 and asserts the core and lane resets at a clock edge, with ``dec_valid``
 falling at that edge. The reset lasts at least 8 core cycles and until
 ``dp_reset`` is cleared. ``STATUS.dp_active`` is set from the request until
-the core has left the reset. The table handshake keeps its state, so no
-host access is lost or repeated. The lanes then realign on the converter's
-next sync pattern.
+the core has left the reset. It rises in ``STATUS`` at the 3rd ring edge
+after the one at which the write of ``dp_reset`` takes effect, or after the
+one at which ``tbl_busy`` falls when a table access holds the request back,
+so the read that follows the write shows it unless an access held it back.
+The table handshake keeps its state, so no host access is lost or repeated.
+The lanes then realign on the converter's next sync pattern.
 
 While a domain is in reset its port accepts nothing: lane words are
 dropped, ``dec_valid`` is low and ring frames are not forwarded. In the

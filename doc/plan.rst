@@ -1907,6 +1907,10 @@ with each control net counted once (``make lp2-breakdown``).
      - 43.108
      - 99.041
      - 97.301 mW
+   * - release 1.7.1 (``lp2_6``)
+     - 42.901
+     - 99.020
+     - 97.404 mW
    * - limit
      - 47.44
      - 100.14
@@ -1952,6 +1956,13 @@ mW. Port B fell by more than the writes left out, since the tool's
 product of duties falls twice when ``B_MEN`` falls; counted once per net it
 fell by 2.52 mW on the tone. The banks' clock rose by 0.53 mW with the 36
 gates of the old halves.
+
+Release 1.7.1 lays out release 1.7's RTL with a bank that takes no update
+request while it runs a fill and a ``TBL_CMD`` decode of all its bits,
+44 more cells in synthesis. With sink clusters of 8 its layout drew 100.42
+mW on the tone, the clock network alone 0.83 mW over ``lp2_3``'s, and with
+clusters of 12 it drew 99.020 mW, so layouts of one netlist spread over
+about 1.4 mW, as much as the margin to the limit.
 
 Verification
 ------------
@@ -2005,7 +2016,9 @@ Lockstep bench of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.7 must behave like release 1.5 on every port and every cycle,
-except the ``ID`` register. We run both RTL copies in one simulation:
+except the ``ID`` register, and release 1.7.1 too wherever no fill runs
+with ``cal_en`` set and no ``TBL_CMD`` value with a reserved bit is written,
+which the bench's runs never do. We run both RTL copies in one simulation:
 release 1.5's modules are renamed with the suffix ``_ref``, the new top
 becomes ``pwlc_respin``, and a wrapper named ``pwlc``
 (``tests/unit/pwlc_lockstep_wrapper.sv``) drives the pins from the new copy
@@ -2024,8 +2037,10 @@ and a run passes only with exit 0, the bench's PASS line and the lockstep's.
 Where the bench resets the ring domain alone, the wrapper forces the same
 reset in both copies at once.
 
-On release 1.7's copy (``make lp2-lockstep``, on the files of ``7542c79``)
-all 43 runs passed in each simulator, with 5,343,761 ``core_clk`` and
+On release 1.7.1's copy (``make lp2-lockstep`` on the files of
+``a3b7ced``) all 43 runs passed in each simulator again, with 5,343,761
+``core_clk`` cycles compared in the team's simulator. On release 1.7's copy (on the files of
+``7542c79``) all 43 runs passed in each simulator, with 5,343,761 ``core_clk`` and
 954,094 ``ring_clk`` cycles compared in the team's simulator and 644
 ``ID`` bytes held to each release's own value, in 106 s of wall time.
 ``make lp2-lockstep-bad`` caught its three planted faults in both

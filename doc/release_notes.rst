@@ -1,6 +1,78 @@
 pwlc release notes
 ==================
 
+Release 1.7.1
+-------------
+
+.. list-table::
+   :header-rows: 0
+
+   * - version
+     - 1.7.1, release 1.7 with two faults of its RTL mended, ``ID`` 0x7051
+   * - commit
+     - ``9b74851``
+   * - layout
+     - ``lp2_6`` (``make lp2-layout``, sink clusters of 12 in
+       ``flow/config_lp2.mk``), GDS SHA-256 starting ``dd02c1d75321``,
+       netlist ``7ddeb8b4f012``
+   * - RTL
+     - release 1.7's with ``lp2/06`` (a bank takes no update request while
+       it runs a fill) and ``lp2/07`` (``TBL_CMD`` starts an access only with
+       bits 15:9 and 7:3 zero)
+   * - bench
+     - release 1.7's with ``lp2/08``, which adds ``fill_updates`` after
+       ``table`` and ``tbl_cmd_reserved`` after ``ring`` in their runs
+   * - sign-off runs
+     - ``lp2_whole2`` (``--record``), ``lp2_peak2`` and ``lp2_wholerun2``
+       (``--only bench,placement,power,ir,goals``), ``lp2_frozen2``
+       (``--only frozen``) and ``release36`` (``--release``)
+   * - sign-off command
+     - signoff 1.6d
+
+Verdict
+~~~~~~~
+
+``signoff run signoff/pwlc_lp2.toml --release`` on the release commit
+(``release36``, from a clean clone) ended **SIGNOFF PASS** with 32 checks. Streaming the calibration tone the block draws 99.020 mW
+against at most 100.14 mW, streaming ``cal_edges`` 97.404 mW
+(``lp2_peak2``) against at most 98.51 mW, and over the whole workload run
+42.901 mW (``lp2_wholerun2``) against at most 47.44 mW. ``lp2_whole2``
+passed 29 checks and failed two that were mended before the release run:
+the bench had two runs over the twelve allowed, and release 1.4's layout,
+which ``frozen`` compares against, was not built in that build folder.
+The project's own checks passed 33 of 35 on ``lp2_6`` (``make
+lp2-own-checks``). The scan shift simulation fails its bound on the
+datapath reset bit's toggles, which the locked bench counts from the
+pattern entering ``scan_in`` (113 against 117 for a flop deep in the ring
+chain), and the hand-off constraints' slacks differ from sign-off's by up to
+25 ps against 5 ps allowed, since their one reference register lies 12 to
+19 ps before the mean ``core_clk`` arrival. Both stay as listed misses
+(``runs/lp2_mend.rst``). ``fill_updates`` and ``tbl_cmd_reserved`` fail
+without their mends, the lockstep bench passed 43 of 43 runs in each
+simulator against release 1.5, and the bank lockstep bench 8 seeds, with
+its 8 planted faults caught.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7, like every earlier release, broke two rules of the interface
+specification. A fill started with ``cal_en`` clear and ``cal_en`` set in
+the next frame left each bank's tables with one update of the fill's window
+and none of the dozen after it, and a ``TBL_CMD`` value with bits 2:0 of 1
+to 4 started an access whatever its other bits held. Release 1.7.1 mends
+both in the RTL and lays the block out anew, with the same abstract and
+``ID``. The layout with release 1.7's setting drew 100.42 mW streaming the
+tone, over the limit, and the one with sink clusters of 12 drew 99.020 mW
+(``runs/lp2_mend.rst``). Two crossing waivers of every release's
+configuration now give reasons that hold for the design. The interface
+specification states the two rules, the rules for stopping calibration,
+for ``FREQ`` during traffic and for reading ``align_retry`` and
+``fail_lanes``, and the timing of table accesses, resets and the lane
+FIFOs' drift.
+
+Firmware that writes ``TBL_CMD`` only with bits 15:9 and 7:3 zero and sets
+``cal_en`` only while no fill runs sees releases 1.7 and 1.7.1 alike.
+
 Release 1.7
 -----------
 

@@ -672,6 +672,101 @@ file.
      - 0
      - as released
      - as released
+   * - ``lp2_try2``: layout ``lp2_4`` of release 1.7 with ``lp2/06`` and
+       ``lp2/07``, sink clusters of 8, ``--only
+       bench,placement,power,ir,goals,slack``
+     - ``8d8d768``
+     - FAIL on ``goals`` alone: 100.42 mW streaming the tone against at
+       most 100.14
+     - +0.412
+     - 0.000
+     - +0.052
+     - none
+     - not run
+     - 33,784 (synthesis)
+     - 747,337
+   * - ``lp2a_try``, ``lp2c_try``: layouts ``lp2_5`` and ``lp2_6``, sink
+       clusters of 10 and 12, ``--only bench,power,goals,slack``
+     - ``8d8d768`` with trial settings, not committed
+     - FAIL on ``goals``: 100.22 mW (``lp2_5``); 99.020 mW (``lp2_6``,
+       whose goals lacked only the placement figures)
+     - +0.496, +0.426
+     - 0.000
+     - +0.053, +0.052
+     - none
+     - not run
+     - 33,776 (sign-off count)
+     - not reported
+   * - ``lp2_whole2``: ``pwlc_lp2 --record`` on layout ``lp2_6``
+     - ``22de4e6``
+     - SIGNOFF FAIL, 29 passed: ``design`` (14 bench runs, at most 12) and
+       ``frozen`` (no release 1.4 layout in the build folder); figures
+       recorded, 99.020 mW streaming the tone
+     - +0.426
+     - 0.000
+     - +0.052
+     - none
+     - 0
+     - 33,776 (synthesis)
+     - 743,313
+   * - ``lp2_peak2``, ``lp2_wholerun2``: ``pwlc_lp2_peak`` and
+       ``pwlc_lp2_whole`` on ``lp2_6``, ``--only
+       bench,placement,power,ir,goals``
+     - ``a7395b5``
+     - PARTIAL, 5 of 5 each; 97.404 and 42.901 mW
+     - as ``lp2_whole2``
+     - as ``lp2_whole2``
+     - as ``lp2_whole2``
+     - none
+     - as ``lp2_whole2``
+     - as ``lp2_whole2``
+     - as ``lp2_whole2``
+   * - ``lp2_frozen2``: ``pwlc_lp2 --only frozen`` on ``lp2_6`` against
+       release 1.4's layout rebuilt from ``e4789dc``
+     - ``a7395b5``
+     - PARTIAL, 4 of 4
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - as ``lp2_whole2``
+     - as ``lp2_whole2``
+   * - release run of 1.7.1: ``release36`` (``pwlc_lp2 --release``)
+     - ``9b74851``
+     - SIGNOFF PASS, 32 passed, from a clean clone
+     - +0.426
+     - 0.000
+     - +0.052
+     - none
+     - 0
+     - as ``lp2_whole2``
+     - as ``lp2_whole2``
+   * - ``lp2_density2``: the kit's density deck on ``lp2_6``'s GDS
+       (``make lp2-density-deck``)
+     - ``a7395b5``
+     - FAIL on ``TM2.c`` alone, the whole-chip TopMetal2 rule
+     - not run
+     - not run
+     - not run
+     - none
+     - ``TM2.c`` only
+     - as ``lp2_whole2``
+     - as ``lp2_whole2``
+   * - ``fresh9``: ``make signoff`` from a fresh clone of ``8d8d768`` with
+       an empty build folder, four threads a layout step
+     - ``8d8d768``
+     - releases 1.1 to 1.3 rebuilt and signed off (PASS with 30, 31 and 31
+       checks, ``lock`` N/A outside the workspace), own checks 24 and 24
+       of as many for 1.1 and 1.2, two equivalence proofs passed, every
+       GDS byte for byte as released
+     - as released
+     - 0.000
+     - as released
+     - none
+     - 0
+     - as released
+     - as released
 
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
@@ -756,4 +851,12 @@ estimates written before its RTL, the three power breakdowns, the lane
 timing sheet, clock tree figures, cell counts, gating check and gating
 slack, and ``lp2_place.png`` and ``lp2_final.png`` are its pictures
 (``make lp2-pictures``). ``signoff.csv`` holds ``lp2_whole1``'s figures
-for ``pwlc_lp2``.
+for ``pwlc_lp2``, now those of ``lp2_whole2``.
+``lp2_mend.rst`` is the record of release 1.7.1, the mended layouts
+``lp2_4`` to ``lp2_6``, with ``lp2_try2_signoff.txt``,
+``lp2a_try_signoff.txt``, ``lp2c_try_signoff.txt``,
+``lp2_whole2_signoff.txt``, ``lp2_peak2_signoff.txt``,
+``lp2_wholerun2_signoff.txt``, ``lp2_frozen2_signoff.txt`` and
+``release36_signoff.txt`` its sign-off output, and ``lp2_density2_signoff.txt`` that of the density
+deck on its GDS. The files in
+``lp2/`` and the pictures are now those of ``lp2_6``.

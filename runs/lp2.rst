@@ -95,8 +95,9 @@ Power
      - 103.687 / 102.116
      - 99.041 / 97.301
 
-The whole breakdowns are ``lp2/power_breakdown_pwlc_lp2_tone.txt``,
-``_peak.txt`` and ``_whole.txt`` (``make lp2-breakdown-commit``). Counted
+The whole breakdowns of ``lp2_3`` are at ``e4789dc`` in
+``lp2/power_breakdown_pwlc_lp2_tone.txt``, ``_peak.txt`` and ``_whole.txt``
+(``make lp2-breakdown-commit``); those files now hold ``lp2_6``'s. Counted
 with each control net once, port B takes 10.113, 10.118 and 7.603 mW on the
 tone in releases 1.5, 1.6 and 1.7. The pwlc design plan (Second low-power
 respin, Figures) splits the saving by measure against the estimates.
@@ -104,7 +105,8 @@ respin, Figures) splits the saving by measure against the estimates.
 Layout checks of ``lp2_3``
 --------------------------
 
-``make lp2-own-checks`` passed 35 of 35 (records in ``lp2/``):
+``make lp2-own-checks`` passed 35 of 35 (the records in ``lp2/`` are now
+those of ``lp2_6``, ``lp2_mend.rst``):
 
 - ``core_clk``: 4,867 sinks with all 1,647 flops behind inferred gates,
   insertion 1.403 to 1.900 ns and skew 0.497 ns at the slow corner, 0.694

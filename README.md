@@ -8,71 +8,81 @@ interpolates them bilinearly and delivers four corrected 14-bit samples, 12
 cycles later. A least-squares updater refines the grid from a calibration
 tone, and the host loads and reads the tables over a register ring. We build
 it in IHP SG13G2 from RTL to GDS with eight 256 x 32 two-port SRAMs. Release
-1.7 has 33,732 synthesized cells (`lp2_whole1`) and 40,991 placed without
-ties and fill, spares included (`make lp2-own-checks` on `lp2_3`). The block goes to the chip as
+1.7.1 has 33,776 synthesized cells (`lp2_whole2`) and 41,689 placed without
+ties and fill, spares included (`make lp2-own-checks` on `lp2_6`). The block goes to the chip as
 a hard partition with its GDS, abstract, Liberty models at three corners,
 netlists, parasitics and constraints. It comes in two speed grades with the
 same pins and outline, 140 MHz for the 560 MS/s converter (releases 1.1,
-1.2, 1.4, 1.5, 1.6 and 1.7) and 160 MHz for the 640 MS/s one (release 1.3).
+1.2, 1.4, 1.5, 1.6, 1.7 and 1.7.1) and 160 MHz for the 640 MS/s one
+(release 1.3).
 
-<img src="runs/lp2_final.png" alt="routed layout lp2_3 of release 1.7" height="420">
+<img src="runs/lp2_final.png" alt="routed layout lp2_6 of release 1.7.1" height="420">
 
-*The routed layout `lp2_3` of release 1.7, drawn by `make lp2-pictures`.*
+*The routed layout `lp2_6` of release 1.7.1, drawn by `make lp2-pictures`.*
 
-The current release is 1.7, commit `64adb1e`, a second low-power respin
-with release 1.5's function, release 1.4's pins and outline and `ID`
-0x7051. The interpolators keep their waiting samples in rotating entries
-that clock one at a time instead of a shift, port B leaves out the
-write-back of a word that an update leaves unchanged, and the even macro
-does not read at row 31. In operation, streaming the calibration tone, it
-draws 99.041 mW against release 1.5's 105.411 mW (6.0% less) and 97.301 mW
-on `cal_edges` against 103.695 mW (6.2% less). Over the whole workload run
-it draws 43.108 mW. Its sign-off ends SIGNOFF PASS (`lp2_whole1`,
-`release29` on `64adb1e`). A fresh-clone `make signoff` with release 1.7
-in it has not been run yet. The release notes give every release in full.
+The current release is 1.7.1, commit `9b74851`, the second low-power
+respin with release 1.5's function, release 1.4's pins and outline and
+`ID` 0x7051, laid out anew (`lp2_6`). The interpolators keep their waiting
+samples in rotating entries that clock one at a time instead of a shift,
+port B leaves out the write-back of a word that an update leaves
+unchanged, and the even macro does not read at row 31. A bank takes no
+update request while it runs a fill, and `TBL_CMD` starts an access only
+with its unnamed bits zero; release 1.7 (`64adb1e`, layout `lp2_3`) and
+every earlier release keep one update of a fill's window and decode
+`TBL_CMD` on bits 2:0 (interface specification, Telling releases apart).
+In operation, streaming the calibration tone, release 1.7.1 draws 99.020
+mW against release 1.5's 105.411 mW (6.1% less) and 97.404 mW on
+`cal_edges` against 103.695 mW (6.1% less). Over the whole workload run it
+draws 42.901 mW. Its release run ends SIGNOFF PASS with 32 checks (`release36` on `9b74851`), and
+`lp2_whole2` recorded its figures. The release notes give
+every release in full.
 
 ## Targets and results
 
 The limits are the specification's, as the locked limits of release 1.7
-and its sign-off configurations hold them. The results are release 1.7's
-layout `lp2_3`, from the record run `lp2_whole1`, the partial runs
-`lp2_peak1` and `lp2_wholerun1` and `make lp2-own-checks`, built from the
-design files of `7542c79`, which the release commit `64adb1e` keeps. Each
+and its sign-off configurations hold them. The results are release 1.7.1's
+layout `lp2_6`, from the record run `lp2_whole2`, the release run
+`release36`, the partial runs `lp2_peak2` and `lp2_wholerun2` and `make
+lp2-own-checks`, built from the design files of the release commit
+`9b74851`. Each
 power figure names its window: the streaming window is 42.845 us on the
 calibration tone and 28.561 us on `cal_edges`, and the whole workload run
 is 1,479.769 us, mostly table read-back. Power is at the typical corner
 without glitches, with the macros from the kit's SRAM Liberty (an
 estimate).
 
-| target | limit | release 1.7 | run |
+| target | limit | release 1.7.1 | run |
 |---|---|---|---|
-| throughput | 4 samples a cycle | 4.000 | sign-off `bench`, `lp2_whole1` |
-| latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, `lp2_whole1` |
-| clocks | `core_clk` and `fclk0` to `fclk3` at 140 MHz (7.1428 ns), `ring_clk` and scan shift at 25 MHz | timed at 7.1428 ns | sign-off `clocks`, `lp2_whole1` |
-| power streaming the calibration tone | at most 100.14 mW, 95% of release 1.5's | 99.041 mW, 82.5 mA at 1.2 V (release 1.6: 103.687 mW) | sign-off `power`, `goals`, `lp2_whole1` |
-| power streaming `cal_edges` | at most 98.51 mW | 97.301 mW, 81.1 mA (release 1.6: 102.116 mW) | sign-off `power`, `goals`, `lp2_peak1` |
-| power over the whole workload run | at most 47.44 mW | 43.108 mW | sign-off `power`, `goals`, `lp2_wholerun1` |
-| setup, hold, both modes, all corners | 0 ns | +0.624 ns, +0.060 ns | sign-off `slack`, `lp2_whole1` |
-| clock gating checks | met, both modes, both corners | worst setup 2.729 ns, hold 0.244 ns over 255 gates | sign-off `slack`, `lp2_whole1`; `make lp2-own-checks` |
-| port budgets | lanes 1.3 ns either side of the `fclk` edge at the pins, 3.2 ns to the decimation filter, 20 ns on the ring | met within the figures above | sign-off `slack`, `constrained`, `lp2_whole1` |
-| bench, mutants, coverage | all pass; 85% of 30 and 70% of 20 caught, 90% | passed | sign-off `bench`, `gatesim`, `mutants`, `coverage`, `lp2_whole1` |
-| function against release 1.5 | every output on every cycle, `ID` aside | 43 of 43 lockstep runs in each simulator, three planted faults caught | `make lp2-lockstep`, `lp2-lockstep-bad` |
-| die area, outline, pins, pin order | 2,864,000 to 2,875,000 um2, release 1.4's abstract | 2,869,531 um2, abstract equal to release 1.4's | sign-off `goals`, `frozen`, `lp2_whole1` |
-| cells | size 62,000 in the locked limits | 33,732 synthesized | `lp2_whole1` |
-| utilization | 52% of the core less the keep-out | 54.7% | `make lp2-own-checks` |
-| static IR drop | at most 3% per rail | 0.076% on VDD streaming the tone | sign-off `ir`, `lp2_whole1` |
-| `core_clk` insertion, skew over all sinks | at most 2.7 ns, 0.6 ns | 1.900 ns, 0.497 ns (slow) over 4,867 sinks with the 1,647 gated flops | `make lp2-own-checks` |
-| lane capture spread, `fclk` insertion | at most 350 ps, 1.2 ns | 16 to 27 ps, 0.637 to 0.787 ns (slow) | `make lp2-own-checks` |
-| scan | 13 chains, every flop | 13 chains, every gated flop on one, all shift | `make lp2-own-checks` |
+| throughput | 4 samples a cycle | 4.000 | sign-off `bench`, `release36` |
+| latency, FIFO read to output | at most 13 cycles | 12 | sign-off `bench`, `release36` |
+| clocks | `core_clk` and `fclk0` to `fclk3` at 140 MHz (7.1428 ns), `ring_clk` and scan shift at 25 MHz | timed at 7.1428 ns | sign-off `clocks`, `release36` |
+| power streaming the calibration tone | at most 100.14 mW, 95% of release 1.5's | 99.020 mW, 82.5 mA at 1.2 V (release 1.7: 99.041 mW) | sign-off `power`, `goals`, `lp2_whole2`, `release36` |
+| power streaming `cal_edges` | at most 98.51 mW | 97.404 mW, 81.2 mA (release 1.7: 97.301 mW) | sign-off `power`, `goals`, `lp2_peak2` |
+| power over the whole workload run | at most 47.44 mW | 42.901 mW | sign-off `power`, `goals`, `lp2_wholerun2` |
+| setup, hold, both modes, all corners | 0 ns | +0.426 ns, +0.052 ns | sign-off `slack`, `lp2_whole2`, `release36` |
+| clock gating checks | met, both modes, both corners | worst setup 3.091 ns, hold 0.247 ns over 255 gates | sign-off `slack`, `release36`; `make lp2-own-checks` |
+| port budgets | lanes 1.3 ns either side of the `fclk` edge at the pins, 3.2 ns to the decimation filter, 20 ns on the ring | met within the figures above | sign-off `slack`, `constrained`, `release36` |
+| bench, mutants, coverage | all pass; 85% of 30 and 70% of 20 caught, 90% | passed | sign-off `bench`, `gatesim`, `mutants`, `coverage`, `release36` |
+| update requests behind a fill, reserved `TBL_CMD` values | as the interface specification says | `fill_updates` and `tbl_cmd_reserved` pass, and each fails without its mend | sign-off `bench`; `make lp2-mend-tests`, `lp2-mend-tests-bad` |
+| function against release 1.5 | every output on every cycle, `ID` aside, where no fill meets `cal_en` and no reserved `TBL_CMD` value is written | 43 of 43 lockstep runs in each simulator, four planted faults caught | `make lp2-lockstep`, `lp2-lockstep-bad` |
+| die area, outline, pins, pin order | 2,864,000 to 2,875,000 um2, release 1.4's abstract | 2,869,531 um2, abstract equal to release 1.4's | sign-off `goals`, `frozen`, `release36` |
+| cells | size 62,000 in the locked limits | 33,776 synthesized | `lp2_whole2` |
+| utilization | 52% of the core less the keep-out | 54.8% | `make lp2-own-checks` |
+| static IR drop | at most 3% per rail | 0.059% on VDD streaming the tone | sign-off `ir`, `lp2_whole2` |
+| `core_clk` insertion, skew over all sinks | at most 2.7 ns, 0.6 ns | 1.847 ns, 0.566 ns (slow) over 4,867 sinks with the 1,647 gated flops | `make lp2-own-checks` |
+| lane capture spread, `fclk` insertion | at most 350 ps, 1.2 ns | 17 to 60 ps, 0.645 to 0.791 ns (slow) | `make lp2-own-checks` |
+| scan | 13 chains, every flop | 13 chains, every gated flop on one, all shift; the shift simulation fails its bound on the datapath reset bit's toggles (113 against 117) | `make lp2-own-checks` |
 | control outputs after reset | never unknown | known after reset, 4 seeds | `make lp2-own-checks` |
-| spares | 21 spares and 7 ties a cluster, every kind within 200 um | 68 clusters, worst reach 181.2 um | `make lp2-own-checks` |
-| DRC, LVS, antennas, crossings, equivalence, hand-off views | clean, built and held to their committed copies | passed | sign-off, `lp2_whole1` |
+| spares | 21 spares and 7 ties a cluster, every kind within 200 um | 68 clusters, worst planned reach 173.2 um | `make lp2-own-checks` |
+| hand-off constraints | the block's slacks within 5 ps at each corner | up to 25 ps apart (scan setup from `scan_en`), a listed miss | `make lp2-own-checks` |
+| DRC, LVS, antennas, crossings, equivalence, hand-off views | clean, built and held to their committed copies | passed | sign-off, `release36` |
 
 ## Releases
 
 | release | what it is | commit | configuration | release run (record run) | verdict |
 |---|---|---|---|---|---|
-| 1.7 | a second low-power respin, `ID` 0x7051, 99.041 mW streaming the tone | `64adb1e` | `signoff/pwlc_lp2.toml` (with `_peak` and `_whole`) | `release29` (`lp2_whole1`) | SIGNOFF PASS, 32 checks |
+| 1.7.1 | release 1.7 with two faults mended, a new layout `lp2_6`, `ID` 0x7051, 99.020 mW streaming the tone | `9b74851` | `signoff/pwlc_lp2.toml` (with `_peak` and `_whole`) | `release36` (`lp2_whole2`) | SIGNOFF PASS, 32 checks |
+| 1.7 | a second low-power respin, `ID` 0x7051, 99.041 mW streaming the tone; keeps one update of a fill's window and decodes `TBL_CMD` on bits 2:0 | `64adb1e` | `signoff/pwlc_lp2.toml` (with `_peak` and `_whole`) | `release29` (`lp2_whole1`) | SIGNOFF PASS, 32 checks |
 | 1.6.1 | release 1.6's layout byte for byte, with the power in operation of releases 1.3, 1.5 and 1.6 and the corrected figures | `1484fe9` | the six `signoff/pwlc_*_tone.toml` and `*_peak.toml` | `release27`, `release28` (`op2`) | SIGNOFF PASS, 32 checks each |
 | 1.6 | a low-power respin of the 140 MHz block, `ID` 0x7041, 45.184 mW over the whole run | `544acab` | `signoff/pwlc_lp.toml` | `release21` (`lp_whole3`) | SIGNOFF PASS, 32 checks |
 | 1.5 | release 1.4 with `STATUS.raw_active` and `ID` 0x7032 in metal alone | `039369f` | `signoff/pwlc_metal.toml` | `release15` (`metal_whole2`) | SIGNOFF PASS, 32 checks |
@@ -82,8 +92,10 @@ estimate).
 | 1.1 | release 1.0's layout, the density deck left to the chip | `2509261` | `signoff/pwlc.toml` | `release3` (`whole6`) | SIGNOFF PASS, 31 checks |
 | 1.0 | the first release layout `route3` | `db1c950` | `signoff/pwlc.toml` | `release2` (`whole5`) | SIGNOFF FAIL on `TM2.c` alone, not signed off |
 
-Releases 1.1 to 1.6 still sign off on 1.7's commit (`release30` to
-`release35`, SIGNOFF PASS with 32, 31, 32, 32, 32 and 32 checks).
+Releases 1.1 to 1.6 signed off on 1.7's commit (`release30` to
+`release35`, SIGNOFF PASS with 32, 31, 32, 32, 32 and 32 checks). Their
+configurations have since changed only in the reasons of two crossing
+waivers; a fresh clone of `8d8d768`, which has them, rebuilt and signed off releases 1.1 to 1.3 with them, SIGNOFF PASS with 30, 31 and 31 checks (`lock` N/A outside the workspace, run `fresh9`, `runs/fresh9_signoff.txt`). No release run of 1.1 to 1.6 was made with the new reasons.
 
 ## Open items
 
@@ -91,7 +103,7 @@ The sign-off's list of open items is empty. These are left unchecked or only
 partly checked, and the integration notes (What sign-off did not check) give
 them in full.
 
-- Global density is judged in the chip's sign-off, and on the block's GDS only `TM2.c` fails (`whole5`, `density1`, `raw_density1`, `spare_density1`, `metal_density1`, `lp_density1`, `lp2_density1`).
+- Global density is judged in the chip's sign-off, and on the block's GDS only `TM2.c` fails (`whole5`, `density1`, `raw_density1`, `spare_density1`, `metal_density1`, `lp_density1`, `lp2_density1`, `lp2_density2`).
 - The SRAMs are black boxes to DRC and LVS.
 - The `rtl` check rests on random cycles for part of its compare points (548 of 18,424 in `whole6`, 551 of 18,460 in `release15`).
 - Scan capture and fault coverage are not simulated, and no test patterns exist.
@@ -105,13 +117,15 @@ them in full.
 - The free `mux2_1` and `nor2_1` spares of release 1.5 reach 205.0 and 204.7 um, over release 1.4's 200 um, since the ring node's cluster gave both of each (`metal2`).
 - The ring domain's reset alone is forced only in a direct simulation outside sign-off (11 seeds), since sign-off refuses a bench that reaches into the design.
 - No drawn mutant landed in release 1.5's new synchronizer, so the bench's bad-input runs stand for it.
-- Release 1.7 meets its goals in operation with 1.10 mW to spare on the tone and 1.21 mW on `cal_edges` (`lp2_whole1`, `lp2_peak1`). The updater's ungated registers (at most 0.28 mW) were not gated, and the delay lines gave 2.78 mW of the 3.8 mW estimated.
-- No fresh-clone `make signoff` has rebuilt release 1.7 yet; the last one (`fresh8`) covered releases 1.1 to 1.6.
+- Release 1.7.1 meets its goals in operation with 1.12 mW to spare on the tone and 1.11 mW on `cal_edges` (`lp2_whole2`, `lp2_peak2`). Layouts of the same netlist drew 99.02 to 100.42 mW with sink clusters of 8, 10 and 12, so that margin is about the spread between layouts (`runs/lp2_mend.rst`). The updater's ungated registers (at most 0.28 mW) were not gated, and the delay lines gave 2.78 mW of the 3.8 mW estimated (release 1.7).
+- Two own checks fail on `lp2_6` and stay as listed misses. The scan shift simulation, whose bench is locked, counts the datapath reset bit's toggles from the pattern entering `scan_in`, and `ctrl_dp_reset` lies deep enough in the ring chain to see 113 toggles of the alternating pattern against the 117 asked; every chain shifts and the lane reset synchronizers see no reset. The hand-off constraints count the port budgets from one `core_clk` register 12 to 19 ps before the mean arrival, since the tree's arrivals fall in two groups with no register near the mean at every corner, so the slacks under them differ from sign-off's by up to 25 ps (scan setup from `scan_en`, 13.5 ns of slack) against the 5 ps allowed.
+- The `core_clk` skew over all sinks of release 1.7.1 has 34 ps of margin at the slow corner (0.566 ns, `lp2_6`).
+- No fresh-clone `make signoff` has rebuilt release 1.7 or 1.7.1; `fresh9` rebuilt releases 1.1 to 1.3 from `8d8d768`, and `fresh8` releases 1.1 to 1.6 from `aa81cf5`.
 - The Liberty check takes rst_n's recovery into the lane domains up to 70 ps shorter in the model than flat (62 ps in `lp2_3`, 47 ps before), a known slew difference of flat timing.
 - Power figures leave out glitches, take the SRAM Liberty at the typical corner alone, and count port B's accesses at the product of two duties on one net (release 1.7 streaming the tone 3.4 mW, 7.6 mW counted once per net; counted that way the saving against release 1.5 is still 6.0%).
 - `cal_edges`, chosen as the peak input, draws less than the calibration tone on every layout, so the budget takes the tone's figure; no other input was run streaming.
 - Releases 1.1, 1.2 and 1.4 were not measured in operation; release 1.5's streaming figure stands for them as an estimate.
-- Release 1.6 needed 71 spare clusters and release 1.7 68 against release 1.4's 69, and four of release 1.6's macros lead by under 0.1 ns under placement estimates (a report at 140 MHz).
+- Release 1.6 needed 71 spare clusters and releases 1.7 and 1.7.1 68 against release 1.4's 69, and four of release 1.6's macros lead by under 0.1 ns under placement estimates (a report at 140 MHz).
 
 ## Building and testing
 
@@ -147,9 +161,10 @@ early sign-off, the bank lockstep bench of releases 1.6 and 1.7, `signoff
 lock`, the operating-point configurations' check and the window patch's
 design and bench checks on `pwlc_lp_tone`, and for release 1.7 its bench,
 its flow through global placement with equivalence and early sign-off,
-its configurations' check and a short whole-block lockstep against
-release 1.5, each with its bad input. On `746db38` it took 16 m 32 s for
-34 of 34 steps beside a sign-off run, and on `b7ae1ee` 18 m 0 s alone, from a clean clone with an empty home folder.
+its configurations' check, a short whole-block lockstep against
+release 1.5 and its two mend tests on copies without their mends, each
+with its bad input. On `b7ae1ee` it took 18 m 0 s for 34 of 34 steps,
+and @@CI@@, from a clean clone with an empty home folder.
 
 `make operating-power` runs the six sign-offs in operation (releases 1.5,
 1.6 and 1.3, each streaming the calibration tone and `cal_edges`) into
@@ -158,10 +173,13 @@ breakdowns and tables into `runs/`. It is not part of `make signoff`, and
 needs the layouts that `make signoff` builds. On the files of `035c2fe` it
 took 82 m 32 s (`op2`).
 
-`make signoff` builds and signs off releases 1.1 to 1.7, each with its own
-checks, release 1.7 with its two partial runs on `cal_edges` and over the
-whole run. It has not yet been run from a fresh clone with release 1.7 in
-it. The last fresh clone of `aa81cf5` with an empty build folder took
+`make signoff` builds and signs off releases 1.1 to 1.6 and 1.7.1, each
+with its own checks, release 1.7.1 with its two partial runs on
+`cal_edges` and over the whole run. Release 1.7's layout `lp2_3` is
+built only from its own commit `64adb1e` (it rebuilt byte for byte from
+`e4789dc`). It has not yet been run whole from a fresh clone with
+release 1.7.1 in it, and on `lp2_6` it ends with exit 1 on the two own
+checks above. The last whole fresh clone of `aa81cf5` with an empty build folder took
 264 m 36 s on 15 cores, with each layout step on four threads (run
 `fresh8`, beside the streaming and release runs of 1.6.1), and ended with
 exit 0: all six sign-offs SIGNOFF PASS (30, 31, 31, 31, 31 and 31 checks,
