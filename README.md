@@ -164,7 +164,8 @@ its flow through global placement with equivalence and early sign-off,
 its configurations' check, a short whole-block lockstep against
 release 1.5 and its two mend tests on copies without their mends, each
 with its bad input. On `b7ae1ee` it took 18 m 0 s for 34 of 34 steps,
-and @@CI@@, from a clean clone with an empty home folder.
+and on `fc571f7` 16 m 19 s for 35 of 35 steps beside a fresh-clone
+`make signoff`, each from a clean clone with an empty home folder.
 
 `make operating-power` runs the six sign-offs in operation (releases 1.5,
 1.6 and 1.3, each streaming the calibration tone and `cal_edges`) into
