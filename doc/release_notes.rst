@@ -33,7 +33,11 @@ Verdict
 ~~~~~~~
 
 ``signoff run signoff/pwlc_lp2.toml --release`` on the release commit
-(``release36``, from a clean clone) ended **SIGNOFF PASS** with 32 checks. Streaming the calibration tone the block draws 99.020 mW
+(``release36``, from a clean clone) ended **SIGNOFF PASS** with 32 checks. With
+the new waiver reasons a fresh clone of ``8d8d768`` rebuilt and signed off
+releases 1.1 to 1.6 (``fresh9``), every one **SIGNOFF PASS** and every GDS
+byte for byte as released; no release run of them was made with the new
+reasons. Streaming the calibration tone the block draws 99.020 mW
 against at most 100.14 mW, streaming ``cal_edges`` 97.404 mW
 (``lp2_peak2``) against at most 98.51 mW, and over the whole workload run
 42.901 mW (``lp2_wholerun2``) against at most 47.44 mW. ``lp2_whole2``

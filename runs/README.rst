@@ -754,12 +754,14 @@ file.
      - as ``lp2_whole2``
      - as ``lp2_whole2``
    * - ``fresh9``: ``make signoff`` from a fresh clone of ``8d8d768`` with
-       an empty build folder, four threads a layout step
+       an empty build folder, four threads a layout step, stopped by hand
+       after release 1.6 (273 minutes)
      - ``8d8d768``
-     - releases 1.1 to 1.3 rebuilt and signed off (PASS with 30, 31 and 31
-       checks, ``lock`` N/A outside the workspace), own checks 24 and 24
-       of as many for 1.1 and 1.2, two equivalence proofs passed, every
-       GDS byte for byte as released
+     - releases 1.1 to 1.6 rebuilt and signed off with the new waiver
+       reasons (PASS with 30, 31, 31, 31, 31 and 31 checks, ``lock`` N/A
+       outside the workspace), own checks 24, 24, 26, 28, 32 and 35 of as
+       many, three equivalence proofs passed, every GDS byte for byte as
+       released
      - as released
      - 0.000
      - as released

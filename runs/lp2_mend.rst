@@ -189,5 +189,5 @@ No ECO on ``lp2_3`` was tried. The layout setting was taken for its
 measured power, not from a trend: the three mended layouts span 1.4 mW,
 about the margin to the limit. The two failing own checks above are not
 mended. The updater's ungated registers (at most 0.28 mW) were not gated.
-No fresh clone has rebuilt release 1.7.1; ``fresh9`` rebuilt releases 1.1
-to 1.3 with the new waiver reasons.
+No fresh clone has rebuilt release 1.7.1; ``fresh9`` rebuilt and signed off
+releases 1.1 to 1.6 with the new waiver reasons, every one SIGNOFF PASS.
