@@ -828,6 +828,11 @@ def main():
             for label, name, pin in probes:
                 include.write(f"wire probe_{label} = dut.{name} .{pin};\n")
                 include.write(f"localparam string PROBE_{label.upper()} = \"{display(name)}.{pin}\";\n")
+                place = [(chain, index) for chain, (members, _, _) in enumerate(chains)
+                         for index, member in enumerate(members) if member.name == name]
+                chain, index = place[0] if place else (-1, -1)
+                include.write(f"localparam int PROBE_{label.upper()}_CHAIN = {chain};\n")
+                include.write(f"localparam int PROBE_{label.upper()}_POSITION = {index};\n")
 
     print(f"scan rules: {report.held} hold, {report.broken} broken")
     if unknown_probes:

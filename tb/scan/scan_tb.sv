@@ -69,7 +69,9 @@ module scan_tb;
   // The CTRL dp_reset bit (ring chain) and the core's datapath reset state
   // shift along with the patterns. The alternating pattern must toggle the
   // bit at least every other cycle and the random one every eighth, and the
-  // lane reset synchronizers must never see a reset in scan mode.
+  // lane reset synchronizers must never see a reset in scan mode. Toggles
+  // count against the pattern that passes the bit's flop, which enters the
+  // chain as many cycles earlier as the flop lies from scan_in.
   int dp_reset_toggles [PATTERNS];
   int resetting_toggles;
   int lane_resets [4];
@@ -107,6 +109,8 @@ module scan_tb;
       scan_mode = 1'b1;
     if (SCAN_CHAINS != $bits(scan_in))
       $fatal(1, "SCAN %0d chains in the netlist's description, %0d scan inputs", SCAN_CHAINS, $bits(scan_in));
+    if (PROBE_DP_RESET_CHAIN != RING_CHAIN)
+      $fatal(1, "SCAN FAIL: %s is on chain %0d, not on the ring chain %0d", PROBE_DP_RESET, PROBE_DP_RESET_CHAIN, RING_CHAIN);
     if (!SCAN_TRACED)
       $display("SCAN note: the rules check could not trace every chain, lengths are as far as it came");
 
@@ -127,7 +131,8 @@ module scan_tb;
     // period away from the shifting edge.
     for (int cycle = 0; cycle <= cycles; cycle++) begin
       @(negedge clock);
-      window = cycle / pattern_length[RING_CHAIN] < PATTERNS ? cycle / pattern_length[RING_CHAIN] : PATTERNS - 1;
+      window = cycle < PROBE_DP_RESET_POSITION ? 0 : (cycle - PROBE_DP_RESET_POSITION) / pattern_length[RING_CHAIN];
+      window = window < PATTERNS ? window : PATTERNS - 1;
       for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
         automatic int index = cycle - SCAN_LENGTH[chain];
         if (index >= 0 && index < PATTERNS * pattern_length[chain]
