@@ -137,13 +137,15 @@ scan-sim:
 	$(call scan_files,$(SCAN_DIR)/sim,$(NETLIST))
 	@$(call scan_run,$(SCAN_DIR)/sim,$(SCAN_DIR)/sim/scan_sim.log,)
 
-# The shift must fail on the cut chain, with scan_mode low, and on a copy
-# of the netlist whose lane reset synchronizers are not held in scan mode
-# (review item R7).
+# The shift must fail on the cut chain, with scan_mode low, on a copy of
+# the netlist whose lane reset synchronizers are not held in scan mode
+# (review item R7), and on chain descriptions that put the datapath reset
+# bit on a core chain or past the end of the shift.
 scan-sim-bad:
 	test -s $(NETLIST)
 	rm -rf $(SCAN_DIR)/sim_bad
-	mkdir -p $(SCAN_DIR)/sim_bad/cut $(SCAN_DIR)/sim_bad/scan_mode_low $(SCAN_DIR)/sim_bad/unblocked
+	mkdir -p $(SCAN_DIR)/sim_bad/cut $(SCAN_DIR)/sim_bad/scan_mode_low $(SCAN_DIR)/sim_bad/unblocked \
+	  $(SCAN_DIR)/sim_bad/off_ring $(SCAN_DIR)/sim_bad/past_end
 	$(PYTHON) tests/cases/cut_scan_link.py $(NETLIST) $(SCAN_DIR)/sim_bad/cut/pwlc.v
 	$(call scan_check,$(SCAN_DIR)/sim_bad/cut,$(SCAN_DIR)/sim_bad/cut/pwlc.v); test $$? -eq 1
 	$(call scan_files,$(SCAN_DIR)/sim_bad/cut,$(SCAN_DIR)/sim_bad/cut/pwlc.v)
@@ -159,7 +161,21 @@ scan-sim-bad:
 	@! { $(call scan_run,$(SCAN_DIR)/sim_bad/unblocked,$(SCAN_DIR)/sim_bad/unblocked/scan_sim.log,); }
 	grep -q "^SCAN chain [0-3] length [0-9]* FAIL" $(SCAN_DIR)/sim_bad/unblocked/scan_sim.log
 	grep -q "^SCAN FAIL: the datapath reset reached the lane reset synchronizers" $(SCAN_DIR)/sim_bad/unblocked/scan_sim.log
-	@echo "the scan shift failed on the cut chain, with scan_mode low and with the lane resets unblocked, as it must"
+	$(call scan_check,$(SCAN_DIR)/sim_bad/off_ring,$(NETLIST)); test $$? -le 1
+	cp $(SCAN_DIR)/sim_bad/off_ring/chains.svh $(SCAN_DIR)/sim_bad/past_end/chains.svh
+	sed -i 's/^localparam int PROBE_DP_RESET_CHAIN = .*/localparam int PROBE_DP_RESET_CHAIN = 5;/' $(SCAN_DIR)/sim_bad/off_ring/chains.svh
+	grep -qx "localparam int PROBE_DP_RESET_CHAIN = 5;" $(SCAN_DIR)/sim_bad/off_ring/chains.svh
+	$(call scan_files,$(SCAN_DIR)/sim_bad/off_ring,$(NETLIST))
+	@! { $(call scan_run,$(SCAN_DIR)/sim_bad/off_ring,$(SCAN_DIR)/sim_bad/off_ring/scan_sim.log,); }
+	grep -q "SCAN FAIL: u_ring.ctrl_dp_reset[^ ]*.Q is on chain 5, not on the ring chain 4" $(SCAN_DIR)/sim_bad/off_ring/scan_sim.log
+	sed -i 's/^localparam int PROBE_DP_RESET_POSITION = .*/localparam int PROBE_DP_RESET_POSITION = 1000000;/' \
+	  $(SCAN_DIR)/sim_bad/past_end/chains.svh
+	grep -qx "localparam int PROBE_DP_RESET_POSITION = 1000000;" $(SCAN_DIR)/sim_bad/past_end/chains.svh
+	$(call scan_files,$(SCAN_DIR)/sim_bad/past_end,$(NETLIST))
+	@! { $(call scan_run,$(SCAN_DIR)/sim_bad/past_end,$(SCAN_DIR)/sim_bad/past_end/scan_sim.log,); }
+	grep -q "^SCAN FAIL: the datapath reset bit toggled too rarely" $(SCAN_DIR)/sim_bad/past_end/scan_sim.log
+	@echo "the scan shift failed on the cut chain, with scan_mode low, with the lane resets unblocked, and with the"\
+	  "datapath reset bit placed off the ring chain and past the end of the shift, as it must"
 
 clean-scan:
 	rm -rf $(SCAN_DIR)
