@@ -48,13 +48,17 @@ def main():
                         f" SESSION a corner or '{JOINT}'")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--joint", action="store_true", help=f"also compare the sessions '{JOINT}' with every corner")
+    joint = parser.add_mutually_exclusive_group()
+    joint.add_argument("--joint", action="store_true", help=f"also compare the sessions '{JOINT}' with every corner")
+    joint.add_argument("--joint-self", action="store_true", help=f"also compare the hand-off session '{JOINT}' with"
+                       " the hand-off's own sessions of one corner")
     parser.add_argument("--single-tolerance", type=float, required=True, help="ns, one corner a session")
     parser.add_argument("--joint-tolerance", type=float, default=0.0005, help="ns, every corner in one session")
     options = parser.parse_args()
 
     faults = []
     rows = []
+    self_rows = []
     sessions = [(corner, [corner], options.single_tolerance) for corner in options.corners]
     if options.joint:
         sessions.append((JOINT, options.corners, options.joint_tolerance))
@@ -81,6 +85,25 @@ def main():
                             where = "in one session for all corners" if session == JOINT else "alone"
                             faults.append(f"{mode} {corner} {where}: {name} slack {after:.4f} ns with the hand-off"
                                           f" constraints, {before:.4f} ns with the source, {difference:+.4f} ns off")
+        if options.joint_self:
+            for mode in options.modes:
+                joint_figures, joint_warnings = read_log(f"{options.logs}/{mode}_{JOINT}_handoff.log", options.corners)
+                for _, line in joint_warnings:
+                    faults.append(f"{mode} {JOINT}: the hand-off read warns: {line}")
+                for corner in options.corners:
+                    alone, _ = read_log(f"{options.logs}/{mode}_{corner}_handoff.log", [corner])
+                    for name in FIGURES:
+                        before, after = alone[corner][name], joint_figures[corner][name]
+                        if (before is None) != (after is None):
+                            faults.append(f"{mode} {corner}: {name} is {before} with the hand-off constraints alone,"
+                                          f" {after} in one session for all corners")
+                            continue
+                        difference = 0.0 if before is None else after - before
+                        self_rows.append((mode, corner, name, before, after, difference))
+                        if abs(difference) > options.joint_tolerance:
+                            faults.append(f"{mode} {corner} in one session for all corners: {name} slack {after:.4f} ns"
+                                          f" with the hand-off constraints, {before:.4f} ns with them alone,"
+                                          f" {difference:+.4f} ns off")
     except Unreadable as error:
         print(f"ERROR {error}")
         sys.exit(2)
@@ -90,6 +113,12 @@ def main():
     for mode, session, corner, name, before, after, difference in rows:
         shown = [f"{value:.4f}" if value is not None else "none" for value in (before, after)]
         print(f"{mode:<6}{session:<9}{corner:<7}{name:<20}{shown[0]:>11}{shown[1]:>13}{difference:>+12.4f}")
+    if self_rows:
+        print()
+        print(f"{'mode':<6}{'corner':<7}{'worst slack':<20}{'alone ns':>11}{'all in one ns':>15}{'difference':>12}")
+        for mode, corner, name, before, after, difference in self_rows:
+            shown = [f"{value:.4f}" if value is not None else "none" for value in (before, after)]
+            print(f"{mode:<6}{corner:<7}{name:<20}{shown[0]:>11}{shown[1]:>15}{difference:>+12.4f}")
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
@@ -98,7 +127,9 @@ def main():
     worst = max(abs(row[6]) for row in rows if row[1] != JOINT)
     print(f"hand-off constraints: no warning, slacks within {options.single_tolerance} ns of the source's corner by"
           f" corner (at most {worst:.4f} ns off)" +
-          (f", and within {options.joint_tolerance} ns with every corner in one session" if options.joint else ""))
+          (f", and within {options.joint_tolerance} ns with every corner in one session" if options.joint else "") +
+          (f", and within {options.joint_tolerance} ns of themselves with every corner in one session"
+           if options.joint_self else ""))
 
 
 if __name__ == "__main__":
