@@ -29,6 +29,11 @@ HANDOFF_COMMITTED := pwlc.lef $(HANDOFF_MODES:%=pwlc_%.sdc)
 # source constraints of each mode: $(HANDOFF_SDC_STEM)_func.sdc and _scan.sdc
 # (another grade's constraints, tools/g160_checks.mk)
 HANDOFF_SDC_STEM ?= constraints/pwlc
+# mean: each port budget counts from the register nearest the mean clock
+# arrival at every corner; corrected: from the register whose distance from
+# the mean varies least across the corners, with that distance in the delays
+# (scripts/handoff_sdc.tcl)
+HANDOFF_REFERENCE ?= mean
 
 .PHONY: handoff handoff-views handoff-lef handoff-netlist handoff-sdc handoff-copies handoff-manifest handoff-commit \
   check-lef check-lef-bad check-handoff-sdc check-handoff-sdc-bad clean-handoff
@@ -96,7 +101,7 @@ $(HANDOFF_PARASITICS) &: $(HANDOFF_LAYOUT)/pwlc.def scripts/handoff_parasitics.t
 
 $(HANDOFF_DIR)/pwlc_%.sdc: $(HANDOFF_SDC_STEM)_%.sdc $(HANDOFF_PARASITICS) $(HANDOFF_LAYOUT)/pwlc.def scripts/handoff_sdc.tcl
 	HANDOFF_DEF=$(HANDOFF_LAYOUT)/pwlc.def HANDOFF_SPEF_DIR=$(HANDOFF_WORK)/parasitics HANDOFF_MODE=$* \
-	  HANDOFF_SDC_IN=$< HANDOFF_SDC_OUT=$(abspath $@).new HANDOFF_ROOT=$(CURDIR) \
+	  HANDOFF_SDC_IN=$< HANDOFF_SDC_OUT=$(abspath $@).new HANDOFF_ROOT=$(CURDIR) HANDOFF_REFERENCE=$(HANDOFF_REFERENCE) \
 	  $(OPENROAD) -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	grep "^HANDOFF" $(HANDOFF_WORK)/sdc_$*.log
@@ -151,9 +156,17 @@ check-lef-bad: $(HANDOFF_DIR)/pwlc.lef $(HANDOFF_LAYOUT)/pwlc.def
 # reference register at that corner alone, and the hand-off one register for
 # all three, so the slacks may differ by the few picoseconds between the two
 # registers' arrivals, and 5 ps is allowed. With all three corners in one
-# session both pick the same register, and the slacks must be equal.
+# session both pick the same register, and the slacks must be equal. A
+# corrected reference is another register than the source's in that session,
+# so there the hand-off constraints must instead time all three corners in
+# one session exactly as they time each alone.
 HANDOFF_SDC_CHECK := $(HANDOFF_WORK)/sdc_check
-HANDOFF_SDC_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach session,$(HANDOFF_CORNERS) all,$(mode)_$(session)))
+HANDOFF_SDC_SINGLE := $(foreach mode,$(HANDOFF_MODES),$(foreach session,$(HANDOFF_CORNERS),$(mode)_$(session)))
+HANDOFF_SDC_JOINT := $(HANDOFF_MODES:%=%_all)
+HANDOFF_SDC_LOGS := $(HANDOFF_SDC_SINGLE:%=$(HANDOFF_SDC_CHECK)/%_source.log) \
+  $(HANDOFF_SDC_SINGLE:%=$(HANDOFF_SDC_CHECK)/%_handoff.log) $(HANDOFF_SDC_JOINT:%=$(HANDOFF_SDC_CHECK)/%_handoff.log) \
+  $(if $(filter mean,$(HANDOFF_REFERENCE)),$(HANDOFF_SDC_JOINT:%=$(HANDOFF_SDC_CHECK)/%_source.log))
+HANDOFF_SDC_JOINT_CHECK := $(if $(filter mean,$(HANDOFF_REFERENCE)),--joint,--joint-self)
 HANDOFF_SDC_TOLERANCE := 0.005
 handoff_check_env = CHECK_CORNERS="$(if $(filter all,$(1)),$(HANDOFF_CORNERS),$(1))" \
   CHECK_SPEF_DIR=$(HANDOFF_WORK)/parasitics CHECK_ROOT=$(CURDIR)
@@ -162,10 +175,9 @@ handoff_session = $(word 2,$(subst _, ,$(1)))
 
 check-handoff-sdc: $(HANDOFF_SDCS) $(HANDOFF_DIR)/pwlc.v $(HANDOFF_PARASITICS)
 	mkdir -p $(HANDOFF_SDC_CHECK)
-	$(MAKE) --no-print-directory -j2 $(HANDOFF_SDC_RUNS:%=$(HANDOFF_SDC_CHECK)/%_source.log) \
-	  $(HANDOFF_SDC_RUNS:%=$(HANDOFF_SDC_CHECK)/%_handoff.log)
+	$(MAKE) --no-print-directory -j2 $(HANDOFF_SDC_LOGS)
 	$(PYTHON) scripts/handoff_sdc_compare.py --logs $(HANDOFF_SDC_CHECK) --modes $(HANDOFF_MODES) \
-	  --corners $(HANDOFF_CORNERS) --joint --single-tolerance $(HANDOFF_SDC_TOLERANCE)
+	  --corners $(HANDOFF_CORNERS) $(HANDOFF_SDC_JOINT_CHECK) --single-tolerance $(HANDOFF_SDC_TOLERANCE)
 
 $(HANDOFF_SDC_CHECK)/%_source.log: $(HANDOFF_PARASITICS) $(HANDOFF_LAYOUT)/pwlc.def \
   $(HANDOFF_MODES:%=$(HANDOFF_SDC_STEM)_%.sdc) scripts/handoff_sdc_check.tcl
@@ -188,7 +200,8 @@ HANDOFF_SDC_BAD := $(HANDOFF_WORK)/sdc_check_bad
 # The spoiled output delay moves the worst setup slack of a layout whose
 # worst path ends at an output; HANDOFF_SDC_BAD_WORST empty leaves that out.
 HANDOFF_SDC_BAD_WORST ?= yes
-check-handoff-sdc-bad: $(HANDOFF_SDC_CHECK)/func_slow_source.log $(HANDOFF_DIR)/pwlc_func.sdc $(HANDOFF_DIR)/pwlc.v
+check-handoff-sdc-bad: $(HANDOFF_SDC_CHECK)/func_slow_source.log $(HANDOFF_DIR)/pwlc_func.sdc $(HANDOFF_DIR)/pwlc.v \
+  $(if $(filter corrected,$(HANDOFF_REFERENCE)),$(filter $(HANDOFF_SDC_CHECK)/func_%,$(HANDOFF_SDC_LOGS)))
 	rm -rf $(HANDOFF_SDC_BAD)
 	mkdir -p $(HANDOFF_SDC_BAD)
 	$(PYTHON) tests/cases/bad_handoff_sdc.py $(HANDOFF_DIR)/pwlc_func.sdc $(HANDOFF_SDC_BAD)/pwlc_func.sdc
@@ -202,7 +215,23 @@ check-handoff-sdc-bad: $(HANDOFF_SDC_CHECK)/func_slow_source.log $(HANDOFF_DIR)/
 	grep -q "^FAIL func slow: the hand-off read warns: .*dec_data4\[0\]" $(HANDOFF_SDC_BAD)/compare.out
 	$(if $(HANDOFF_SDC_BAD_WORST),grep -q "^FAIL func slow alone: setup slack .* ns off" $(HANDOFF_SDC_BAD)/compare.out)
 	grep -qE "^FAIL func slow alone: setup_to_outputs slack .* -(0\.99[5-9]|1\.00[0-9])[0-9]* ns off" $(HANDOFF_SDC_BAD)/compare.out
+	$(if $(filter corrected,$(HANDOFF_REFERENCE)),$(handoff_sdc_self_bad))
 	@echo "the constraints comparison failed on the spoiled hand-off constraints, as it must"
+
+# With corrected references, the comparison must also fail on a session of
+# all three corners whose slow hold slack differs from the one alone.
+define handoff_sdc_self_bad
+mkdir -p $(HANDOFF_SDC_BAD)/self
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_CHECK)/func_$(corner)_source.log \
+	  $(HANDOFF_SDC_CHECK)/func_$(corner)_handoff.log) $(HANDOFF_SDC_CHECK)/func_all_handoff.log $(HANDOFF_SDC_BAD)/self/
+	sed -i 's/^CHECK slow hold .*/CHECK slow hold 9.9999/' $(HANDOFF_SDC_BAD)/self/func_all_handoff.log
+	grep -qx "CHECK slow hold 9.9999" $(HANDOFF_SDC_BAD)/self/func_all_handoff.log
+	status=0; $(PYTHON) scripts/handoff_sdc_compare.py --logs $(HANDOFF_SDC_BAD)/self --modes func \
+	  --corners $(HANDOFF_CORNERS) --joint-self --single-tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  > $(HANDOFF_SDC_BAD)/self/compare.out || status=$$?; cat $(HANDOFF_SDC_BAD)/self/compare.out; test $$status -eq 1
+	grep -q "^FAIL func slow in one session for all corners: hold slack 9.9999 ns with the hand-off constraints," \
+	  $(HANDOFF_SDC_BAD)/self/compare.out
+endef
 
 clean-handoff:
 	rm -rf $(HANDOFF_WORK) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) MANIFEST.txt)

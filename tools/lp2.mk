@@ -9,9 +9,11 @@ LP2_SIGNOFF_CONFIG := signoff/pwlc_lp2.toml
 LP2_PATCHES := $(sort $(wildcard lp2/*.patch)) operating/stream_window.patch
 
 # The lp rules read these on the command line, and every make below them
-# gets them too.
+# gets them too. The layout's core_clk tree scales apart from corner to
+# corner, so its hand-off constraints take corrected references
+# (tools/handoff.mk).
 LP2_VARS = LP_DIR=$(LP2_DIR) LP_BASE_DESIGN=$(LP_DESIGN) LP_PATCHES="$(LP2_PATCHES)" LP_PNR_CONFIG=flow/config_lp2.mk \
-  LP_COMMITTED=handoff/lp2 LP_RESULTS=runs/lp2 LP_SIGNOFF_CONFIG=$(LP2_SIGNOFF_CONFIG) \
+  LP_COMMITTED=handoff/lp2 LP_RESULTS=runs/lp2 LP_SIGNOFF_CONFIG=$(LP2_SIGNOFF_CONFIG) LP_HANDOFF_REFERENCE=corrected \
   LP_PLACE_PICTURE=runs/lp2_place.png LP_FINAL_PICTURE=runs/lp2_final.png
 
 # stages

@@ -12,13 +12,14 @@ LP_CHECKS ?= $(LP_DIR)/checks
 LP_COMMITTED ?= handoff/lp
 LP_RESULTS ?= runs/lp
 LP_RUN ?=
+LP_HANDOFF_REFERENCE ?= mean
 
 # hand-off views
 # The release's rules with the respin's folders and the release's
 # constraints. A missing layout file calls the respin's layout flow.
 LP_HANDOFF_VARS = HANDOFF_LAYOUT=$(LP_FINAL) HANDOFF_DIR=$(LP_HANDOFF) HANDOFF_LAYOUT_RULE=lp-layout \
   HANDOFF_COMMIT_DIR=$(LP_COMMITTED) LIBERTY_DIR=$(LP_HANDOFF) LIBERTY_DEF=$(LP_FINAL)/pwlc.def \
-  LIBERTY_COMMIT_DIR=$(LP_COMMITTED)
+  LIBERTY_COMMIT_DIR=$(LP_COMMITTED) HANDOFF_REFERENCE=$(LP_HANDOFF_REFERENCE)
 
 .PHONY: lp-handoff lp-handoff-commit
 lp-handoff:
