@@ -840,16 +840,29 @@ at some cycle while ``tbl_busy`` is set: each output uses either the old or
 the new value of each corner.
 
 With ``W`` the ring edge at which the frame takes effect, the bank takes the
-request at the 5th or 6th ``core_clk`` edge after ``W``, or up to 7 edges
-later when an update is in progress. Its acknowledge toggles 5 (read), 7
-(write) or 257 (fill) core edges after that and clears ``tbl_busy`` at the
-2nd or 3rd ring edge after the toggle. At 140 and 25 MHz ``tbl_busy``
-therefore falls at ring edge ``W+5`` at the latest for a point access,
-200 ns after ``W``, and at ``W+48`` (1.92 us) for a fill, which never waits
-for an update because it is refused while ``cal_en`` is set. A read of
-``STATUS`` whose byte 3 is sampled at that edge or later shows it clear. The
-address step adds one ring edge, and in the 160 MHz grade a fill ends by
-``W+42``.
+request at the 5th ``core_clk`` edge after ``W``. It takes it at the 6th
+when the 1st comes less than a setup time after ``W``, so in either case
+no later than 5 core periods and a setup time after ``W``. A bank in the
+middle of an update takes it up to 7 edges later. A fill never waits for
+an update, because it is refused while ``cal_en`` is set. The acknowledge
+toggles 5 (read), 7 (write) or 257 (fill) core edges after the bank takes
+the request. With an update ahead, a point read therefore toggles it at
+most 17 core periods after ``W`` and a point write 19 (121.4 and 135.7 ns
+at 140 MHz), and a fill 262 (1.871 us). ``tbl_busy`` clears at the 2nd ring
+edge after the toggle, or at the 3rd when the toggle comes less than a
+setup time before the 1st. The address step holds ``tbl_busy`` set for one
+ring edge more. ``TBL_WDATA_GO`` always steps, and ``TBL_CMD`` steps when
+its bit 8 is set.
+
+At 140 and 25 MHz the latest toggle of a point access comes at least
+24 ns before ring edge ``W+4``, and that of a fill 8.6 ns before ``W+47``.
+``tbl_busy`` therefore falls at ring edge ``W+5`` at the latest for a point
+access without the step (200 ns after ``W``) and at ``W+6`` with it
+(240 ns), which covers every point write through ``TBL_WDATA_GO`` with an
+update in progress ahead of it. A fill ends by ``W+48`` (1.92 us), or by
+``W+49`` with the step. A read of ``STATUS`` whose byte 3 is sampled at
+that edge or later shows it clear. In the 160 MHz grade a fill without the
+step ends by ``W+42``.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
