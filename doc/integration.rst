@@ -559,7 +559,8 @@ the abstract's outline, pins and obstructions to the final DEF, and
 ``make check-handoff-sdc`` times each mode with the hand-off constraints
 against the block's own, which agree within 1.8 ps of worst slack (the
 helper picks its reference register per corner, and one file serves all
-three).
+three). Release 1.7.1's files count from corrected references and agree
+within 0.5 ps (Hand-off views, Corrected references).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -1127,9 +1128,12 @@ The ``core_clk`` tree of release 1.7.1 is 1.281 to 1.847 ns deep at the
 slow corner over all 4,867 sinks, the 1,647 gated flops included (release
 1.7: 1.403 to 1.900 ns), so the mean clock arrival that the port budgets
 count from moves again; the hand-off constraints and Liberty views carry
-it. The hand-off constraints count from one register 12 to 19 ps before
-that mean, so the chip times the ports up to 25 ps apart from the block's
-sign-off, which picks its register at each corner alone. In scan mode all
+it. No register lies near that mean at all three corners, so the hand-off
+constraints count from a register whose arrivals keep a constant distance
+from those of the register nearest the mean at each corner, and carry that
+distance in their delays (29.1 ps early and
+32.1 ps late for ``core_clk``). The chip then times the ports within
+0.5 ps of the block's sign-off at every corner. In scan mode all
 255 clock gates are open through ``scan_mode``, as before, and the 13
 chains keep their ports.
 

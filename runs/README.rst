@@ -742,6 +742,18 @@ file.
      - 0
      - as ``lp2_whole2``
      - as ``lp2_whole2``
+   * - release run of 1.7.1: ``release37`` (``pwlc_lp2 --release``), with
+       the corrected hand-off constraints
+     - ``05841d6``
+     - SIGNOFF PASS, 32 passed, from a clean clone; the same checks and
+       figures as ``release36``
+     - +0.426
+     - 0.000
+     - +0.052
+     - none
+     - 0
+     - as ``lp2_whole2``
+     - as ``lp2_whole2``
    * - ``lp2_density2``: the kit's density deck on ``lp2_6``'s GDS
        (``make lp2-density-deck``)
      - ``a7395b5``
@@ -859,6 +871,6 @@ for ``pwlc_lp2``, now those of ``lp2_whole2``.
 ``lp2a_try_signoff.txt``, ``lp2c_try_signoff.txt``,
 ``lp2_whole2_signoff.txt``, ``lp2_peak2_signoff.txt``,
 ``lp2_wholerun2_signoff.txt``, ``lp2_frozen2_signoff.txt`` and
-``release36_signoff.txt`` its sign-off output, and ``lp2_density2_signoff.txt`` that of the density
+``release36_signoff.txt`` and ``release37_signoff.txt`` its sign-off output, and ``lp2_density2_signoff.txt`` that of the density
 deck on its GDS. The files in
 ``lp2/`` and the pictures are now those of ``lp2_6``.

@@ -130,8 +130,8 @@ whole run (``lp2_wholerun2``, at most 47.44 mW). ``lp2_frozen2`` held
 Layout checks
 -------------
 
-``make lp2-own-checks`` passed 33 of 35 on ``lp2_6`` (records in
-``lp2/``):
+``make lp2-own-checks`` passed 33 of 35 on ``lp2_6`` at ``9b74851`` and
+35 of 35 at ``05841d6`` (records in ``lp2/``):
 
 - ``core_clk``: 4,867 sinks, insertion 1.281 to 1.847 ns and skew 0.566 ns
   at the slow corner, 0.593 to 0.888 ns and 0.295 ns at the fast one
@@ -144,7 +144,7 @@ Layout checks
 - Scan: 13 chains, every flop on one and every chain shifts; reset known
   after reset on 4 seeds; Liberty check within its known differences.
 
-Two checks fail and stay as listed misses:
+At ``9b74851`` two checks failed:
 
 ::
 
@@ -167,6 +167,60 @@ under the hand-off constraints are up to 25 ps apart from sign-off's, where
 5 ps is allowed. Both follow from the layout, and neither is a fault of
 the design.
 
+Both are mended at ``05841d6`` without a new layout. The locked copy of the
+scan shift bench now shifts its count windows by the probe's position from
+``scan_in`` and stops when the probe is off the ring chain, and the rules
+check writes that chain and position into ``chains.svh`` again. The hand-off
+constraints of ``lp2_6`` take corrected references (``HANDOFF_REFERENCE=
+corrected`` in ``tools/lp2.mk``). A first try moved each delay by the
+distance of the reference's midpoint from the mean alone, and left slacks up
+to 8.4 ps apart, since gated and free branches spread early and late
+arrivals differently (6.5 ps at the typical corner on the scan path from
+``scan_en``). The script now finds sign-off's register at each corner and
+takes the register whose early and late arrivals keep the most nearly
+constant distance from its, moving ``-max`` delays by the late distance and
+``-min`` delays by the early one:
+
+::
+
+    HANDOFF func core_clk corrected reference u_bank3.upd_delta_q[1][29]$_DFFE_PP_/CLK, early +0.0291 ns and late +0.0321 ns, then off by 0.0001 0.0001 -0.0004 -0.0005 0.0004 0.0004 ns (early and late at slow typ fast)
+    SCAN u_ring.ctrl_dp_reset$_DFFE_PP0P_.Q toggled 354 times (while shifting zeros 0, ones 1, alternating 234, random 119)
+    hand-off constraints: no warning, slacks within 0.005 ns of the source's corner by corner (at most 0.0005 ns off), and within 0.0005 ns of themselves with every corner in one session
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on ``lp2_6``
+     - limit
+     - ``9b74851``
+     - ``05841d6``
+   * - datapath reset bit, toggles in the alternating pattern
+     - at least 117
+     - 113
+     - 234
+   * - datapath reset bit, toggles in the random pattern
+     - at least 29
+     - 240
+     - 119
+   * - hand-off slacks against sign-off's, worst
+     - 5 ps
+     - 24.7 ps (scan setup, slow)
+     - 0.5 ps
+   * - own checks
+     - all
+     - 33 of 35
+     - 35 of 35
+
+With the new bench the shift simulation passes on every release's layout,
+and its bad inputs fail, with two more: a chain description with the bit on
+chain 5 stops the bench, and one with the bit past the end of the shift
+fails the bound. Alternating and random toggles: releases 1.1 231 and 118,
+1.2, 1.3 and 1.4 232 and 117, 1.5 and 1.6 234 and 119. The other
+releases' hand-off constraints keep the register nearest the mean and come
+out byte for byte as committed (release 1.1 checked, within 1.8 ps as
+before). ``release37``, a release run of ``05841d6`` from a clean clone,
+ended SIGNOFF PASS with the same 32 checks and figures as ``release36``.
+
 Function
 --------
 
@@ -187,7 +241,9 @@ Not done
 
 No ECO on ``lp2_3`` was tried. The layout setting was taken for its
 measured power, not from a trend: the three mended layouts span 1.4 mW,
-about the margin to the limit. The two failing own checks above are not
-mended. The updater's ungated registers (at most 0.28 mW) were not gated.
-No fresh clone has rebuilt release 1.7.1; ``fresh9`` rebuilt and signed off
+about the margin to the limit. The hand-off constraints' check is met by
+corrected references, not by a clock tree whose branches scale alike; no
+such tree was tried.
+The updater's ungated registers (at most 0.28 mW) were not gated. No fresh
+clone has rebuilt release 1.7.1; ``fresh9`` rebuilt and signed off
 releases 1.1 to 1.6 with the new waiver reasons, every one SIGNOFF PASS.
