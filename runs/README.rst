@@ -754,6 +754,20 @@ file.
      - 0
      - as ``lp2_whole2``
      - as ``lp2_whole2``
+   * - ``lp2_part1``: release 1.7.1's part of ``make signoff`` (its five
+       commands) in a clean clone of ``05841d6`` with this workspace's build
+       folder
+     - ``05841d6``
+     - layout rebuilt from its floorplan byte for byte as ``lp2_6``;
+       equivalence passed; SIGNOFF PASS, 32 passed; peak and whole-run
+       partial runs 5 of 5 each (97.404 and 42.901 mW); own checks 35 of 35
+     - +0.426
+     - 0.000
+     - +0.052
+     - none
+     - 0
+     - as ``lp2_whole2``
+     - as ``lp2_whole2``
    * - ``lp2_density2``: the kit's density deck on ``lp2_6``'s GDS
        (``make lp2-density-deck``)
      - ``a7395b5``
@@ -871,6 +885,8 @@ for ``pwlc_lp2``, now those of ``lp2_whole2``.
 ``lp2a_try_signoff.txt``, ``lp2c_try_signoff.txt``,
 ``lp2_whole2_signoff.txt``, ``lp2_peak2_signoff.txt``,
 ``lp2_wholerun2_signoff.txt``, ``lp2_frozen2_signoff.txt`` and
-``release36_signoff.txt`` and ``release37_signoff.txt`` its sign-off output, and ``lp2_density2_signoff.txt`` that of the density
+``release36_signoff.txt`` and ``release37_signoff.txt`` its sign-off output,
+``lp2_part1_signoff.txt`` the summary of release 1.7.1's part of ``make
+signoff``, and ``lp2_density2_signoff.txt`` that of the density
 deck on its GDS. The files in
 ``lp2/`` and the pictures are now those of ``lp2_6``.

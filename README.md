@@ -164,9 +164,10 @@ design and bench checks on `pwlc_lp_tone`, and for release 1.7 its bench,
 its flow through global placement with equivalence and early sign-off,
 its configurations' check, a short whole-block lockstep against
 release 1.5 and its two mend tests on copies without their mends, each
-with its bad input. On `b7ae1ee` it took 18 m 0 s for 34 of 34 steps,
-and on `fc571f7` 16 m 19 s for 35 of 35 steps beside a fresh-clone
-`make signoff`, each from a clean clone with an empty home folder.
+with its bad input. On `fc571f7` it took 16 m 19 s for 35 of 35 steps
+beside a fresh-clone `make signoff`, and on `814cf5f` 26 m 57 s for 35 of
+35 beside `make signoff` and a sign-off run, each from a clean clone with
+an empty home folder.
 
 `make operating-power` runs the six sign-offs in operation (releases 1.5,
 1.6 and 1.3, each streaming the calibration tone and `cal_edges`) into
