@@ -37,7 +37,9 @@ Verdict
 ``signoff run signoff/pwlc_lp2.toml --release`` on the release commit
 (``release37``, from a clean clone) ended **SIGNOFF PASS** with 32 checks,
 as it did on ``9b74851`` (``release36``), and the project's own checks
-passed 35 of 35 on ``lp2_6`` (``make lp2-own-checks``). With
+passed 35 of 35 on ``lp2_6`` (``make lp2-own-checks``). Release 1.7.1's
+part of ``make signoff`` passed every step (``lp2_part1``), and ``make
+signoff`` passed releases 1.1 to 1.6 on ``814cf5f`` (``warm11``). With
 the new waiver reasons a fresh clone of ``8d8d768`` rebuilt and signed off
 releases 1.1 to 1.6 (``fresh9``), every one **SIGNOFF PASS** and every GDS
 byte for byte as released; no release run of them was made with the new

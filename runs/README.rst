@@ -768,6 +768,20 @@ file.
      - 0
      - as ``lp2_whole2``
      - as ``lp2_whole2``
+   * - ``warm11``: ``make signoff`` in a clean clone of ``814cf5f`` whose
+       build folder held the layouts of ``fresh9`` and ``lp2_6``, dated as
+       current; stopped by hand at the start of release 1.7.1's part
+     - ``814cf5f``
+     - releases 1.1 to 1.6 SIGNOFF PASS with 31, 32, 32, 32, 32 and 32
+       checks, own checks 24, 24, 26, 28, 32 and 35 of as many, three
+       equivalence proofs passed, every GDS as released
+     - as released
+     - 0.000
+     - as released
+     - none
+     - 0
+     - as released
+     - as released
    * - ``lp2_density2``: the kit's density deck on ``lp2_6``'s GDS
        (``make lp2-density-deck``)
      - ``a7395b5``
@@ -887,6 +901,7 @@ for ``pwlc_lp2``, now those of ``lp2_whole2``.
 ``lp2_wholerun2_signoff.txt``, ``lp2_frozen2_signoff.txt`` and
 ``release36_signoff.txt`` and ``release37_signoff.txt`` its sign-off output,
 ``lp2_part1_signoff.txt`` the summary of release 1.7.1's part of ``make
-signoff``, and ``lp2_density2_signoff.txt`` that of the density
+signoff``, ``warm11_signoff.txt`` that of ``make signoff`` through release
+1.6 on ``814cf5f``, and ``lp2_density2_signoff.txt`` that of the density
 deck on its GDS. The files in
 ``lp2/`` and the pictures are now those of ``lp2_6``.

@@ -97,7 +97,7 @@ estimate).
 Releases 1.1 to 1.6 signed off on 1.7's commit (`release30` to
 `release35`, SIGNOFF PASS with 32, 31, 32, 32, 32 and 32 checks). Their
 configurations have since changed only in the reasons of two crossing
-waivers; a fresh clone of `8d8d768`, which has them, rebuilt and signed off releases 1.1 to 1.6 with them in 273 minutes, SIGNOFF PASS with 30, 31, 31, 31, 31 and 31 checks (`lock` N/A outside the workspace), own checks 24, 24, 26, 28, 32 and 35 of as many, three equivalence proofs passed and every GDS byte for byte as released (run `fresh9`, `runs/fresh9_signoff.txt`). No release run of 1.1 to 1.6 was made with the new reasons.
+waivers; a fresh clone of `8d8d768`, which has them, rebuilt and signed off releases 1.1 to 1.6 with them in 273 minutes, SIGNOFF PASS with 30, 31, 31, 31, 31 and 31 checks (`lock` N/A outside the workspace), own checks 24, 24, 26, 28, 32 and 35 of as many, three equivalence proofs passed and every GDS byte for byte as released (run `fresh9`, `runs/fresh9_signoff.txt`). No release run of 1.1 to 1.6 was made with the new reasons. On `814cf5f`, `make signoff` ran in a clean clone whose build folder held those layouts and release 1.7.1's, with the clone's files dated before the build so that make took the layouts as current. Releases 1.1 to 1.6 ended SIGNOFF PASS with 31, 32, 32, 32, 32 and 32 checks, own checks 24, 24, 26, 28, 32 and 35 of as many, the three equivalence proofs passed and every GDS was as released (run `warm11`, `runs/warm11_signoff.txt`). The run was stopped by hand at the start of release 1.7.1's part. That part had run in full on `05841d6` (`lp2_part1`, `runs/lp2_part1_signoff.txt`): the layout was rebuilt from its floorplan byte for byte, equivalence passed, sign-off ended PASS with 32 checks, both partial power runs passed and the own checks passed 35 of 35.
 
 ## Open items
 
@@ -121,7 +121,7 @@ them in full.
 - No drawn mutant landed in release 1.5's new synchronizer, so the bench's bad-input runs stand for it.
 - Release 1.7.1 meets its goals in operation with 1.12 mW to spare on the tone and 1.11 mW on `cal_edges` (`lp2_whole2`, `lp2_peak2`). Layouts of the same netlist drew 99.02 to 100.42 mW with sink clusters of 8, 10 and 12, so that margin is about the spread between layouts (`runs/lp2_mend.rst`). The updater's ungated registers (at most 0.28 mW) were not gated, and the delay lines gave 2.78 mW of the 3.8 mW estimated (release 1.7).
 - The `core_clk` skew over all sinks of release 1.7.1 has 34 ps of margin at the slow corner (0.566 ns, `lp2_6`).
-- No fresh-clone `make signoff` has rebuilt release 1.7 or 1.7.1; `fresh9` rebuilt releases 1.1 to 1.6 from `8d8d768` and was stopped in release 1.7's layout of that commit, which predates `flow/config_lp2.mk`.
+- No single `make signoff` has run to its end on the current commit, since a whole run takes about six hours from a fresh clone. `warm11` ran the parts of releases 1.1 to 1.6 and was stopped before release 1.7.1's part, which `lp2_part1` ran on `05841d6`. No fresh clone has rebuilt release 1.7 or 1.7.1, whose layout `lp2_part1` rebuilt from its floorplan stage.
 - The Liberty check takes rst_n's recovery into the lane domains up to 70 ps shorter in the model than flat (62 ps in `lp2_3`, 47 ps before), a known slew difference of flat timing.
 - Power figures leave out glitches, take the SRAM Liberty at the typical corner alone, and count port B's accesses at the product of two duties on one net (release 1.7 streaming the tone 3.4 mW, 7.6 mW counted once per net; counted that way the saving against release 1.5 is still 6.0%).
 - `cal_edges`, chosen as the peak input, draws less than the calibration tone on every layout, so the budget takes the tone's figure; no other input was run streaming.
