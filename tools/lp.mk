@@ -86,14 +86,21 @@ lp-pnr:
 # final DEF, the spare ECO, the flow's final report and GDS merge, the final
 # DEF and metal fill. The layout lands in LP_DIR's layout folder
 # (build/lp/layout).
+# The plan is the committed one of the release's final DEF
+# (tools/spare_layout.mk): make lp-spare-plan-commit remakes it, and make
+# lp-check-spare-plan and lp-check-spare-plan-bad run the plan check.
 LP_LAYOUT := $(LP_DIR)/layout
+LP_SPARE_PLAN ?= flow/lp/spare_plan
 LP_SPARE_VARS = ECO_LAYOUT=$(LP_DIR)/pnr/final SPARE_LAYOUT=$(LP_LAYOUT) SPARE_PNR_WORK=$(LP_PNR_BUILD)/spare \
-  SPARE_PLAN_DIR=$(LP_PNR_BUILD)/spare_plan SPARE_THREADS=$(LP_THREADS) PNR_WORK=$(LP_PNR_WORK) \
-  PNR_NETLIST=$(LP_PNR_BUILD)/syn/pwlc.v PNR_SDC=$(LP_PNR_BUILD)/syn/pwlc.sdc
+  SPARE_PLAN_DIR=$(LP_PNR_BUILD)/spare_plan SPARE_PLAN_COMMITTED=$(LP_SPARE_PLAN) SPARE_THREADS=$(LP_THREADS) \
+  PNR_WORK=$(LP_PNR_WORK) PNR_NETLIST=$(LP_PNR_BUILD)/syn/pwlc.v PNR_SDC=$(LP_PNR_BUILD)/syn/pwlc.sdc
 
-.PHONY: lp-layout
+.PHONY: lp-layout lp-spare-plan-commit lp-check-spare-plan lp-check-spare-plan-bad
 lp-layout: lp-final
 	$(MAKE) --no-print-directory spare-layout $(LP_SPARE_VARS)
+
+lp-spare-plan-commit lp-check-spare-plan lp-check-spare-plan-bad: lp-%:
+	$(MAKE) --no-print-directory $* $(LP_SPARE_VARS)
 
 # pictures: placement and the final layout, by the release's picture rule
 LP_PLACE_PICTURE ?= runs/lp_place.png

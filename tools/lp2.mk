@@ -14,11 +14,12 @@ LP2_PATCHES := $(sort $(wildcard lp2/*.patch)) operating/stream_window.patch
 # (tools/handoff.mk).
 LP2_VARS = LP_DIR=$(LP2_DIR) LP_BASE_DESIGN=$(LP_DESIGN) LP_PATCHES="$(LP2_PATCHES)" LP_PNR_CONFIG=flow/config_lp2.mk \
   LP_COMMITTED=handoff/lp2 LP_RESULTS=runs/lp2 LP_SIGNOFF_CONFIG=$(LP2_SIGNOFF_CONFIG) LP_HANDOFF_REFERENCE=corrected \
-  LP_PLACE_PICTURE=runs/lp2_place.png LP_FINAL_PICTURE=runs/lp2_final.png
+  LP_PLACE_PICTURE=runs/lp2_place.png LP_FINAL_PICTURE=runs/lp2_final.png LP_SPARE_PLAN=flow/lp2/spare_plan
 
 # stages
 LP2_STAGES := synth place cts route final layout pnr pictures handoff handoff-commit own-checks results-commit cell-counts \
-  gating-slack gating-slack-bad clock-tree compare-lef compare-lef-bad ci-flow early-signoff
+  gating-slack gating-slack-bad clock-tree compare-lef compare-lef-bad ci-flow early-signoff \
+  spare-plan-commit check-spare-plan check-spare-plan-bad
 
 .PHONY: lp2-design $(addprefix lp2-,$(LP2_STAGES)) eqcheck-lp2 bench-signoff-lp2
 lp2-design: lp-design
