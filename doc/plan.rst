@@ -1084,8 +1084,18 @@ others cover for them. On release 1.2's layout that gives 69 clusters:
 The worst distance from a cell of the function to the nearest planned
 centre is 172.4 um. The estimate before the cover was about 60; the spread
 allowance and the need for room at each centre account for the rest. The
-count is that of the plan's run and changes only if release 1.2's layout
-does. The plan's report lists every cluster's centre and box.
+plan's report lists every cluster's centre and box.
+
+Where two candidates lie at the same distance, the planner takes the one
+that numpy's sort puts first, and that order depends on the vector unit
+that numpy dispatches to. From the same DEF, numpy's baseline dispatch
+(X86_V2) places release 1.4's cluster at capture box 0 at 55.1 um where the
+AVX2 dispatch places it at 65.1 um, and other orders of equal distances
+give 71 clusters instead of 69. The plan is therefore made once, with numpy
+held to its AVX2 dispatch, and committed with the digest of the DEF it was
+made from (``flow/spare_plan/``, and ``flow/lp/spare_plan/`` and
+``flow/lp2/spare_plan/`` for the respins). The layout takes the committed
+plan only for a DEF with that digest.
 
 Within a cluster the single cells are placed first, nearest the centre,
 then the two flops on the nearest free runs of their length, then the
@@ -1104,7 +1114,10 @@ Flow
 
 ``make spare-layout`` runs in ``build/spare`` on four threads.
 
-1. ``make spare-plan`` writes the plan from release 1.2's final DEF.
+1. ``make spare-plan`` takes the committed plan once release 1.2's final
+   DEF has the digest that the plan was made from, and stops otherwise.
+   ``make check-spare-plan`` makes the plan again from that DEF and
+   compares it byte for byte.
 2. ``flow/eco_spare.tcl`` starts from the database that ``make
    eco-layout`` writes. It lifts every decap and filler cell, places the
    spares and ties at the planned sites with every start cell fixed, ties
