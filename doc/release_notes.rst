@@ -1915,6 +1915,19 @@ rebuild, ``fresh2`` under Release 1.1, ``fresh3`` under Release 1.2,
 under Release 1.5 and ``fresh8`` under Release 1.6.1. ``make signoff`` now
 covers release 1.6 as well; ``make operating-power`` is apart from it.
 
+The spare layouts of releases 1.4, 1.6 and 1.7.1 take their plans from
+``flow/spare_plan/``, ``flow/lp/spare_plan/`` and ``flow/lp2/spare_plan/``.
+Each holds the plan and report that ``scripts/spare_plan.py`` wrote for the
+released layout and the SHA-256 of the DEF it read, and ``make
+spare-plan`` takes a plan only for a DEF with that digest. The planner
+orders candidates at equal distances as numpy's sort does, and that order
+changes with the vector unit that numpy dispatches to, so a planner run in
+each build can plan otherwise on another host. ``make signoff`` of
+``5ad4c3d`` on two other hosts counted 1,775 added cells in release 1.4
+(71 clusters) against its goal of 1,725. ``make check-spare-plan`` remakes a plan with
+numpy held to its AVX2 dispatch and compares it byte for byte (run record
+"Committed spare plans").
+
 Other targets are ``make synth``, ``make place``, ``make cts``, ``make
 route``, ``make final``, ``make handoff``, ``make density-deck``, ``make
 cell-counts``, ``make pin-map``, ``make check-floorplan``, ``make
@@ -1948,7 +1961,8 @@ Contents
      - SDC for modes ``func`` and ``scan``
    * - ``flow/``
      - layout settings and hook scripts: floorplan, power grid, pins, scan,
-       placement, clock trees, routing, metal fill
+       placement, clock trees, routing, metal fill; the committed spare
+       plans
    * - ``handoff/``
      - the committed hand-off views: abstract LEF, Liberty models,
        integration constraints

@@ -809,6 +809,61 @@ file.
      - 0
      - as released
      - as released
+   * - spare plans committed: ``make spare-plan-commit``,
+       ``lp-spare-plan-commit`` and ``lp2-spare-plan-commit``, then
+       ``check-spare-plan`` and ``check-spare-plan-bad`` on each, in the
+       workspace
+     - the files of ``18b2403``
+     - each plan byte for byte as this host's builds made it (69, 71 and
+       68 clusters); each check SAME, each bad input failed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as released
+     - as released
+   * - ``spare_part1``: releases 1.4 and 1.5's parts of ``make signoff``
+       in a clean clone with an empty build folder, numpy held to its
+       baseline dispatch
+     - ``18b2403``
+     - SIGNOFF PASS, 32 and 32 checks (release 1.4's ran a second time
+       after the OOM killer), 1,725 added cells; own checks 28 and 32;
+       GDS as released
+     - as released
+     - 0.000
+     - as released
+     - none
+     - 0
+     - as released
+     - as released
+   * - ``lp_part1``: releases 1.6 and 1.7.1's parts in a clean clone with
+       an empty build folder
+     - ``18b2403``
+     - equivalence passed twice; SIGNOFF PASS, 32 and 32 checks (release
+       1.6's ran a second time with release 1.4's layout copied in for
+       ``frozen``); partial runs 5 of 5 each; own checks 35 and 35; GDS as
+       released
+     - as released
+     - 0.000
+     - as released
+     - none
+     - 0
+     - as released
+     - as released
+   * - ``base_part1`` and ``g160_part1``: releases 1.1, 1.2 and 1.3's
+       parts in two clean clones with empty build folders
+     - ``18b2403``
+     - equivalence passed twice; SIGNOFF PASS, 31, 32 and 32 checks
+       (release 1.3's ran a second time after the OOM killer); own checks
+       24, 24 and 26; GDS as released
+     - as released
+     - 0.000
+     - as released
+     - none
+     - 0
+     - as released
+     - as released
 
 Records: ``synth_frac_w.rst``, ``place_frac5.rst``, ``place_banks.rst``,
 ``route_first.rst`` (both routed layouts), ``density_fill.rst`` (the
@@ -905,3 +960,7 @@ signoff``, ``warm11_signoff.txt`` that of ``make signoff`` through release
 1.6 on ``814cf5f``, and ``lp2_density2_signoff.txt`` that of the density
 deck on its GDS. The files in
 ``lp2/`` and the pictures are now those of ``lp2_6``.
+``spare_plan.rst`` is the record of the committed spare plans, with
+``spare_part1_signoff.txt``, ``lp_part1_signoff.txt``,
+``base_part1_signoff.txt`` and ``g160_part1_signoff.txt`` the summaries of
+the four parts of ``make signoff`` on ``18b2403``.

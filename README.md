@@ -121,11 +121,12 @@ them in full.
 - No drawn mutant landed in release 1.5's new synchronizer, so the bench's bad-input runs stand for it.
 - Release 1.7.1 meets its goals in operation with 1.12 mW to spare on the tone and 1.11 mW on `cal_edges` (`lp2_whole2`, `lp2_peak2`). Layouts of the same netlist drew 99.02 to 100.42 mW with sink clusters of 8, 10 and 12, so that margin is about the spread between layouts (`runs/lp2_mend.rst`). The updater's ungated registers (at most 0.28 mW) were not gated, and the delay lines gave 2.78 mW of the 3.8 mW estimated (release 1.7).
 - The `core_clk` skew over all sinks of release 1.7.1 has 34 ps of margin at the slow corner (0.566 ns, `lp2_6`).
-- No single `make signoff` has run to its end on the current commit, since a whole run takes about six hours from a fresh clone. `warm11` ran the parts of releases 1.1 to 1.6 and was stopped before release 1.7.1's part, which `lp2_part1` ran on `05841d6`. No fresh clone has rebuilt release 1.7 or 1.7.1, whose layout `lp2_part1` rebuilt from its floorplan stage.
+- No single `make signoff` has run to its end on the current commit, since a whole run takes about six hours. Its commands ran on `18b2403` in four clean clones side by side, each part passing (`base_part1`, `g160_part1`, `spare_part1`, `lp_part1`, `runs/spare_plan.rst`); four of its sign-offs ran a second time there, three after the kernel's OOM killer had ended them and one after release 1.4's layout was copied in from another clone.
 - The Liberty check takes rst_n's recovery into the lane domains up to 70 ps shorter in the model than flat (62 ps in `lp2_3`, 47 ps before), a known slew difference of flat timing.
 - Power figures leave out glitches, take the SRAM Liberty at the typical corner alone, and count port B's accesses at the product of two duties on one net (release 1.7 streaming the tone 3.4 mW, 7.6 mW counted once per net; counted that way the saving against release 1.5 is still 6.0%).
 - `cal_edges`, chosen as the peak input, draws less than the calibration tone on every layout, so the budget takes the tone's figure; no other input was run streaming.
 - Releases 1.1, 1.2 and 1.4 were not measured in operation; release 1.5's streaming figure stands for them as an estimate.
+- The spare planner orders candidates at equal distances as numpy's sort does, which changes with the vector unit numpy dispatches to. The layouts of releases 1.4, 1.6 and 1.7.1 therefore take committed plans (`flow/spare_plan/`, `flow/lp/spare_plan/`, `flow/lp2/spare_plan/`), each only on the DEF it was made from, and remaking one (`make check-spare-plan`, `make spare-plan-commit`) needs AVX2 and numpy 2.4.6. No AVX-512 host was at hand, so the plan that numpy's own order gives there was not run (`runs/spare_plan.rst`).
 - Release 1.6 needed 71 spare clusters and releases 1.7 and 1.7.1 68 against release 1.4's 69, and four of release 1.6's macros lead by under 0.1 ns under placement estimates (a report at 140 MHz).
 
 ## Building and testing
@@ -166,8 +167,9 @@ its configurations' check, a short whole-block lockstep against
 release 1.5 and its two mend tests on copies without their mends, each
 with its bad input. On `fc571f7` it took 16 m 19 s for 35 of 35 steps
 beside a fresh-clone `make signoff`, and on `814cf5f` 26 m 57 s for 35 of
-35 beside `make signoff` and a sign-off run, each from a clean clone with
-an empty home folder.
+35 beside `make signoff` and a sign-off run, and on `18b2403` 24 m 28 s
+for 35 of 35 beside the four parts of `make signoff`, each from a clean
+clone with an empty home folder.
 
 `make operating-power` runs the six sign-offs in operation (releases 1.5,
 1.6 and 1.3, each streaming the calibration tone and `cal_edges`) into
@@ -180,9 +182,21 @@ took 82 m 32 s (`op2`).
 with its own checks, release 1.7.1 with its two partial runs on
 `cal_edges` and over the whole run. Release 1.7's layout `lp2_3` is
 built only from its own commit `64adb1e` (it rebuilt byte for byte from
-`e4789dc`). It has not yet been run whole from a fresh clone with
-release 1.7.1 in it, and on `lp2_6` it ends with exit 1 on the two own
-checks above. The last whole fresh clone of `aa81cf5` with an empty build folder took
+`e4789dc`). The spare layouts of releases 1.4, 1.6 and 1.7.1 take the committed plans
+of `flow/spare_plan/`, `flow/lp/spare_plan/` and `flow/lp2/spare_plan/`,
+each only on the DEF it was made from, so the build no longer depends
+on the vector unit that numpy dispatches to (`runs/spare_plan.rst`). It
+has not run whole in one go on the current commit. On `18b2403` its
+commands ran in four clean clones with empty build folders side by side
+(`base_part1`, `g160_part1`, `spare_part1` with numpy held to its
+baseline dispatch, and `lp_part1`): all seven sign-offs ended SIGNOFF
+PASS (31, 32, 32, 32, 32, 32 and 32 checks), the own checks passed 24,
+24, 26, 28, 32, 35 and 35 of as many, the four equivalence proofs and
+release 1.7.1's two partial runs passed, release 1.4 counted 1,725 added
+cells, and every GDS came out as released. Three of those sign-offs ran
+a second time in their clone after the kernel's OOM killer had ended
+them beside the other runs, and release 1.6's after release 1.4's
+layout was copied in for its `frozen` check. The last whole fresh clone of `aa81cf5` with an empty build folder took
 264 m 36 s on 15 cores, with each layout step on four threads (run
 `fresh8`, beside the streaming and release runs of 1.6.1), and ended with
 exit 0: all six sign-offs SIGNOFF PASS (30, 31, 31, 31, 31 and 31 checks,
